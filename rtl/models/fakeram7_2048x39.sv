@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_2048x39.sv : simulation model of the 2048x39 macro
+// ============================================================================
+
+module fakeram7_2048x39 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [10:0]   addr_in,
+  input  logic [38:0]  wd_in,
+  output logic [38:0]  rd_out
+);
+
+  logic [38:0] mem [2048];
+
+  // Read data is valid only in the cycle after an access, so it is
+  // scrambled otherwise to expose any late use.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {2{32'hDEAD_BEEF}};
+    end
+  end
+
+endmodule
