@@ -357,8 +357,10 @@ d+1        11                   pref_limit[27:12] = DW[15:0]
 =========  ===================  ================================================
 
 A request accepted on hreq after a configuration write is routed by the
-window as updated by that write. The update takes no extra cycle on the
-request path.
+window as updated by that write. A write with byte enables 1111 takes no
+extra cycle on the request path. A partial write to one of the
+doublewords above holds the next request for one cycle, because the
+merged value depends on the shadow word's check.
 
 4.3 Bus map
 -----------
@@ -366,12 +368,14 @@ request path.
 The bus map holds, for each physical bus P, the owning VH, the host's
 number for that bus and a valid bit. When a window update changes the
 secondary, subordinate, present, phys_base or phys_count of vDSP d of VH
-v, the bus map is rewritten. First every entry of the old range (old
-phys_base to old phys_base + old phys_count - 1, if the old entry was
-present) is cleared. Then entry phys_base + i, for i from 0 to
+v, the bus map is rewritten. First entry phys_base + i, for i from 0 to
 phys_count - 1, is written with VH v, host bus secondary + i, and valid
 set when present is set, secondary is not zero and secondary + i <=
-subordinate. The configuration write or register write that caused the
+subordinate. Then every entry of the old range (old phys_base to old
+phys_base + old phys_count - 1, if the old entry was present) that lies
+outside the new range is cleared. An entry in both ranges is never
+cleared on the way, so a completion sees either its old or its new
+mapping. The configuration write or register write that caused the
 change completes only after the last entry is written. Physical ranges of
 different vDSPs must not overlap: the management software assigns them.
 
@@ -398,8 +402,8 @@ when tags are issued. With CPL_TIMEOUT at 0 tags are issued at once.
 -------------------------------
 
 A completion whose tag is free, or whose tag is freed by the timeout or by
-an earlier last completion before this completion reaches the host side,
-is dropped and counted in CPL_DROP_COUNT. Any other completion leaves on
+an earlier last completion before this completion is passed to the
+output buffer, is dropped and counted in CPL_DROP_COUNT. Any other completion leaves on
 hcpl with these changes.
 
 * Requester ID and tag: the host's, from the tag table.
@@ -418,7 +422,10 @@ in turn when both are waiting, so their order is free.
 
 Non-posted requests that find no free tag wait in a queue of eight at the
 tag stage. Posted requests and messages pass them, and later non-posted
-requests stay behind them in order. hcpl_sb[11:8] (np_credit) gives eight
+requests that need a tag stay behind them in order. Configuration
+accesses answered by the trap and requests answered with Unsupported
+Request need no tag, so they do not wait and their order against the
+waiting requests is free. hcpl_sb[11:8] (np_credit) gives eight
 minus the number of non-posted requests that have been accepted and have
 not yet left the tag stage (forwarded with a tag, or handed to the trap or
 to the Unsupported Request path). np_credit counts every transfer up to
@@ -526,9 +533,12 @@ Request right behind a window-changing write    Routed by the new window (sectio
 Tag freed by its last completion, then          A later completion carrying the old tag meets
 reissued                                        the new request's entry. The host must not
                                                 send completions after the last one.
-Tag timed out, then its completion arrives      Dropped and counted in CPL_DROP_COUNT, whether
-                                                or not the tag has been reissued. If it has,
-                                                the new request's completion is delivered.
+Tag timed out, then its completion arrives      Dropped and counted in CPL_DROP_COUNT while the
+                                                tag is free. The fabric must return every
+                                                completion within CPL_TIMEOUT ticks of its
+                                                request or never, because a completion that
+                                                arrives after the tag is reissued cannot be told
+                                                from the new request's.
 Completion in flight when its tag times out     Dropped.
 Bus map entry rewritten while completions       Each completion uses the old or the new entry;
 read it                                         which one is free. A completion accepted after
@@ -538,6 +548,7 @@ Register access in flight at rst_n              Carried out after the sweep (sec
 Register access in flight at reg_rst_n          Abandoned; a write may or may not land.
 Host and fabric completion both ready           Taken in turn; order free.
 Posted request behind a waiting non-posted      Passes it.
+Trapped access behind a waiting non-posted      Answered without waiting; order free.
 Two configuration accesses back to back         The second starts four cycles after the first.
 ==============================================  ================================================
 

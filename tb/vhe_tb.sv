@@ -1,0 +1,1776 @@
+// ============================================================================
+// vhe_tb.sv : self-checking top-level testbench of Ravenna-VHE
+// ============================================================================
+
+// Clock and reset delays are only known at run time
+// verilator lint_off ZERODLY
+
+module vhe_tb;
+
+  import vhe_ref_model_pkg::*;
+  import vhe_stimulus_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Bench constants
+  // --------------------------------------------------------------------------
+  localparam int  SWEEP_CYCLES      = 2048;
+  localparam int  REG_PERIOD_PS     = 4000;
+  localparam int  REG_TIMEOUT       = 4000;
+  localparam int  MAX_FAILURES      = 20;
+  localparam int  IDLE_QUIET_CYCLES = 32;
+
+  // --------------------------------------------------------------------------
+  // Run options
+  // --------------------------------------------------------------------------
+  real   period_ns;
+  int    seed      = 1;
+  int    watchdog  = 400000;
+  string test_name = "workload";
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic reg_rst_n = 1'b0;
+  int   clk_high_ps;
+  int   clk_low_ps;
+  bit   clocks_run = 1'b0;
+
+  // The run ends when the clocks stop, because $finish would print after the verdict
+  initial begin
+    wait (clocks_run);
+    while (clocks_run) begin
+      #(clk_low_ps * 1ps)  clk = 1'b1;
+      #(clk_high_ps * 1ps) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_run);
+    #(($urandom % REG_PERIOD_PS) * 1ps);
+    while (clocks_run) begin
+      #((REG_PERIOD_PS / 2) * 1ps) reg_clk = ~reg_clk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+  logic         hreq_valid = 1'b0;
+  logic         hreq_ready;
+  logic [127:0] hreq_hdr   = '0;
+  logic [23:0]  hreq_sb    = '0;
+  logic         hcpl_valid;
+  logic         hcpl_ready = 1'b1;
+  logic [127:0] hcpl_hdr;
+  logic [23:0]  hcpl_sb;
+  logic         freq_valid;
+  logic         freq_ready = 1'b1;
+  logic [127:0] freq_hdr;
+  logic [23:0]  freq_sb;
+  logic         fcpl_valid = 1'b0;
+  logic         fcpl_ready;
+  logic [127:0] fcpl_hdr   = '0;
+  logic [23:0]  fcpl_sb    = '0;
+  logic         reg_req    = 1'b0;
+  logic         reg_we     = 1'b0;
+  logic [15:0]  reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en    = 1'b0;
+  logic         test_mode  = 1'b0;
+  logic [15:0]  scan_in    = '0;
+  logic [15:0]  scan_out;
+
+  ravenna_vhe dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hreq_valid (hreq_valid),
+    .hreq_ready (hreq_ready),
+    .hreq_hdr   (hreq_hdr),
+    .hreq_sb    (hreq_sb),
+    .hcpl_valid (hcpl_valid),
+    .hcpl_ready (hcpl_ready),
+    .hcpl_hdr   (hcpl_hdr),
+    .hcpl_sb    (hcpl_sb),
+    .freq_valid (freq_valid),
+    .freq_ready (freq_ready),
+    .freq_hdr   (freq_hdr),
+    .freq_sb    (freq_sb),
+    .fcpl_valid (fcpl_valid),
+    .fcpl_ready (fcpl_ready),
+    .fcpl_hdr   (fcpl_hdr),
+    .fcpl_sb    (fcpl_sb),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  vhe_port_checks #(
+    .SWEEP_CYCLES (SWEEP_CYCLES)
+  ) port_checks (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hreq_valid (hreq_valid),
+    .hreq_ready (hreq_ready),
+    .hcpl_valid (hcpl_valid),
+    .hcpl_ready (hcpl_ready),
+    .hcpl_hdr   (hcpl_hdr),
+    .hcpl_sb    (hcpl_sb),
+    .freq_valid (freq_valid),
+    .freq_ready (freq_ready),
+    .freq_hdr   (freq_hdr),
+    .freq_sb    (freq_sb),
+    .fcpl_valid (fcpl_valid),
+    .fcpl_ready (fcpl_ready),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack)
+  );
+
+  // --------------------------------------------------------------------------
+  // Failure reporting
+  // --------------------------------------------------------------------------
+  int  failures = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model and scoreboard
+  // --------------------------------------------------------------------------
+  vhe_ref_model model = new();
+
+  typedef struct {
+    freq_expect_t expect_req;
+    longint       sequence_number;
+    longint       accept_cycle;
+    bit           measure;
+  } pending_freq_t;
+
+  typedef struct {
+    hcpl_expect_t expect_cpl;
+    longint       accept_cycle;
+    bit           measure;
+  } pending_hcpl_t;
+
+  pending_freq_t expect_posted [$];
+  pending_freq_t expect_np [$];
+  pending_hcpl_t expect_built [$];
+  pending_hcpl_t expect_fabric [$];
+  longint        request_sequence = 0;
+
+  // Transfer counts
+  longint hreq_count    = 0;
+  longint freq_count    = 0;
+  longint fcpl_count    = 0;
+  longint hcpl_count    = 0;
+  longint built_count   = 0;
+  longint posted_out    = 0;
+  longint np_out        = 0;
+  longint last_np_cycle = 0;
+
+  // Latency figures
+  bit     latency_phase     = 1'b0;
+  int     req_latency_max   = 0;
+  int     cpl_latency_max   = 0;
+  int     req_latency_count = 0;
+  int     cpl_latency_count = 0;
+
+  // --------------------------------------------------------------------------
+  // Host and fabric sources
+  // --------------------------------------------------------------------------
+  vhe_stimulus stim = new(model);
+  int          host_pct         = 100;
+  bit          credit_rule      = 1'b1;
+  longint      first_hreq_cycle = -1;
+
+  typedef struct {
+    logic [9:0]   tag;
+    logic [127:0] request;
+  } held_request_t;
+
+  held_request_t held_requests [$];
+  bit            auto_respond    = 1'b1;
+  int            respond_min     = 16;
+  int            respond_max     = 64;
+  int            respond_split   = 2;
+  int            fcpl_pct        = 100;
+
+  // --------------------------------------------------------------------------
+  // Output back-pressure
+  // --------------------------------------------------------------------------
+  int freq_ready_pct = 100;
+  int hcpl_ready_pct = 100;
+
+  // --------------------------------------------------------------------------
+  // Stimulus shorthands
+  // --------------------------------------------------------------------------
+  function automatic bit chance(int percent);
+    return stim.chance(percent);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return stim.pick(low, high);
+  endfunction
+
+  function automatic logic [31:0] random32();
+    return stim.random32();
+  endfunction
+
+  function automatic logic [31:0] random_dw0(logic [2:0] fmt, logic [4:0] req_type);
+    return stim.random_dw0(fmt, req_type);
+  endfunction
+
+  function automatic logic [23:0] host_sideband(int vh);
+    return stim.host_sideband(vh);
+  endfunction
+
+  function automatic logic [127:0] mem_request(bit write, logic [63:0] address);
+    return stim.mem_request(write, address);
+  endfunction
+
+  function automatic logic [127:0] cfg_request(bit type1,
+                                               bit write,
+                                               logic [7:0] bus,
+                                               logic [4:0] device,
+                                               logic [2:0] function_number,
+                                               logic [9:0] dw,
+                                               logic [3:0] byte_enable,
+                                               logic [31:0] data);
+    return stim.cfg_request(type1, write, bus, device, function_number, dw, byte_enable, data);
+  endfunction
+
+  function automatic logic [127:0] message(logic [2:0] routing, logic [31:0] dw2, logic [31:0] dw3);
+    return stim.message(routing, dw2, dw3);
+  endfunction
+
+  function automatic logic [127:0] fabric_completion(logic [9:0] tag,
+                                                     logic [15:0] completer,
+                                                     bit with_data);
+    return stim.fabric_completion(tag, completer, with_data);
+  endfunction
+
+  function automatic logic [23:0] fabric_sideband(bit last);
+    return stim.fabric_sideband(last);
+  endfunction
+
+  function automatic void send(logic [127:0] hdr, int vh);
+    stim.send(hdr, vh);
+  endfunction
+
+  function automatic bit topo_present(int k, int d);
+    return stim.topo_present(k, d);
+  endfunction
+
+  function automatic logic [7:0] topo_secondary(int d);
+    return stim.topo_secondary(d);
+  endfunction
+
+  function automatic logic [7:0] topo_subordinate(int k, int d);
+    return stim.topo_subordinate(k, d);
+  endfunction
+
+  function automatic logic [7:0] topo_phys_base(int k, int d);
+    return stim.topo_phys_base(k, d);
+  endfunction
+
+  function automatic logic [7:0] topo_phys_count(int d);
+    return stim.topo_phys_count(d);
+  endfunction
+
+  function automatic logic [11:0] topo_mem_base(int d);
+    return stim.topo_mem_base(d);
+  endfunction
+
+  function automatic logic [11:0] topo_mem_limit(int k, int d);
+    return stim.topo_mem_limit(k, d);
+  endfunction
+
+  function automatic logic [15:0] topo_pref_upper(int d);
+    return stim.topo_pref_upper(d);
+  endfunction
+
+  function automatic bit topo_mse(int k, int d);
+    return stim.topo_mse(k, d);
+  endfunction
+
+  function automatic void cfg_write(int vh,
+                                    bit type1,
+                                    logic [7:0] bus,
+                                    int device,
+                                    int dw,
+                                    logic [31:0] data,
+                                    logic [3:0] byte_enable = 4'hF);
+    stim.cfg_write(vh, type1, bus, device, dw, data, byte_enable);
+  endfunction
+
+  function automatic void cfg_read(int vh, bit type1, logic [7:0] bus, int device, int dw);
+    stim.cfg_read(vh, type1, bus, device, dw);
+  endfunction
+
+  function automatic void bridge_write(int k,
+                                       int d,
+                                       int dw,
+                                       logic [31:0] data,
+                                       logic [3:0] byte_enable = 4'hF);
+    stim.bridge_write(k, d, dw, data, byte_enable);
+  endfunction
+
+  function automatic void bridge_read(int k, int d, int dw);
+    stim.bridge_read(k, d, dw);
+  endfunction
+
+  function automatic logic [63:0] routed_address(int k, int d);
+    return stim.routed_address(k, d);
+  endfunction
+
+  function automatic logic [63:0] any_address();
+    return stim.any_address();
+  endfunction
+
+  function automatic void send_memory(int count, int read_pct, int hit_pct = 100);
+    stim.send_memory(count, read_pct, hit_pct);
+  endfunction
+
+  function automatic void send_trap_access(int k);
+    stim.send_trap_access(k);
+  endfunction
+
+  function automatic logic [127:0] random_message(int k);
+    return stim.random_message(k);
+  endfunction
+
+  function automatic void send_mixed(int count);
+    stim.send_mixed(count);
+  endfunction
+
+  function automatic void send_stray_completions(int count);
+    stim.send_stray_completions(count);
+  endfunction
+
+  function automatic int vh_of(int k);
+    return stim.vh_list[k];
+  endfunction
+
+  function automatic logic [7:0] usp_of(int k);
+    return stim.usp_bus[k];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scoreboard updates
+  // --------------------------------------------------------------------------
+  function automatic void on_hreq();
+    hreq_count++;
+    if (first_hreq_cycle < 0) first_hreq_cycle = cycle;
+    model.accept_request(hreq_hdr, hreq_sb);
+
+    while (model.freq_out.size() > 0) begin
+      pending_freq_t item;
+      item.expect_req      = model.freq_out.pop_front();
+      item.sequence_number = request_sequence++;
+      item.accept_cycle    = cycle;
+      item.measure         = latency_phase;
+      if (item.expect_req.non_posted) expect_np.push_back(item);
+      else expect_posted.push_back(item);
+    end
+
+    while (model.hcpl_out.size() > 0) begin
+      pending_hcpl_t item;
+      item.expect_cpl   = model.hcpl_out.pop_front();
+      item.accept_cycle = cycle;
+      item.measure      = 1'b0;
+      expect_built.push_back(item);
+    end
+  endfunction
+
+  function automatic void schedule_response(logic [9:0] tag, logic [127:0] request);
+    req_class_e  request_class = classify(request);
+    longint      due           = cycle + longint'(pick(respond_min, respond_max));
+    int          parts;
+    logic [15:0] completer;
+
+    if (request_class == CLASS_MEM_READ) begin
+      parts = pick(1, respond_split);
+      if (stim.phys_bus_pool.size() > 0 && chance(60)) begin
+        completer = {stim.phys_bus_pool[$urandom % stim.phys_bus_pool.size()], 8'(random32())};
+      end else begin
+        completer = 16'(random32());
+      end
+      for (int i = 0; i < parts; i++) begin
+        stim.fabric_queue.push_back('{hdr: fabric_completion(tag, completer, 1'b1),
+                                      sb: fabric_sideband(i == parts - 1), due: due});
+      end
+    end else begin
+      stim.fabric_queue.push_back('{hdr: fabric_completion(tag, request[95:80], !request[30]),
+                                    sb: fabric_sideband(1'b1), due: due});
+    end
+  endfunction
+
+  function automatic void on_freq(longint offer_cycle);
+    pending_freq_t item;
+    logic [9:0]    tag;
+
+    freq_count++;
+    if (expect_posted.size() > 0 && expect_posted[0].expect_req.hdr == freq_hdr &&
+        expect_posted[0].expect_req.sb == freq_sb) begin
+      item = expect_posted.pop_front();
+      posted_out++;
+    end else if (expect_np.size() > 0 &&
+                 (expect_np[0].expect_req.hdr & REQ_TAG_MASK) == (freq_hdr & REQ_TAG_MASK) &&
+                 expect_np[0].expect_req.sb == freq_sb) begin
+      item = expect_np.pop_front();
+      np_out++;
+      last_np_cycle = cycle;
+      if (expect_posted.size() > 0 && expect_posted[0].sequence_number < item.sequence_number) begin
+        fail($sformatf("non-posted request passed posted request %0d on freq",
+                       expect_posted[0].sequence_number));
+      end
+      tag = req_tag(freq_hdr);
+      if (!model.bind_tag(tag, item.expect_req)) begin
+        fail($sformatf("freq carries tag %0d that is still in use", tag));
+      end
+      if (auto_respond) schedule_response(tag, freq_hdr);
+      else held_requests.push_back('{tag: tag, request: freq_hdr});
+    end else begin
+      fail($sformatf("unexpected freq hdr=%h sb=%h", freq_hdr, freq_sb));
+      if (expect_posted.size() > 0) begin
+        note($sformatf("  next posted  hdr=%h sb=%h", expect_posted[0].expect_req.hdr,
+                       expect_posted[0].expect_req.sb));
+      end
+      if (expect_np.size() > 0) begin
+        note($sformatf("  next non-posted hdr=%h sb=%h", expect_np[0].expect_req.hdr,
+                       expect_np[0].expect_req.sb));
+      end
+      return;
+    end
+
+    if (item.measure) begin
+      int latency = int'(offer_cycle - item.accept_cycle);
+      req_latency_count++;
+      if (latency > req_latency_max) req_latency_max = latency;
+      if (latency > 6) begin
+        note($sformatf("request taken at %0d offered at %0d: hdr=%h", item.accept_cycle,
+                       offer_cycle, freq_hdr));
+      end
+    end
+  endfunction
+
+  function automatic void on_fcpl();
+    hcpl_expect_t  expect_cpl;
+    pending_hcpl_t item;
+
+    fcpl_count++;
+    if (model.accept_completion(fcpl_hdr, fcpl_sb, expect_cpl)) begin
+      item.expect_cpl   = expect_cpl;
+      item.accept_cycle = cycle;
+      item.measure      = latency_phase;
+      expect_fabric.push_back(item);
+    end
+  endfunction
+
+  function automatic void on_hcpl(longint offer_cycle);
+    int found = -1;
+
+    hcpl_count++;
+    if (hcpl_sb[6]) begin
+      built_count++;
+      foreach (expect_built[i]) begin
+        if ((hcpl_hdr & expect_built[i].expect_cpl.mask) ==
+            (expect_built[i].expect_cpl.hdr & expect_built[i].expect_cpl.mask) &&
+            hcpl_sb[6:0] == expect_built[i].expect_cpl.sb) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("unexpected built completion hdr=%h sb=%h", hcpl_hdr, hcpl_sb));
+        if (expect_built.size() > 0) begin
+          note($sformatf("  oldest expected hdr=%h sb=%h", expect_built[0].expect_cpl.hdr,
+                         expect_built[0].expect_cpl.sb));
+        end
+        return;
+      end
+      expect_built.delete(found);
+      return;
+    end
+
+    foreach (expect_fabric[i]) begin
+      if (hcpl_hdr == expect_fabric[i].expect_cpl.hdr &&
+          hcpl_sb[6:0] == expect_fabric[i].expect_cpl.sb) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("unexpected completion hdr=%h sb=%h", hcpl_hdr, hcpl_sb));
+      if (expect_fabric.size() > 0) begin
+        note($sformatf("  oldest expected hdr=%h sb=%h", expect_fabric[0].expect_cpl.hdr,
+                       expect_fabric[0].expect_cpl.sb));
+      end
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      if (expect_fabric[i].expect_cpl.phys_tag == expect_fabric[found].expect_cpl.phys_tag) begin
+        fail($sformatf("completion of tag %0d left ahead of an earlier one",
+                       expect_fabric[found].expect_cpl.phys_tag));
+        break;
+      end
+    end
+    if (expect_fabric[found].measure) begin
+      int latency = int'(offer_cycle - expect_fabric[found].accept_cycle);
+      cpl_latency_count++;
+      if (latency > cpl_latency_max) cpl_latency_max = latency;
+    end
+    expect_fabric.delete(found);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocked monitors and drivers
+  // --------------------------------------------------------------------------
+  bit     freq_waiting = 1'b0;
+  longint freq_offer   = 0;
+  bit     hcpl_waiting = 1'b0;
+  longint hcpl_offer   = 0;
+
+  function automatic bit host_is_np(logic [127:0] hdr);
+    return model.is_non_posted(hdr);
+  endfunction
+
+  int idle_cycles = 0;
+
+  longint ready_rise_cycle = -1;
+
+  // Stream bits seen toggling, for the power workload
+  bit           toggle_watch = 1'b0;
+  logic [151:0] toggled [4];
+  logic [151:0] previous [4];
+
+  always @(posedge clk) begin
+    bit hreq_fire;
+    bit fcpl_fire;
+    bit np_fire;
+    int credit;
+    int chosen;
+
+    cycle++;
+    stim.now = cycle;
+
+    // Monitors, with the values seen at this edge
+    hreq_fire = hreq_valid && hreq_ready;
+    fcpl_fire = fcpl_valid && fcpl_ready;
+    np_fire   = hreq_fire && host_is_np(hreq_hdr);
+    credit    = int'(hcpl_sb[11:8]);
+
+    if (!rst_n) ready_rise_cycle = -1;
+    else if (hreq_ready && ready_rise_cycle < 0) ready_rise_cycle = cycle;
+    if (hreq_fire) on_hreq();
+
+    if (freq_valid) begin
+      if (!freq_waiting) freq_offer = cycle;
+      freq_waiting = !freq_ready;
+      if (freq_ready) on_freq(freq_offer);
+    end else begin
+      freq_waiting = 1'b0;
+    end
+
+    if (fcpl_fire) on_fcpl();
+
+    if (hcpl_valid) begin
+      if (!hcpl_waiting) hcpl_offer = cycle;
+      hcpl_waiting = !hcpl_ready;
+      if (hcpl_ready) on_hcpl(hcpl_offer);
+    end else begin
+      hcpl_waiting = 1'b0;
+    end
+
+    // Host requests; a non-posted request starts only within np_credit
+    if (!hreq_valid || hreq_fire) begin
+      hreq_valid <= 1'b0;
+      chosen = -1;
+      if (stim.host_queue.size() > 0 && chance(host_pct)) begin
+        foreach (stim.host_queue[i]) begin
+          if (!host_is_np(stim.host_queue[i].hdr) || credit > int'(np_fire) || !credit_rule) begin
+            chosen = i;
+            break;
+          end
+        end
+      end
+      if (chosen >= 0) begin
+        hreq_valid <= 1'b1;
+        hreq_hdr   <= stim.host_queue[chosen].hdr;
+        hreq_sb    <= stim.host_queue[chosen].sb;
+        stim.host_queue.delete(chosen);
+      end
+    end
+
+    // Fabric completions
+    if (!fcpl_valid || fcpl_fire) begin
+      fcpl_valid <= 1'b0;
+      if (stim.fabric_queue.size() > 0 && stim.fabric_queue[0].due <= cycle &&
+          chance(fcpl_pct)) begin
+        fcpl_valid <= 1'b1;
+        fcpl_hdr   <= stim.fabric_queue[0].hdr;
+        fcpl_sb    <= stim.fabric_queue[0].sb;
+        void'(stim.fabric_queue.pop_front());
+      end
+    end
+
+    // Output back-pressure
+    freq_ready <= chance(freq_ready_pct);
+    hcpl_ready <= chance(hcpl_ready_pct);
+
+    idle_cycles = bench_idle() ? idle_cycles + 1 : 0;
+
+    if (toggle_watch) begin
+      toggled[0] |= previous[0] ^ {hreq_sb, hreq_hdr};
+      toggled[1] |= previous[1] ^ {freq_sb, freq_hdr};
+      toggled[2] |= previous[2] ^ {fcpl_sb, fcpl_hdr};
+      toggled[3] |= previous[3] ^ {hcpl_sb, hcpl_hdr};
+    end
+    previous[0] = {hreq_sb, hreq_hdr};
+    previous[1] = {freq_sb, freq_hdr};
+    previous[2] = {fcpl_sb, fcpl_hdr};
+    previous[3] = {hcpl_sb, hcpl_hdr};
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port master
+  // --------------------------------------------------------------------------
+  // Accesses are queued and carried out by one process, so that the many call
+  // sites stay small after Verilator inlines them
+  typedef struct {
+    bit          write;
+    logic [15:0] offset;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit          check;
+    bit          update_model;
+  } reg_op_t;
+
+  reg_op_t     reg_ops [$];
+  int          reg_ops_issued = 0;
+  int          reg_ops_done   = 0;
+  logic [31:0] reg_last_read;
+  bit          reg_last_done;
+  int          reg_last_cycles;
+
+  function automatic void reg_push(bit write, logic [15:0] offset, logic [31:0] data,
+                                   bit check, logic [31:0] mask, bit update_model);
+    reg_ops.push_back('{write: write, offset: offset, data: data, mask: mask, check: check,
+                        update_model: update_model});
+    reg_ops_issued++;
+  endfunction
+
+  function automatic void reg_finish(reg_op_t op, bit done, logic [31:0] read_data);
+    logic [31:0] expected;
+
+    reg_last_read = read_data;
+    reg_last_done = done;
+    if (done && op.write && op.update_model) model.reg_write(op.offset, op.data);
+    if (op.check) begin
+      expected = model.reg_read(op.offset);
+      if (!done) begin
+        fail($sformatf("read of 0x%03h abandoned", op.offset));
+      end else if ((read_data & op.mask) != (expected & op.mask)) begin
+        fail($sformatf("register 0x%03h reads %h, expected %h (mask %h)", op.offset,
+                       read_data, expected, op.mask));
+      end
+    end
+    reg_ops_done++;
+  endfunction
+
+  // Driven and sampled on the falling edge, away from the port's own flops
+  initial begin : register_master
+    reg_op_t     op;
+    logic [31:0] read_data;
+    bit          done;
+    int          waited;
+
+    forever begin
+      wait (reg_ops.size() > 0);
+      op        = reg_ops.pop_front();
+      read_data = '0;
+      done      = 1'b0;
+      waited    = 0;
+
+      @(negedge reg_clk);
+      reg_we    = op.write;
+      reg_addr  = op.offset;
+      reg_wdata = op.data;
+      reg_req   = 1'b1;
+
+      forever begin
+        @(negedge reg_clk);
+        reg_last_cycles = waited + 1;
+        if (!reg_rst_n) break;
+        if (reg_ack) begin
+          read_data = reg_rdata;
+          done      = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("no reg_ack for access to 0x%03h", op.offset));
+          break;
+        end
+      end
+      reg_req = 1'b0;
+
+      if (done) begin
+        waited = 0;
+        while (reg_ack && reg_rst_n && waited <= REG_TIMEOUT) begin
+          @(negedge reg_clk);
+          waited++;
+        end
+        if (waited > REG_TIMEOUT) fail("reg_ack stays high after the access");
+      end
+      reg_finish(op, done, read_data);
+    end
+  end
+
+  task automatic reg_sync();
+    wait (reg_ops_done >= reg_ops_issued);
+  endtask
+
+  task automatic reg_write(input logic [15:0] offset, input logic [31:0] data);
+    reg_push(1'b1, offset, data, 1'b0, '0, 1'b1);
+    reg_sync();
+  endtask
+
+  task automatic reg_read(input logic [15:0] offset, output logic [31:0] data);
+    reg_push(1'b0, offset, 32'h0, 1'b0, '0, 1'b0);
+    reg_sync();
+    data = reg_last_read;
+    if (!reg_last_done) fail($sformatf("read of 0x%03h abandoned", offset));
+  endtask
+
+  task automatic reg_check(input logic [15:0] offset, input logic [31:0] mask = '1);
+    reg_push(1'b0, offset, 32'h0, 1'b1, mask, 1'b0);
+    reg_sync();
+  endtask
+
+  task automatic check_counters();
+    for (int offset = int'(REG_DROP_COUNT); offset <= int'(REG_MSE_COUNT); offset += 4) begin
+      reg_push(1'b0, 16'(offset), 32'h0, 1'b1, '1, 1'b0);
+    end
+    reg_sync();
+  endtask
+
+  task automatic select_window(int vh, int vdsp);
+    reg_write(REG_WIN_SEL, {20'h0, 4'(vdsp), 2'b00, 6'(vh)});
+  endtask
+
+  task automatic check_busmap(int bus);
+    reg_push(1'b1, REG_BUSMAP_SEL, 32'(bus), 1'b0, '0, 1'b1);
+    reg_push(1'b0, REG_BUSMAP_DATA, 32'h0, 1'b1, '1, 1'b0);
+    reg_sync();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequencing helpers
+  // --------------------------------------------------------------------------
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit bench_idle();
+    return stim.host_queue.size() == 0 && !hreq_valid && expect_posted.size() == 0 &&
+           expect_np.size() == 0 && expect_built.size() == 0 && expect_fabric.size() == 0 &&
+           stim.fabric_queue.size() == 0 && !fcpl_valid && !freq_valid && !hcpl_valid;
+  endfunction
+
+  function automatic void report_not_idle(int limit);
+    string summary;
+
+    summary = $sformatf("not idle after %0d cycles: host %0d posted %0d np %0d", limit,
+                        stim.host_queue.size(), expect_posted.size(), expect_np.size());
+    fail({summary, $sformatf(" built %0d fabric %0d queued %0d", expect_built.size(),
+                             expect_fabric.size(), stim.fabric_queue.size())});
+  endfunction
+
+  task automatic wait_idle(int limit = 200000);
+    longint deadline = cycle + longint'(limit);
+
+    idle_cycles = 0;
+    wait (idle_cycles >= IDLE_QUIET_CYCLES || cycle > deadline);
+    if (idle_cycles < IDLE_QUIET_CYCLES) report_not_idle(limit);
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited = 0;
+    while (stim.host_queue.size() > 0 || hreq_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d host requests not taken after %0d cycles", stim.host_queue.size(),
+                       limit));
+        return;
+      end
+    end
+  endtask
+
+
+  function automatic void flush_scoreboard();
+    expect_posted.delete();
+    expect_np.delete();
+    expect_built.delete();
+    expect_fabric.delete();
+    stim.fabric_queue.delete();
+    held_requests.delete();
+  endfunction
+
+  function automatic void queue_completion(logic [9:0] tag, bit last);
+    stim.fabric_queue.push_back('{hdr: fabric_completion(tag, 16'(random32()), 1'b1),
+                                  sb: fabric_sideband(last), due: cycle});
+  endfunction
+
+  // Completions for every held request; the last part of each frees its tag
+  task automatic release_held(int parts = 1, int count = -1);
+    int released = 0;
+
+    while (held_requests.size() > 0 && (count < 0 || released < count)) begin
+      held_request_t held = held_requests.pop_front();
+      bit            read = classify(held.request) == CLASS_MEM_READ || !held.request[30];
+      for (int i = 0; i < parts; i++) begin
+        stim.fabric_queue.push_back('{hdr: fabric_completion(held.tag, 16'(random32()), read),
+                                      sb: fabric_sideband(i == parts - 1), due: cycle});
+      end
+      released++;
+    end
+  endtask
+
+  task automatic setup_topology();
+    stim.phys_bus_pool.delete();
+
+    for (int k = 0; k < 4; k++) begin
+      stim.usp_bus[k] = 8'(1 + k);
+      for (int d = 0; d < NUM_VDSP; d++) begin
+        select_window(vh_of(k), d);
+        reg_write(REG_WIN_PORT, {8'h0, topo_phys_count(d), topo_phys_base(k, d), 3'b000,
+                                 topo_present(k, d), 4'((d + 3 * k) % 16)});
+        for (int i = 0; i < topo_phys_count(d); i++) begin
+          stim.phys_bus_pool.push_back(topo_phys_base(k, d) + 8'(i));
+        end
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      cfg_write(vh_of(k), 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, usp_of(k), 8'h00});
+      for (int d = 0; d < NUM_VDSP; d++) begin
+        if (!topo_present(k, d)) continue;
+        bridge_write(k, d, 1, {29'h0, 1'b1, topo_mse(k, d), 1'b0});
+        bridge_write(k, d, 6, {8'h00, topo_subordinate(k, d), topo_secondary(d), usp_of(k)});
+        bridge_write(k, d, 8, {topo_mem_limit(k, d), 4'h0, topo_mem_base(d), 4'h0});
+        bridge_write(k, d, 9, {12'hFFF, 4'h1, 12'h000, 4'h1});
+        bridge_write(k, d, 10, {16'h0, topo_pref_upper(d)});
+        bridge_write(k, d, 11, {16'h0, topo_pref_upper(d)});
+      end
+    end
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bring-up
+  // --------------------------------------------------------------------------
+  task automatic wait_ready(int limit);
+    int waited = 0;
+    while (!hreq_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("hreq_ready did not rise after the sweep");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tags_issued(int limit);
+    logic [31:0] status;
+    int          polls = 0;
+
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (polls * 60 > limit) begin
+        fail("STATUS[1] never set");
+        return;
+      end
+    end while (!status[1]);
+  endtask
+
+  task automatic bring_up(bit tags_at_once = 1'b1);
+    logic [31:0] id;
+
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(16);
+    #(pick(1, 800) * 1ps);
+    reg_rst_n = 1'b1;
+    #(pick(1, 800) * 1ps);
+    rst_n = 1'b1;
+    model.reset_core();
+    flush_scoreboard();
+
+    wait_ready(SWEEP_CYCLES + 200);
+    reg_read(REG_ID, id);
+    if (id[31:8] != 24'h5648_08 || !(id[7:0] inside {8'h0A, 8'h0B})) begin
+      fail($sformatf("ID reads %h", id));
+    end
+    model.set_revision(id[7:0]);
+    note($sformatf("ID %h", id));
+    reg_check(REG_STATUS, 32'h1);
+    reg_check(REG_CPL_TIMEOUT);
+
+    if (tags_at_once) begin
+      reg_write(REG_CPL_TIMEOUT, 32'h0);
+      wait_tags_issued(80000);
+    end
+    reg_write(REG_PHYS_RID, random32());
+    reg_write(REG_BRIDGE_ID, random32());
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: workload and figures
+  // --------------------------------------------------------------------------
+  function automatic longint counter_value(int which);
+    case (which)
+      0:       return freq_count;
+      1:       return hcpl_count;
+      default: return built_count;
+    endcase
+  endfunction
+
+  task automatic measure_rate(input int which, input longint total, input longint skip,
+                              output real rate);
+    longint start_count;
+    longint start_cycle;
+    longint stop_count;
+    longint stop_cycle;
+    int     waited = 0;
+
+    while (counter_value(which) < skip && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    start_count = counter_value(which);
+    start_cycle = cycle;
+    while (counter_value(which) < total - skip && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    stop_count = counter_value(which);
+    stop_cycle = cycle;
+    if (stop_cycle == start_cycle || waited >= 100000) begin
+      fail("rate measurement did not complete");
+      rate = 0.0;
+      return;
+    end
+    rate = real'(stop_count - start_count) / real'(stop_cycle - start_cycle);
+  endtask
+
+  task automatic test_workload();
+    real    req_rate;
+    real    cpl_rate;
+    real    cfg_rate;
+    longint base;
+
+    bring_up();
+    setup_topology();
+    foreach (toggled[i]) toggled[i] = '0;
+    toggle_watch = 1'b1;
+
+    // Sustained memory traffic with completions flowing back
+    respond_min   = 24;
+    respond_max   = 96;
+    respond_split = 2;
+    base = freq_count;
+    send_memory(4000, 40);
+    measure_rate(0, base + 3800, base + 400, req_rate);
+    wait_idle();
+
+    // Sustained completions: hold 900 reads, then four completions each
+    auto_respond = 1'b0;
+    send_memory(900, 100);
+    wait_idle();
+    if (held_requests.size() != 900) fail($sformatf("%0d reads held", held_requests.size()));
+    base = hcpl_count;
+    release_held(4);
+    measure_rate(1, base + 3600, base + 300, cpl_rate);
+    wait_idle();
+    auto_respond = 1'b1;
+
+    // Trapped configuration accesses back to back
+    base = built_count;
+    repeat (480) send_trap_access(pick(0, 3));
+    measure_rate(2, base + 480, base + 40, cfg_rate);
+    wait_idle();
+
+    // Isolated requests and completions, some right behind a window change
+    latency_phase = 1'b1;
+    respond_min   = 40;
+    respond_max   = 40;
+    respond_split = 1;
+    for (int i = 0; i < 120; i++) begin
+      int k = pick(0, 3);
+      int d = pick(0, 5);
+      if (i % 4 == 3) begin
+        logic [11:0] new_base = 12'(12'hA00 + 16 * (i / 4));
+        bridge_write(k, d, 8, {new_base + 12'hF, 4'h0, new_base, 4'h0});
+        send(mem_request(chance(50), {32'h0, new_base + 12'(pick(0, 15)), 20'(random32())}),
+             vh_of(k));
+        wait_idle();
+        bridge_write(k, d, 8, {topo_mem_limit(k, d), 4'h0, topo_mem_base(d), 4'h0});
+      end else begin
+        send(mem_request(chance(50), routed_address(k, d)), vh_of(k));
+      end
+      wait_idle();
+    end
+    latency_phase = 1'b0;
+
+    // Every request class, for the switching activity
+    respond_min   = 16;
+    respond_max   = 64;
+    respond_split = 2;
+    send_mixed(2000);
+    wait_idle();
+    toggle_watch  = 1'b0;
+    note($sformatf("stream bits that never toggled: hreq %0d, freq %0d, fcpl %0d, hcpl %0d of 152",
+                   152 - $countones(toggled[0]), 152 - $countones(toggled[1]),
+                   152 - $countones(toggled[2]), 152 - $countones(toggled[3])));
+    if (req_latency_count < 100 || cpl_latency_count < 40) begin
+      fail($sformatf("only %0d request and %0d completion latencies measured",
+                     req_latency_count, cpl_latency_count));
+    end
+
+    check_counters();
+
+    $display("FIGURE req_per_cycle %0.4f", req_rate);
+    $display("FIGURE cpl_per_cycle %0.4f", cpl_rate);
+    $display("FIGURE cfg_per_cycle %0.4f", cfg_rate);
+    $display("FIGURE req_latency_cycles %0d", req_latency_max);
+    $display("FIGURE cpl_latency_cycles %0d", cpl_latency_max);
+    if (req_rate < 0.99) fail($sformatf("req_per_cycle %0.4f below 0.99", req_rate));
+    if (cpl_rate < 0.99) fail($sformatf("cpl_per_cycle %0.4f below 0.99", cpl_rate));
+    if (cfg_rate < 0.2475) fail($sformatf("cfg_per_cycle %0.4f below 0.2475", cfg_rate));
+    if (req_latency_max > 6) fail($sformatf("request latency %0d above 6", req_latency_max));
+    if (cpl_latency_max > 5) fail($sformatf("completion latency %0d above 5", cpl_latency_max));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: rst_n alone in mid-traffic, with a register write racing it
+  // --------------------------------------------------------------------------
+  task automatic test_reset_core();
+    logic [31:0] racing_value = random32();
+    logic [31:0] status;
+    longint      release_cycle;
+    longint      posted_before;
+
+    bring_up();
+    setup_topology();
+
+    send_mixed(3000);
+    wait_cycles(1500);
+    if (hreq_count < 500) fail("too little traffic before the reset");
+
+    // Register write in flight when rst_n falls; it must land after the sweep.
+    // ECC_INJECT_DATA is used because it may also land just before the reset,
+    // and it has no effect on the traffic.
+    reg_push(1'b1, REG_ECC_INJECT_DATA, racing_value, 1'b0, '0, 1'b1);
+    repeat (3) @(posedge reg_clk);
+    #(pick(1, 800) * 1ps);
+    rst_n = 1'b0;
+    stim.host_queue.delete();
+    wait_cycles(24);
+
+    // First accesses, offered while the ports are still closed
+    flush_scoreboard();
+    model.reset_core();
+    cfg_read(vh_of(0), 1'b0, 8'h00, 0, 0);
+    send(mem_request(1'b1, {32'h0, random32()}), vh_of(1));
+    cfg_read(vh_of(2), 1'b0, 8'h00, 0, 6);
+    queue_completion(10'(random32()), 1'b1);
+    first_hreq_cycle = -1;
+
+    #(pick(1, 800) * 1ps);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_ready(SWEEP_CYCLES + 200);
+    wait_cycles(4);
+    if (first_hreq_cycle != ready_rise_cycle) begin
+      fail($sformatf("first request taken at %0d, hreq_ready rose at %0d", first_hreq_cycle,
+                     ready_rise_cycle));
+    end
+    note($sformatf("hreq_ready rose %0d cycles after rst_n, first request taken at %0d",
+                   ready_rise_cycle - release_cycle, first_hreq_cycle - release_cycle));
+    reg_sync();
+    wait_idle();
+
+    reg_check(REG_ECC_INJECT_DATA);
+    reg_check(REG_PHYS_RID);
+    reg_check(REG_CPL_TIMEOUT);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'b01) fail($sformatf("STATUS %h in the quiet time, expected 1", status));
+    check_counters();
+
+    // Quiet time: non-posted requests wait, posted ones pass
+    setup_topology();
+    posted_before = posted_out;
+    send_memory(6, 100);
+    send_memory(40, 0);
+    wait_sent(3000);
+    wait_cycles(100);
+    if (expect_np.size() != 6) fail($sformatf("%0d reads waiting, expected 6", expect_np.size()));
+    if (int'(hcpl_sb[11:8]) != 2) fail($sformatf("np_credit %0d, expected 2", hcpl_sb[11:8]));
+    if (posted_out - posted_before != 40) fail("posted writes held behind waiting reads");
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    wait_tags_issued(80000);
+    wait_idle(90000);
+    if (int'(hcpl_sb[11:8]) != 8) fail($sformatf("np_credit %0d when idle", hcpl_sb[11:8]));
+
+    send_mixed(1000);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: reg_rst_n alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic reset_register_port(bit during_write, logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] old_value = model.ecc_inject_data;
+    longint      hreq_before;
+
+    reg_push(during_write, REG_ECC_INJECT_DATA, value, 1'b0, '0, 1'b0);
+    repeat (pick(2, 8)) @(posedge reg_clk);
+    #(pick(1, 3000) * 1ps);
+    reg_rst_n = 1'b0;
+    hreq_before = hreq_count;
+    repeat (12) @(posedge reg_clk);
+    if (reg_ack) fail("reg_ack high during reg_rst_n");
+    if (hreq_count == hreq_before) fail("core traffic stopped during reg_rst_n");
+    reg_sync();
+    #(pick(1, 3000) * 1ps);
+    reg_rst_n = 1'b1;
+
+    // First access in the first cycle after the reset
+    reg_check(REG_ID);
+    reg_read(REG_ECC_INJECT_DATA, data);
+    if (data != old_value && !(during_write && data == value)) begin
+      fail($sformatf("ECC_INJECT_DATA reads %h after an abandoned access", data));
+    end
+    model.ecc_inject_data = data;
+    reg_check(REG_PHYS_RID);
+    reg_check(REG_CPL_TIMEOUT);
+  endtask
+
+  task automatic test_reset_reg();
+    bring_up();
+    setup_topology();
+
+    send_mixed(6000);
+    wait_cycles(500);
+    reset_register_port(1'b1, random32());
+    reset_register_port(1'b0, 32'h0);
+    reset_register_port(1'b1, random32());
+    wait_idle();
+
+    select_window(vh_of(1), 3);
+    reg_check(REG_WIN_PORT);
+    reg_check(REG_WIN_BUS);
+    send_mixed(500);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: long back-pressure on each output
+  // --------------------------------------------------------------------------
+  task automatic test_backpressure();
+    longint freq_before;
+    longint hcpl_before;
+    bit     hreq_blocked;
+    bit     fcpl_blocked;
+
+    bring_up();
+    setup_topology();
+    send_stray_completions(4);
+
+    // freq held low
+    send_mixed(3000);
+    wait_cycles(300);
+    freq_ready_pct = 0;
+    wait_cycles(2);
+    freq_before  = freq_count;
+    hreq_blocked = 1'b0;
+    repeat (600) begin
+      @(posedge clk);
+      if (!hreq_ready) hreq_blocked = 1'b1;
+    end
+    if (freq_count != freq_before) fail("freq transfer while freq_ready low");
+    if (!hreq_blocked) fail("hreq never stalled behind freq");
+    freq_ready_pct = 100;
+
+    // hcpl held low
+    wait_cycles(300);
+    hcpl_ready_pct = 0;
+    wait_cycles(2);
+    hcpl_before  = hcpl_count;
+    fcpl_blocked = 1'b0;
+    repeat (600) begin
+      @(posedge clk);
+      if (!fcpl_ready && fcpl_valid) fcpl_blocked = 1'b1;
+      if (int'(hcpl_sb[11:8]) > 8) fail("np_credit out of range");
+    end
+    if (hcpl_count != hcpl_before) fail("hcpl transfer while hcpl_ready low");
+    if (!fcpl_blocked) fail("fcpl never stalled behind hcpl");
+    hcpl_ready_pct = 100;
+
+    // Both held low, then random
+    wait_cycles(200);
+    freq_ready_pct = 0;
+    hcpl_ready_pct = 0;
+    wait_cycles(400);
+    freq_ready_pct = 30;
+    hcpl_ready_pct = 30;
+    wait_cycles(3000);
+    freq_ready_pct = 100;
+    hcpl_ready_pct = 100;
+    wait_idle();
+
+    send_mixed(2000);
+    freq_ready_pct = 70;
+    hcpl_ready_pct = 50;
+    wait_cycles(1500);
+    freq_ready_pct = 100;
+    hcpl_ready_pct = 100;
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: SEC-DED errors injected into the shadow
+  // --------------------------------------------------------------------------
+  task automatic arm_injection(logic [31:0] data_flips, logic [6:0] check_flips);
+    reg_write(REG_ECC_INJECT_DATA, data_flips);
+    reg_write(REG_ECC_INJECT_CTRL, {23'h0, 1'b1, 1'b0, check_flips});
+    reg_check(REG_ECC_INJECT_CTRL);
+  endtask
+
+  task automatic trap_step(int k, int d, bit write, int dw, logic [31:0] data = '0,
+                           logic [3:0] byte_enable = 4'hF);
+    if (write) bridge_write(k, d, dw, data, byte_enable);
+    else bridge_read(k, d, dw);
+    wait_idle();
+  endtask
+
+  task automatic test_ecc();
+    bring_up();
+    setup_topology();
+
+    // Single data-bit error: corrected on every read, never rewritten
+    arm_injection(32'h0000_0020, 7'h00);
+    trap_step(0, 1, 1'b1, 15, 32'h0000_0012);
+    reg_check(REG_ECC_INJECT_CTRL);
+    trap_step(0, 1, 1'b0, 15);
+    trap_step(0, 1, 1'b0, 15);
+    reg_check(REG_ECC_CORR_COUNT);
+
+    // Single check-bit error
+    arm_injection(32'h0, 7'h08);
+    trap_step(0, 2, 1'b1, 3, 32'h0000_00A5);
+    trap_step(0, 2, 1'b0, 3);
+    reg_check(REG_ECC_CORR_COUNT);
+
+    // Double error: reads and partial writes fail, a full write repairs
+    arm_injection(32'h0000_0003, 7'h00);
+    trap_step(1, 4, 1'b1, 15, 32'h0000_0034);
+    trap_step(1, 4, 1'b0, 15);
+    trap_step(1, 4, 1'b1, 15, 32'h0000_0077, 4'b0001);
+    trap_step(1, 4, 1'b0, 15);
+    reg_check(REG_ECC_UNCORR_COUNT);
+    trap_step(1, 4, 1'b1, 15, 32'h0000_0056);
+    trap_step(1, 4, 1'b0, 15);
+
+    // One data bit and one check bit
+    arm_injection(32'h8000_0000, 7'h40);
+    trap_step(2, 0, 1'b1, 15, 32'h0000_00C3);
+    trap_step(2, 0, 1'b0, 15);
+    trap_step(2, 0, 1'b1, 15, 32'h0000_003C);
+    trap_step(2, 0, 1'b0, 15);
+
+    // Partial write over a corrected word merges the corrected data
+    arm_injection(32'h0001_0000, 7'h00);
+    trap_step(3, 5, 1'b1, 3, 32'h0000_005A);
+    trap_step(3, 5, 1'b1, 3, 32'h1234_56C3, 4'b0001);
+    trap_step(3, 5, 1'b0, 3);
+    trap_step(3, 5, 1'b0, 3);
+
+    // Uncorrectable window word: the partial write changes no window
+    arm_injection(32'h0000_0000, 7'h11);
+    trap_step(0, 3, 1'b1, 8, {topo_mem_limit(0, 3), 4'h0, topo_mem_base(3), 4'h0});
+    trap_step(0, 3, 1'b1, 8, {12'hC0F, 4'h0, 12'hC00, 4'h0}, 4'b0011);
+    send(mem_request(1'b1, {32'h0, topo_mem_base(3), 20'h12345}), vh_of(0));
+    send(mem_request(1'b0, {32'h0, 12'hC00, 20'h00100}), vh_of(0));
+    wait_idle();
+    trap_step(0, 3, 1'b1, 8, {12'hC0F, 4'h0, 12'hC00, 4'h0});
+    send(mem_request(1'b1, {32'h0, topo_mem_base(3), 20'h12345}), vh_of(0));
+    send(mem_request(1'b0, {32'h0, 12'hC00, 20'h00100}), vh_of(0));
+    wait_idle();
+
+    // Bridge 0 shadow
+    arm_injection(32'h0000_0100, 7'h00);
+    cfg_write(vh_of(2), 1'b0, 8'h00, 0, 15, 32'h0000_0099);
+    cfg_read(vh_of(2), 1'b0, 8'h00, 0, 15);
+    wait_idle();
+
+    reg_check(REG_ECC_INJECT_CTRL);
+    check_counters();
+
+    send_mixed(1000);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: unexpected completions, Unsupported Requests and the tag timeout
+  // --------------------------------------------------------------------------
+  task automatic test_errors();
+    held_request_t timed_out [$];
+    longint        sent_cycle;
+
+    bring_up();
+    setup_topology();
+
+    // Completions for free tags
+    send_stray_completions(24);
+    wait_idle();
+    reg_check(REG_CPL_DROP_COUNT);
+
+    // Requests that hit nothing
+    repeat (20) send(mem_request(1'b0, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
+    repeat (20) send(mem_request(1'b1, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
+    repeat (10) send(mem_request(1'b0, {16'h0001, 16'h0010, random32()}), vh_of(pick(0, 3)));
+    repeat (10) send(mem_request(1'b0, routed_address(0, 2)), 20);
+    send(mem_request(1'b0, routed_address(2, 6)), vh_of(2));
+    send(mem_request(1'b0, routed_address(2, 7)), vh_of(2));
+    cfg_read(vh_of(0), 1'b0, 8'h00, 3, 0);
+    send(cfg_request(1'b0, 1'b1, 8'h00, 5'd0, 3'd2, 10'd15, 4'hF, 32'h1), vh_of(1));
+    send(cfg_request(1'b1, 1'b0, usp_of(0), 5'd2, 3'd1, 10'd0, 4'hF, 32'h0), vh_of(0));
+    cfg_read(vh_of(0), 1'b1, usp_of(0), 9, 0);
+    cfg_read(vh_of(2), 1'b1, usp_of(2), 6, 0);
+    cfg_read(vh_of(2), 1'b1, usp_of(2), 7, 4);
+    cfg_read(vh_of(1), 1'b1, topo_secondary(5) + 8'd4, 0, 0);
+    cfg_read(vh_of(1), 1'b1, topo_secondary(5) + 8'd5, 0, 0);
+    cfg_read(vh_of(0), 1'b1, topo_secondary(2) + 8'd3, 0, 0);
+    cfg_read(vh_of(0), 1'b1, 8'hF0, 0, 0);
+    cfg_read(20, 1'b1, 8'h00, 0, 0);
+    cfg_read(20, 1'b1, 8'h10, 0, 0);
+    send({random32(), random32(), random32(), 3'b000, 5'b00010, 24'(random32())}, vh_of(0));
+    send({random32(), random32(), random32(), 3'b010, 5'b00010, 24'(random32())}, vh_of(0));
+    send({random32(), random32(), random32(), 3'b100, 5'b00000, 24'(random32())}, vh_of(3));
+    send({random32(), random32(), random32(), 3'b010, 5'b01010, 24'(random32())}, vh_of(3));
+    send({random32(), random32(), random32(), 3'b000, 5'b01011, 24'(random32())}, vh_of(3));
+    send(message(3'b000, random32(), random32()), vh_of(1));
+    send(message(3'b100, random32(), random32()), vh_of(1));
+    send(message(ROUTE_BROADCAST, random32(), random32()), 20);
+    send(message(ROUTE_ID, {8'hE0, 24'h0}, random32()), vh_of(1));
+    send(message(ROUTE_ADDRESS, 32'h0, {12'h700, 20'h0}), vh_of(1));
+    wait_idle();
+    check_counters();
+
+    // Timeout of one tick: no tag may go before 1,024 cycles, every tag is
+    // gone 2 x 1,024 + 512 cycles after its allocation
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    auto_respond = 1'b0;
+    sent_cycle   = cycle;
+    send_memory(40, 100);
+    wait_idle(2000);
+    if (held_requests.size() != 40) fail($sformatf("%0d reads forwarded", held_requests.size()));
+    release_held(1, 10);
+    for (int i = 0; i < 5; i++) queue_completion(held_requests[i].tag, 1'b0);
+    wait_idle(700);
+    reg_check(REG_TIMEOUT_COUNT);
+    wait (cycle >= sent_cycle + 950);
+    for (int i = 5; i < 10; i++) queue_completion(held_requests[i].tag, 1'b0);
+    wait_idle(100);
+
+    wait (cycle >= last_np_cycle + 2 * 1024 + 512 + 8);
+    timed_out = held_requests;
+    held_requests.delete();
+    foreach (timed_out[i]) model.timeout_tag(timed_out[i].tag);
+    reg_check(REG_TIMEOUT_COUNT);
+
+    // Late completions are dropped
+    foreach (timed_out[i]) begin
+      if (i % 2 == 0) queue_completion(timed_out[i].tag, chance(50));
+    end
+    wait_idle();
+    reg_check(REG_CPL_DROP_COUNT);
+    reg_write(REG_TIMEOUT_COUNT, 32'h0);
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    auto_respond = 1'b1;
+
+    send_mixed(1500);
+    wait_idle();
+    check_counters();
+
+    // DROP_COUNT stops at 0xFFFF and clears on a write
+    repeat (66000) send(mem_request(1'b1, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
+    wait_idle();
+    reg_check(REG_DROP_COUNT);
+    reg_write(REG_DROP_COUNT, 32'h1234);
+    reg_check(REG_DROP_COUNT);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: posted requests pass reads that wait for a tag
+  // --------------------------------------------------------------------------
+  task automatic test_ordering();
+    longint posted_before;
+    longint np_before;
+
+    bring_up();
+    setup_topology();
+
+    // Take every tag
+    auto_respond = 1'b0;
+    send_memory(1024, 100);
+    wait_idle(20000);
+    if (model.tags_in_use() != 1024) fail($sformatf("%0d tags in use", model.tags_in_use()));
+
+    // Five reads wait for tags; a trapped read behind them needs no tag
+    send_memory(5, 100);
+    bridge_read(1, 2, 8);
+    wait_cycles(200);
+    if (expect_np.size() != 5 || expect_built.size() != 0) begin
+      fail($sformatf("%0d reads and %0d trap accesses waiting", expect_np.size(),
+                     expect_built.size()));
+    end
+    if (int'(hcpl_sb[11:8]) != 3) fail($sformatf("np_credit %0d, expected 3", hcpl_sb[11:8]));
+
+    // Posted requests and messages pass
+    posted_before = posted_out;
+    send_memory(60, 0);
+    repeat (4) send(message(ROUTE_BROADCAST, random32(), random32()), vh_of(pick(0, 3)));
+    repeat (4) send(message(ROUTE_ID, {topo_secondary(1), 24'(random32())}, random32()),
+                    vh_of(0));
+    wait_cycles(300);
+    if (expect_posted.size() != 0) fail("posted requests held behind waiting reads");
+    if (posted_out - posted_before < 60) fail("posted requests missing");
+
+    // Three tags back: the first three reads leave, in order, the rest waits
+    np_before = np_out;
+    release_held(1, 3);
+    wait_cycles(200);
+    if (np_out - np_before != 3) fail($sformatf("%0d reads left after three tags freed",
+                                                np_out - np_before));
+    if (int'(hcpl_sb[11:8]) != 6) fail($sformatf("np_credit %0d, expected 6", hcpl_sb[11:8]));
+
+    auto_respond = 1'b1;
+    release_held(2);
+    wait_idle();
+    if (int'(hcpl_sb[11:8]) != 8) fail($sformatf("np_credit %0d when idle", hcpl_sb[11:8]));
+
+    // Tags exhausted again under mixed traffic
+    auto_respond = 1'b0;
+    send_memory(1020, 100);
+    send_mixed(400);
+    wait_cycles(3000);
+    auto_respond = 1'b1;
+    release_held(2);
+    wait_idle();
+
+    // A host that ignores np_credit stalls hreq until a tag comes back
+    auto_respond = 1'b0;
+    send_memory(1024, 100);
+    wait_idle(20000);
+    credit_rule = 1'b0;
+    send_memory(12, 100);
+    send_memory(20, 0);
+    wait_cycles(300);
+    if (int'(hcpl_sb[11:8]) != 0) fail($sformatf("np_credit %0d with the queue full",
+                                                 hcpl_sb[11:8]));
+    if (hreq_ready) fail("hreq still open with the non-posted queue full");
+    note($sformatf("%0d requests held at the host with the queue full", stim.host_queue.size()));
+    credit_rule  = 1'b1;
+    auto_respond = 1'b1;
+    release_held(1);
+    wait_idle();
+    if (int'(hcpl_sb[11:8]) != 8) fail($sformatf("np_credit %0d when idle", hcpl_sb[11:8]));
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: window changes, bus numbers, bus map and broadcast
+  // --------------------------------------------------------------------------
+  task automatic test_windows();
+    logic [7:0] new_secondary;
+
+    bring_up();
+    setup_topology();
+
+    // A request right behind a window-changing write uses the new window
+    for (int i = 0; i < 24; i++) begin
+      int          k        = pick(0, 3);
+      int          d        = pick(0, 5);
+      logic [11:0] new_base = 12'(12'hB00 + 16 * i);
+      bridge_write(k, d, 8, {new_base + 12'h7, 4'h0, new_base, 4'h0});
+      send(mem_request(chance(50), {32'h0, new_base + 12'(pick(0, 7)), 20'(random32())}),
+           vh_of(k));
+      send(mem_request(1'b0, {32'h0, topo_mem_base(d), 20'(random32())}), vh_of(k));
+      if (i % 3 == 0) begin
+        bridge_write(k, d, 8, {topo_mem_limit(k, d), 4'h0, topo_mem_base(d), 4'h0}, 4'b1100);
+        send(mem_request(1'b1, {32'h0, new_base, 20'(random32())}), vh_of(k));
+      end
+      if (i % 4 == 1) begin
+        bridge_write(k, d, 1, 32'h0000_0004);
+        send(mem_request(1'b1, routed_address(k, d)), vh_of(k));
+        bridge_write(k, d, 1, 32'h0000_0006);
+        send(mem_request(1'b0, routed_address(k, d)), vh_of(k));
+      end
+      if (i % 4 == 2) begin
+        bridge_write(k, d, 11, {16'h0, 16'h0020});
+        send(mem_request(1'b0, {16'h0, topo_pref_upper(d) + 16'h8, random32()}), vh_of(k));
+        bridge_write(k, d, 11, {16'h0, topo_pref_upper(d)});
+        send(mem_request(1'b0, {16'h0, topo_pref_upper(d) + 16'h8, random32()}), vh_of(k));
+      end
+    end
+    wait_idle();
+
+    // Host write and register write to one window entry
+    for (int i = 0; i < 4; i++) begin
+      int k = i;
+      int d = 4;
+      select_window(vh_of(k), d);
+      reg_push(1'b1, REG_WIN_PORT, {8'h0, 8'd5, topo_phys_base(k, d), 3'b000, 1'b1, 4'(9 + i)},
+               1'b0, '0, 1'b1);
+      repeat (pick(0, 30)) @(posedge clk);
+      bridge_write(k, d, 6, {8'h00, topo_secondary(d) + 8'd2, topo_secondary(d) + 8'd1,
+                             usp_of(k)});
+      reg_sync();
+      wait_idle();
+      reg_check(REG_WIN_PORT);
+      reg_check(REG_WIN_BUS);
+      for (int bus = 0; bus < 6; bus++) check_busmap(int'(topo_phys_base(k, d)) + bus);
+      send(mem_request(1'b0, routed_address(k, d)), vh_of(k));
+      cfg_read(vh_of(k), 1'b1, topo_secondary(d) + 8'd1, 0, 0);
+      cfg_read(vh_of(k), 1'b1, topo_secondary(d) + 8'd2, 1, 4);
+      cfg_read(vh_of(k), 1'b1, topo_secondary(d) + 8'd3, 0, 0);
+      wait_idle();
+    end
+
+    // Renumbered buses: completions come back with the host's bus numbers
+    new_secondary = 8'h90;
+    bridge_write(0, 1, 6, {8'h00, new_secondary + 8'd7, new_secondary, usp_of(0)});
+    wait_idle();
+    select_window(vh_of(0), 1);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd2, topo_phys_base(0, 1), 3'b000, 1'b1, 4'h1});
+    for (int i = 0; i < 6; i++) check_busmap(int'(topo_phys_base(0, 1)) + i);
+    respond_split = 3;
+    repeat (200) send_memory(1, 100);
+    for (int i = 0; i < 8; i++) begin
+      cfg_read(vh_of(0), 1'b1, new_secondary + 8'(i), i, 0);
+      cfg_write(vh_of(0), 1'b1, new_secondary + 8'(i), i, 4, random32());
+    end
+    wait_idle();
+    select_window(vh_of(0), 1);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd4, topo_phys_base(0, 1), 3'b000, 1'b1, 4'h1});
+    repeat (100) send_memory(1, 100);
+    wait_idle();
+
+    // Broadcast, ID-routed and address-routed messages
+    for (int k = 0; k < 4; k++) begin
+      repeat (3) send(message(ROUTE_BROADCAST, random32(), random32()), vh_of(k));
+      for (int d = 0; d < NUM_VDSP; d++) begin
+        send(message(ROUTE_ID, {topo_secondary(d) + 8'(pick(0, 5)), 24'(random32())},
+                     random32()), vh_of(k));
+      end
+    end
+    send(message(ROUTE_BROADCAST, random32(), random32()), 33);
+    for (int i = 0; i < 40; i++) begin
+      int k = pick(0, 3);
+      send(random_message(k), vh_of(k));
+    end
+    wait_idle();
+
+    // Physical range removed and moved
+    select_window(vh_of(3), 6);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd4, topo_phys_base(3, 6), 3'b000, 1'b0, 4'h6});
+    for (int i = 0; i < 4; i++) check_busmap(int'(topo_phys_base(3, 6)) + i);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd6, 8'hE0, 3'b000, 1'b1, 4'h6});
+    for (int i = 0; i < 8; i++) check_busmap(32'hDF + i);
+    reg_check(REG_WIN_PORT);
+
+    // Selection beyond the last vDSP
+    reg_write(REG_WIN_SEL, {20'h0, 4'd9, 2'b00, 6'd5});
+    reg_check(REG_WIN_SEL);
+    reg_check(REG_WIN_PORT);
+    reg_check(REG_WIN_BUS);
+    reg_write(REG_WIN_PORT, 32'h00FF_FF1F);
+    reg_check(REG_WIN_PORT);
+
+    // Register file
+    reg_write(REG_PHYS_RID, random32());
+    reg_check(REG_PHYS_RID);
+    reg_write(REG_BRIDGE_ID, random32());
+    reg_check(REG_BRIDGE_ID);
+    reg_write(REG_ECC_INJECT_DATA, random32());
+    reg_check(REG_ECC_INJECT_DATA);
+    reg_write(REG_ECC_INJECT_DATA, 32'h0);
+    reg_check(REG_BUSMAP_SEL);
+    reg_check(16'h03C);
+    reg_check(16'h0FC);
+    reg_check(16'h10C);
+    reg_check(16'h300);
+    reg_check(16'hFFFC);
+    reg_check(16'h0003);
+    reg_check(16'h000E);
+
+    // Writes to read-only and unlisted offsets change nothing
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    reg_write(REG_WIN_BUS, 32'hFFFF_FFFF);
+    reg_write(REG_BUSMAP_DATA, 32'hFFFF_FFFF);
+    reg_write(16'h03C, 32'hFFFF_FFFF);
+    reg_check(REG_ID);
+    reg_check(REG_STATUS);
+    reg_check(REG_WIN_BUS);
+    reg_check(REG_BUSMAP_DATA);
+    reg_check(16'h03C);
+
+    send_mixed(1500);
+    wait_idle();
+    for (int bus = 0; bus < NUM_PHYS; bus++) check_busmap(bus);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: random mix under random back-pressure
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    int longest = 0;
+
+    bring_up();
+    setup_topology();
+    send_stray_completions(8);
+
+    for (int round = 0; round < 6; round++) begin
+      host_pct       = pick(50, 100);
+      fcpl_pct       = pick(50, 100);
+      freq_ready_pct = pick(40, 100);
+      hcpl_ready_pct = pick(40, 100);
+      respond_min    = pick(1, 20);
+      respond_max    = respond_min + pick(0, 200);
+      respond_split  = pick(1, 4);
+      send_mixed(2000);
+      if (round % 2 == 1) send_stray_completions(4);
+
+      // Window registers read while requests stream in
+      for (int i = 0; i < 4; i++) begin
+        select_window(vh_of(pick(0, 3)), pick(0, NUM_VDSP - 1));
+        reg_check(REG_WIN_PORT);
+        if (reg_last_cycles > longest) longest = reg_last_cycles;
+        reg_check(REG_WIN_BUS);
+        if (reg_last_cycles > longest) longest = reg_last_cycles;
+      end
+      wait_idle();
+    end
+    note($sformatf("longest window register access %0d reg_clk cycles", longest));
+    if (longest > 24) fail($sformatf("window register access took %0d reg_clk cycles", longest));
+    host_pct       = 100;
+    fcpl_pct       = 100;
+    freq_ready_pct = 100;
+    hcpl_ready_pct = 100;
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+  initial begin
+    int    period_ps;
+    string summary;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("BENCH FAIL: +period_ns missing");
+      $fatal(1);
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog=%d", watchdog));
+    void'($urandom(seed));
+
+    period_ps   = int'(period_ns * 1000.0);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps  = period_ps - clk_high_ps;
+    if (clk_high_ps < 1) begin
+      $display("BENCH FAIL: period_ns %f unusable", period_ns);
+      $fatal(1);
+    end
+    note($sformatf("test %s seed %0d clk period %0d ps", test_name, seed, period_ps));
+    clocks_run = 1'b1;
+
+    case (test_name)
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_reg":    test_reset_reg();
+      "backpressure": test_backpressure();
+      "ecc":          test_ecc();
+      "errors":       test_errors();
+      "ordering":     test_ordering();
+      "windows":      test_windows();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(20000);
+    note($sformatf("%0d requests in, %0d out; %0d completions in, %0d out (%0d built)",
+                   hreq_count, freq_count, fcpl_count, hcpl_count, built_count));
+    note($sformatf("cases:%s", model.event_summary()));
+    summary = $sformatf("counters: drop %0d ur %0d cpl_drop %0d timeout %0d",
+                        model.counters[CNT_DROP], model.counters[CNT_UR],
+                        model.counters[CNT_CPL_DROP], model.counters[CNT_TIMEOUT]);
+    note({summary, $sformatf(" ecc_corr %0d ecc_uncorr %0d mse %0d", model.counters[CNT_ECC_CORR],
+                             model.counters[CNT_ECC_UNCORR], model.counters[CNT_MSE])});
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures", failures);
+    end
+    clocks_run = 1'b0;
+  end
+
+  initial begin
+    wait (clocks_run);
+    wait_cycles(watchdog);
+    fail($sformatf("watchdog expired after %0d cycles in test %s", watchdog, test_name));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
