@@ -44,6 +44,9 @@ module vhe_busmap_seq
   logic [7:0]  new_base_q;
   logic [7:0]  subordinate_q;
   logic [7:0]  secondary_q;
+  logic        old_present_q;
+  logic [7:0]  old_count_q;
+  logic [7:0]  old_base_q;
   logic [2:0]  wait_q;
 
   logic        old_present;
@@ -58,6 +61,9 @@ module vhe_busmap_seq
   logic        job_grant;
   logic        read_grant;
   logic        last_entry;
+  logic        clear_skip;
+  logic        job_step;
+  logic [7:0]  new_offset;
   busmap_word_t entry;
 
   assign old_present = job_old[16];
@@ -69,7 +75,7 @@ module vhe_busmap_seq
   // --------------------------------------------------------------------------
 
   assign sweep_want = ~sweep_done;
-  assign job_want   = (state_q == JOB_CLEAR) | (state_q == JOB_WRITE);
+  assign job_want   = ((state_q == JOB_CLEAR) & ~clear_skip) | (state_q == JOB_WRITE);
   assign read_want  = reg_read_req & ~reg_read_done;
   assign slot       = ~cpl_read & (sweep_want | job_want | read_want);
 
@@ -111,7 +117,13 @@ module vhe_busmap_seq
   // Range jobs
   // --------------------------------------------------------------------------
 
-  assign last_entry = job_grant & (remaining_q == 8'd1);
+  // The new range is written before the old one is cleared, and an old
+  // entry that lies in the new range is stepped over. A completion then
+  // never sees an entry cleared between its old and new mapping.
+  assign new_offset = job_addr_q - new_base_q;
+  assign clear_skip = (state_q == JOB_CLEAR) & (new_offset < new_count_q);
+  assign job_step   = job_grant | clear_skip;
+  assign last_entry = job_step & (remaining_q == 8'd1);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -122,26 +134,26 @@ module vhe_busmap_seq
       case (state_q)
         JOB_IDLE: begin
           if (job_valid) begin
-            if (old_present && old_count != 8'd0) begin
-              state_q <= JOB_CLEAR;
-            end else if (job_new[31:24] != 8'd0) begin
+            if (job_new[31:24] != 8'd0) begin
               state_q <= JOB_WRITE;
+            end else if (old_present && old_count != 8'd0) begin
+              state_q <= JOB_CLEAR;
             end else begin
               state_q <= JOB_FINISH;
             end
           end
         end
-        JOB_CLEAR: begin
+        JOB_WRITE: begin
           if (last_entry) begin
-            if (new_count_q != 8'd0) begin
-              state_q <= JOB_WRITE;
+            if (old_present_q && old_count_q != 8'd0) begin
+              state_q <= JOB_CLEAR;
             end else begin
               state_q <= JOB_IDLE;
               done    <= 1'b1;
             end
           end
         end
-        JOB_WRITE: begin
+        JOB_CLEAR: begin
           if (last_entry) begin
             state_q <= JOB_IDLE;
             done    <= 1'b1;
@@ -167,17 +179,20 @@ module vhe_busmap_seq
       subordinate_q <= job_new[15:8];
       secondary_q   <= job_new[7:0];
       host_bus_q    <= {1'b0, job_new[7:0]};
-      if (old_present && old_count != 8'd0) begin
-        job_addr_q  <= old_base;
-        remaining_q <= old_count;
-      end else begin
+      old_present_q <= old_present;
+      old_count_q   <= old_count;
+      old_base_q    <= old_base;
+      if (job_new[31:24] != 8'd0) begin
         job_addr_q  <= job_new[23:16];
         remaining_q <= job_new[31:24];
+      end else begin
+        job_addr_q  <= old_base;
+        remaining_q <= old_count;
       end
-    end else if (state_q == JOB_CLEAR && last_entry) begin
-      job_addr_q  <= new_base_q;
-      remaining_q <= new_count_q;
-    end else if (job_grant) begin
+    end else if (state_q == JOB_WRITE && last_entry) begin
+      job_addr_q  <= old_base_q;
+      remaining_q <= old_count_q;
+    end else if (job_step) begin
       job_addr_q  <= job_addr_q + 8'd1;
       remaining_q <= remaining_q - 8'd1;
       if (state_q == JOB_WRITE) begin
@@ -214,6 +229,7 @@ module vhe_busmap_seq
   logic         ram_we;
   logic [7:0]   ram_addr;
   logic [31:0]  ram_wdata;
+  // Reserved bits of the macro word are written as zero and never read
   /* verilator lint_off UNUSEDSIGNAL */
   busmap_word_t ram_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -243,7 +259,6 @@ module vhe_busmap_seq
     .rdata (ram_rdata)
   );
 
-  // Reserved bits of the macro word are written as zero and never read
   assign read_entry = {ram_rdata.valid, ram_rdata.host_bus, ram_rdata.vh};
 
 endmodule
