@@ -121,15 +121,44 @@ module vhe_reg_file
   logic          rdata_load;
   logic [31:0]   rdata_next;
 
+  // The access fields are taken into clk flops once the request level has
+  // passed its synchroniser, and decoded only from there. This keeps the
+  // crossing itself a plain register load.
+  logic          held_valid;
+  logic          held_load;
+  logic          held_we;
+  logic [13:0]   held_addr;
+  logic [31:0]   held_wdata;
+
+  assign held_load = (state_q == ACCESS_IDLE) & request_seen & ~held_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      held_valid <= 1'b0;
+    end else if (start || !request_seen) begin
+      held_valid <= 1'b0;
+    end else if (held_load) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_load) begin
+      held_we    <= access_we;
+      held_addr  <= access_addr;
+      held_wdata <= access_wdata;
+    end
+  end
+
   // An access pending during rst_n waits here for the sweep
-  assign start = (state_q == ACCESS_IDLE) & request_seen & reg_side_up & init_done;
+  assign start = (state_q == ACCESS_IDLE) & held_valid & request_seen & reg_side_up & init_done;
 
   assign vdsp_selected = (32'(win_sel_vdsp) < NUM_VDSP);
   assign window_access = vdsp_selected
-                       & ((access_addr == ADDR_WIN_PORT) | ((access_addr == ADDR_WIN_BUS) & ~access_we));
-  assign busmap_access = (access_addr == ADDR_BUSMAP_DATA) & ~access_we;
-  assign direct_write  = start & access_we & ~window_access;
-  assign direct_read   = start & ~access_we & ~window_access & ~busmap_access;
+                       & ((held_addr == ADDR_WIN_PORT) | ((held_addr == ADDR_WIN_BUS) & ~held_we));
+  assign busmap_access = (held_addr == ADDR_BUSMAP_DATA) & ~held_we;
+  assign direct_write  = start & held_we & ~window_access;
+  assign direct_read   = start & ~held_we & ~window_access & ~busmap_access;
 
   // --------------------------------------------------------------------------
   // Access sequence
@@ -197,11 +226,11 @@ module vhe_reg_file
   // Window operation fields stay stable until accepted
   always_ff @(posedge clk) begin
     if (start && window_access) begin
-      win_op_write     <= access_we;
+      win_op_write     <= held_we;
       win_op_vh        <= win_sel_vh;
       win_op_vdsp      <= win_sel_vdsp;
-      win_op_port      <= access_wdata[23:0];
-      window_is_port_q <= (access_addr == ADDR_WIN_PORT);
+      win_op_port      <= held_wdata[23:0];
+      window_is_port_q <= (held_addr == ADDR_WIN_PORT);
     end
   end
 
@@ -220,21 +249,21 @@ module vhe_reg_file
       win_sel_vdsp     <= '0;
       busmap_sel       <= '0;
     end else begin
-      if (direct_write && access_addr == ADDR_CPL_TIMEOUT) begin
-        cpl_timeout <= access_wdata[7:0];
+      if (direct_write && held_addr == ADDR_CPL_TIMEOUT) begin
+        cpl_timeout <= held_wdata[7:0];
       end
-      if (direct_write && access_addr == ADDR_ECC_INJECT_CTRL) begin
-        ecc_inject_check <= access_wdata[6:0];
-        ecc_inject_armed <= access_wdata[8];
+      if (direct_write && held_addr == ADDR_ECC_INJECT_CTRL) begin
+        ecc_inject_check <= held_wdata[6:0];
+        ecc_inject_armed <= held_wdata[8];
       end else if (ecc_inject_used) begin
         ecc_inject_armed <= 1'b0;
       end
-      if (direct_write && access_addr == ADDR_WIN_SEL) begin
-        win_sel_vh   <= access_wdata[5:0];
-        win_sel_vdsp <= access_wdata[11:8];
+      if (direct_write && held_addr == ADDR_WIN_SEL) begin
+        win_sel_vh   <= held_wdata[5:0];
+        win_sel_vdsp <= held_wdata[11:8];
       end
-      if (direct_write && access_addr == ADDR_BUSMAP_SEL) begin
-        busmap_sel <= access_wdata[7:0];
+      if (direct_write && held_addr == ADDR_BUSMAP_SEL) begin
+        busmap_sel <= held_wdata[7:0];
       end
     end
   end
@@ -252,9 +281,9 @@ module vhe_reg_file
   logic rdata_clk;
 
   // The gates stay open in reset so that the synchronous reset lands
-  assign phys_rid_load    = ~core_rst_n | (direct_write & (access_addr == ADDR_PHYS_RID));
-  assign bridge_id_load   = ~core_rst_n | (direct_write & (access_addr == ADDR_BRIDGE_ID));
-  assign inject_data_load = ~core_rst_n | (direct_write & (access_addr == ADDR_ECC_INJECT_DATA));
+  assign phys_rid_load    = ~core_rst_n | (direct_write & (held_addr == ADDR_PHYS_RID));
+  assign bridge_id_load   = ~core_rst_n | (direct_write & (held_addr == ADDR_BRIDGE_ID));
+  assign inject_data_load = ~core_rst_n | (direct_write & (held_addr == ADDR_ECC_INJECT_DATA));
 
   vhe_clock_gate u_phys_rid_gate (
     .clk       (clk),
@@ -288,7 +317,7 @@ module vhe_reg_file
     if (!core_rst_n) begin
       phys_rid <= '0;
     end else begin
-      phys_rid <= access_wdata[15:0];
+      phys_rid <= held_wdata[15:0];
     end
   end
 
@@ -296,7 +325,7 @@ module vhe_reg_file
     if (!core_rst_n) begin
       bridge_id <= '0;
     end else begin
-      bridge_id <= access_wdata;
+      bridge_id <= held_wdata;
     end
   end
 
@@ -304,7 +333,7 @@ module vhe_reg_file
     if (!core_rst_n) begin
       ecc_inject_data <= '0;
     end else begin
-      ecc_inject_data <= access_wdata;
+      ecc_inject_data <= held_wdata;
     end
   end
 
@@ -331,7 +360,7 @@ module vhe_reg_file
     logic [15:0] count_q;
     logic [16:0] sum;
 
-    assign clear  = direct_write & (access_addr == ADDR_COUNTER_FIRST + 14'(k));
+    assign clear  = direct_write & (held_addr == ADDR_COUNTER_FIRST + 14'(k));
     assign enable = ~core_rst_n | clear | (counter_step[k] != 3'd0);
     assign sum    = {1'b0, count_q} + {14'b0, counter_step[k]};
 
@@ -362,7 +391,7 @@ module vhe_reg_file
 
   always_comb begin
     read_value = '0;
-    case (access_addr)
+    case (held_addr)
       ADDR_ID:              read_value = {16'h5648, 8'(NUM_VDSP), REVISION};
       ADDR_STATUS:          read_value = {30'b0, tags_issued, init_done};
       ADDR_CPL_TIMEOUT:     read_value = {24'b0, cpl_timeout};
@@ -374,7 +403,7 @@ module vhe_reg_file
       ADDR_BUSMAP_SEL:      read_value = {24'b0, busmap_sel};
       default: begin
         for (int k = 0; k < NUM_COUNTERS; k++) begin
-          if (access_addr == ADDR_COUNTER_FIRST + 14'(k)) begin
+          if (held_addr == ADDR_COUNTER_FIRST + 14'(k)) begin
             read_value = {16'b0, counter_value[k]};
           end
         end

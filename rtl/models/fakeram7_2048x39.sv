@@ -22,7 +22,7 @@ module fakeram7_2048x39 (
       end
       rd_out <= mem[addr_in];
     end else begin
-      rd_out <= {2{32'hDEAD_BEEF}};
+      rd_out <= 39'({2{32'hDEAD_BEEF}});
     end
   end
 

@@ -22,7 +22,7 @@ module fakeram7_256x32 (
       end
       rd_out <= mem[addr_in];
     end else begin
-      rd_out <= {1{32'hDEAD_BEEF}};
+      rd_out <= 32'({1{32'hDEAD_BEEF}});
     end
   end
 

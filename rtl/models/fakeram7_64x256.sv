@@ -22,7 +22,7 @@ module fakeram7_64x256 (
       end
       rd_out <= mem[addr_in];
     end else begin
-      rd_out <= {8{32'hDEAD_BEEF}};
+      rd_out <= 256'({8{32'hDEAD_BEEF}});
     end
   end
 
