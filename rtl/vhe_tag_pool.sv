@@ -274,6 +274,7 @@ module vhe_tag_pool
     logic [7:0]                  ram_addr;
     logic [63:0]                 ram_wdata;
     logic [7:0]                  age;
+    // Only alloc_time of a scrubbed word is read
     /* verilator lint_off UNUSEDSIGNAL */
     tag_word_t                   scrub_word;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -374,9 +375,11 @@ module vhe_tag_pool
     end
 
     // Port sharing
+    // The scrubber gives way to an actual take only. A bank that is offered
+    // but not taken for a long time would otherwise fall behind.
     assign completion_here = stage1_read & (stage1_tag[9:8] == 2'(b));
     assign take_here       = tag_take & offered[b];
-    assign scrub_read      = pass_active & ~pointer_free & ~completion_here & ~offered[b];
+    assign scrub_read      = pass_active & ~pointer_free & ~completion_here & ~take_here;
 
     assign ram_ce    = take_here | completion_here | scrub_read;
     assign ram_we    = take_here;
@@ -385,7 +388,7 @@ module vhe_tag_pool
     always_comb begin
       if (completion_here) begin
         ram_addr = stage1_tag[7:0];
-      end else if (offered[b]) begin
+      end else if (take_here) begin
         ram_addr = candidate_q[b];
       end else begin
         ram_addr = pointer_q[7:0];
