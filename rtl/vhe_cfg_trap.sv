@@ -53,7 +53,7 @@ module vhe_cfg_trap
   output logic         ev_ecc_uncorr
 );
 
-  localparam int NUM_SHADOW_MACROS = 3;
+  localparam int NUM_SHADOW_MACROS = (NUM_VH * NUM_BRIDGES * 8 + 2047) / 2048;
   localparam int QUEUE_DEPTH       = 2;
 
   logic [NUM_SHADOW_MACROS-1:0][38:0] ram_rdata;

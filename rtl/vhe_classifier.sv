@@ -23,9 +23,11 @@ module vhe_classifier
   output logic [10:0]  shadow_word,
   output logic         partial_write,
   output logic         win_update,
-  output logic [1:0]   win_macro,
+  output logic [$clog2(NUM_WIN_MACROS)-1:0] win_macro,
   output logic         job_capable
 );
+
+  localparam int WIN_MACRO_BITS = $clog2(NUM_WIN_MACROS);
 
   logic [4:0] device;
   logic [2:0] function_number;
@@ -89,14 +91,14 @@ module vhe_classifier
   always_comb begin
     win_update  = 1'b0;
     job_capable = 1'b0;
-    win_macro   = 2'd0;
+    win_macro   = '0;
     if (is_cfg_write & bridge0_target) begin
       win_update = (dw_index == 10'd6);
     end
     if (is_cfg_write & vdsp_target) begin
       win_update  = slot_valid & (slot != 3'd1) & (slot != 3'd7);
       job_capable = (dw_index == 10'd6);
-      win_macro   = device[2:1];
+      win_macro   = device[WIN_MACRO_BITS:1];
     end
   end
 

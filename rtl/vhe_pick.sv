@@ -201,6 +201,7 @@ module vhe_pick
   logic [NUM_VDSP-1:0] broadcast_sent;
   logic [NUM_VDSP-1:0] broadcast_left;
   logic [NUM_VDSP-1:0] pick_window_hit;
+  logic [NUM_VDSP-1:0] bus_first;
   logic [NUM_VDSP-1:0] pick_bus_route;
   logic [NUM_VDSP-1:0] candidates;
   logic [NUM_VDSP-1:0] chosen;
@@ -220,8 +221,12 @@ module vhe_pick
   assign cfg_forward   = pick_main.cfg1 & ~pick_main.usp_bus;
 
   assign pick_window_hit = pick_mem_hit | pick_pref_hit;
-  assign pick_bus_route  = pick_main.bus_hit & pick_main.bus_in_range;
   assign broadcast_left  = pick_main.present & ~broadcast_sent;
+
+  // The lowest bus hit decides. If its physical range misses the bus, the
+  // request is unrouted.
+  assign bus_first      = pick_main.bus_hit & (~pick_main.bus_hit + 1'b1);
+  assign pick_bus_route = bus_first & pick_main.bus_in_range;
 
   always_comb begin
     if (mem_route) begin

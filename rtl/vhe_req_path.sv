@@ -62,6 +62,9 @@ module vhe_req_path
 
   localparam int WINOP_WAIT_LIMIT = 8;
   localparam int CFG_SPACING      = 4;
+  localparam int WIN_MACRO_BITS   = $clog2(NUM_WIN_MACROS);
+
+  typedef logic [WIN_MACRO_BITS-1:0] macro_t;
 
   // ==========================================================================
   // Initialisation sweep
@@ -147,7 +150,7 @@ module vhe_req_path
   logic [127:0] s1_hdr;
   logic [5:0]   s1_vh;
   logic         s1_winop_write;
-  logic [2:0]   s1_winop_vdsp;
+  logic [WIN_MACRO_BITS:0] s1_winop_vdsp;
   logic [23:0]  s1_winop_port;
 
   // Decoded in stage 0 and registered with the header
@@ -166,7 +169,7 @@ module vhe_req_path
     logic [10:0] shadow_word;
     logic        partial_write;
     logic        win_update;
-    logic [1:0]  win_macro;
+    macro_t      win_macro;
     logic        job_capable;
   } class_t;
 
@@ -196,12 +199,12 @@ module vhe_req_path
 
   logic       s1_cfg;
   logic       s1_needs_buffer;
-  logic [1:0] s1_macro;
+  macro_t     s1_macro;
   logic       s1_job_capable;
 
   assign s1_cfg          = ~s1_winop & s1_class.cfg;
   assign s1_needs_buffer = s1_winop ? s1_winop_write        : s1_class.win_update;
-  assign s1_macro        = s1_winop ? s1_winop_vdsp[2:1]    : s1_class.win_macro;
+  assign s1_macro        = s1_winop ? s1_winop_vdsp[WIN_MACRO_BITS:1] : s1_class.win_macro;
   assign s1_job_capable  = s1_winop ? s1_winop_write        : s1_class.job_capable;
 
   // Stage 2 registers, loaded below
@@ -222,7 +225,7 @@ module vhe_req_path
   logic         s2_needs_buffer;
   logic         s2_partial_write;
   logic         s2_buffer_index;
-  logic [1:0]   s2_macro;
+  macro_t       s2_macro;
   logic         s2_job_capable;
   logic         s2_winop_write;
   logic         s2_winop_half;
@@ -317,7 +320,7 @@ module vhe_req_path
     end
     if (winop_take) begin
       s1_winop_write <= win_op_write;
-      s1_winop_vdsp  <= win_op_vdsp[2:0];
+      s1_winop_vdsp  <= win_op_vdsp[WIN_MACRO_BITS:0];
       s1_winop_port  <= win_op_port;
     end
   end
@@ -454,6 +457,10 @@ module vhe_req_path
   logic         pick_is_cfg;
   logic         trap_full;
   logic         job_wait;
+  logic [31:0]  present_by_device;
+
+  // Devices N to 31 read as not present
+  assign present_by_device = 32'(present);
 
   vhe_cfg_trap u_cfg_trap (
     .clk              (clk),
@@ -474,7 +481,7 @@ module vhe_req_path
     .shadow_word      (s2_shadow_word),
     .job_capable      (s2_job_capable),
     .usp_secondary    (fwd_word[0][127:120]),
-    .dev_present      (present[s2_hdr[85:83]]),
+    .dev_present      (present_by_device[s2_hdr[87:83]]),
     .bridge_hit       (bridge_hit),
     .usp_bus          (usp_bus),
     .window_forward   (window_forward),

@@ -14,7 +14,7 @@ module vhe_window_lookup
   input  logic [5:0]                            read_vh,
   input  logic                                  query_needs,
   input  logic                                  query_partial,
-  input  logic [1:0]                            query_macro,
+  input  logic [$clog2(NUM_WIN_MACROS)-1:0]     query_macro,
   output logic                                  buffer_ready,
   output logic                                  buffer_index,
   output logic                                  writeback_due,
@@ -23,7 +23,7 @@ module vhe_window_lookup
   input  logic                                  update_partial,
   input  logic                                  update_index,
   input  logic [5:0]                            update_vh,
-  input  logic [1:0]                            update_macro,
+  input  logic [$clog2(NUM_WIN_MACROS)-1:0]     update_macro,
   input  logic                                  update_half,
   input  logic                                  update_cfg,
   input  logic                                  update_usp,
@@ -40,8 +40,9 @@ module vhe_window_lookup
   output win_entry_t                            new_entry
 );
 
-  localparam int NUM_ENTRIES = 2;
-  localparam int AGE_LIMIT   = 8;
+  localparam int NUM_ENTRIES    = 2;
+  localparam int AGE_LIMIT      = 8;
+  localparam int WIN_MACRO_BITS = $clog2(NUM_WIN_MACROS);
 
   // ==========================================================================
   // Write buffer state
@@ -50,7 +51,7 @@ module vhe_window_lookup
   logic [NUM_ENTRIES-1:0]        buffer_valid;
   logic [NUM_ENTRIES-1:0]        buffer_pending;
   logic [5:0]                    buffer_vh    [NUM_ENTRIES];
-  logic [1:0]                    buffer_macro [NUM_ENTRIES];
+  logic [WIN_MACRO_BITS-1:0]     buffer_macro [NUM_ENTRIES];
   logic [255:0]                  buffer_word  [NUM_ENTRIES];
   logic [3:0]                    buffer_age   [NUM_ENTRIES];
 
@@ -60,7 +61,7 @@ module vhe_window_lookup
   logic [NUM_ENTRIES-1:0]        commit_late;
   logic [NUM_ENTRIES-1:0]        valid_after;
   logic [5:0]                    vh_after     [NUM_ENTRIES];
-  logic [1:0]                    macro_after  [NUM_ENTRIES];
+  logic [WIN_MACRO_BITS-1:0]     macro_after  [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0]        query_hit;
   logic [NUM_ENTRIES-1:0]        entry_old;
   logic [NUM_WIN_MACROS-1:0][NUM_ENTRIES-1:0] forward_hit;
@@ -105,8 +106,8 @@ module vhe_window_lookup
       query_hit[k]   = valid_after[k] & (vh_after[k] == read_vh) & (macro_after[k] == query_macro);
       entry_old[k]   = buffer_valid[k] & (buffer_age[k] >= 4'(AGE_LIMIT));
       for (int m = 0; m < NUM_WIN_MACROS; m++) begin
-        forward_hit[m][k] = ((buffer_valid[k] | commit_late[k]) & (buffer_vh[k] == read_vh) & (buffer_macro[k] == 2'(m)))
-                          | (commit_now[k] & (update_vh == read_vh) & (update_macro == 2'(m)));
+        forward_hit[m][k] = ((buffer_valid[k] | commit_late[k]) & (buffer_vh[k] == read_vh) & (buffer_macro[k] == WIN_MACRO_BITS'(m)))
+                          | (commit_now[k] & (update_vh == read_vh) & (update_macro == WIN_MACRO_BITS'(m)));
       end
     end
   end
@@ -171,7 +172,7 @@ module vhe_window_lookup
     logic [255:0] ram_wdata;
     logic         macro_writeback;
 
-    assign macro_writeback = writeback & (buffer_macro[writeback_index] == 2'(m));
+    assign macro_writeback = writeback & (buffer_macro[writeback_index] == WIN_MACRO_BITS'(m));
     assign ram_ce    = sweep_write | read_issue | macro_writeback;
     assign ram_we    = sweep_write | macro_writeback;
     assign ram_addr  = sweep_write ? sweep_addr : (writeback ? buffer_vh[writeback_index] : read_vh);
@@ -310,10 +311,10 @@ module vhe_window_lookup
 
   // Entry words on gated clocks
   for (genvar k = 0; k < NUM_ENTRIES; k++) begin : g_entry
-    logic         entry_clk;
-    logic [255:0] entry_word;
-    logic [5:0]   entry_vh;
-    logic [1:0]   entry_macro;
+    logic                      entry_clk;
+    logic [255:0]              entry_word;
+    logic [5:0]                entry_vh;
+    logic [WIN_MACRO_BITS-1:0] entry_macro;
 
     vhe_clock_gate u_gate (
       .clk       (clk),
