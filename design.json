@@ -73,9 +73,9 @@
       "+test=ordering +seed=7 +verilator+quiet",
       "+test=windows +seed=8 +verilator+quiet",
       "+test=random +seed=9 +verilator+quiet",
-      "+test=random +seed=10 +verilator+quiet",
-      "+test=reset_core +seed=11 +verilator+quiet",
-      "+test=reset_reg +seed=12 +verilator+quiet"
+      "+test=races +seed=10 +verilator+quiet",
+      "+test=fields +seed=11 +verilator+quiet",
+      "+test=registers +seed=12 +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },

@@ -233,6 +233,10 @@ package vhe_ref_model_pkg;
     // Occurrences of each case, for coverage
     int            events [string];
 
+    // Bus map as it was before the first rewrite since the last clear_rewrite
+    logic [14:0]   busmap_prior [NUM_PHYS];
+    bit            rewrite_seen;
+
     function new();
       revision = 8'h0A;
       reset_core();
@@ -249,6 +253,7 @@ package vhe_ref_model_pkg;
       foreach (busmap[p]) busmap[p] = '{vh: '0, host_bus: '0, valid: 1'b0};
       shadow.delete();
       foreach (tags[t]) tags[t].in_use = 1'b0;
+      rewrite_seen = 1'b0;
 
       cpl_timeout     = 8'h40;
       phys_rid        = '0;
@@ -291,7 +296,20 @@ package vhe_ref_model_pkg;
              a.phys_count != b.phys_count;
     endfunction
 
+    function logic [14:0] busmap_word(int bus);
+      return {busmap[bus].valid, busmap[bus].host_bus, busmap[bus].vh};
+    endfunction
+
+    function void clear_rewrite();
+      rewrite_seen = 1'b0;
+    endfunction
+
     function void rewrite_busmap(int vh, window_t old_entry, window_t new_entry);
+      if (!rewrite_seen) begin
+        foreach (busmap_prior[p]) busmap_prior[p] = busmap_word(p);
+        rewrite_seen = 1'b1;
+      end
+
       if (old_entry.present) begin
         for (int i = 0; i < old_entry.phys_count; i++) begin
           busmap[(int'(old_entry.phys_base) + i) % NUM_PHYS] = '{vh: '0, host_bus: '0, valid: 1'b0};

@@ -17,6 +17,12 @@ package vhe_stimulus_pkg;
     longint       due;
   } fabric_cpl_t;
 
+  // Bus map as it stood before a rewrite that is still in flight
+  class busmap_view;
+    int          id;
+    logic [14:0] entry [NUM_PHYS];
+  endclass
+
   // Kept in a class so that Verilator does not inline every builder at each call
   class vhe_stimulus;
 

@@ -176,13 +176,35 @@ module vhe_tb;
     hcpl_expect_t expect_cpl;
     longint       accept_cycle;
     bit           measure;
+    bit           last;
+    int           rewrite_id;
+    int           option_count;
+    logic [7:0]   bus_options [4];
   } pending_hcpl_t;
 
   pending_freq_t expect_posted [$];
   pending_freq_t expect_np [$];
   pending_hcpl_t expect_built [$];
   pending_hcpl_t expect_fabric [$];
+  pending_hcpl_t expect_maybe [$];
   longint        request_sequence = 0;
+
+  // Bus map rewrites in flight
+  busmap_view    open_rewrites [$];
+  int            rewrite_serial = 0;
+
+  // Completions of a racing tag accepted from its start cycle on may be
+  // dropped, and after its end cycle they must be
+  longint        race_start [int];
+  longint        race_end [int];
+  longint        maybe_delivered = 0;
+
+  // np_credit bounds
+  longint        np_accepted   = 0;
+  longint        np_left       = 0;
+  longint        np_accepted_lag = 0;
+  bit            np_fire_prev  = 1'b0;
+  bit            np_fire_lag   = 1'b0;
 
   // Transfer counts
   longint hreq_count    = 0;
@@ -212,6 +234,7 @@ module vhe_tb;
   typedef struct {
     logic [9:0]   tag;
     logic [127:0] request;
+    longint       sent_cycle;
   } held_request_t;
 
   held_request_t held_requests [$];
@@ -385,9 +408,20 @@ module vhe_tb;
   // Scoreboard updates
   // --------------------------------------------------------------------------
   function automatic void on_hreq();
+    int rewrite_id = -1;
+
     hreq_count++;
     if (first_hreq_cycle < 0) first_hreq_cycle = cycle;
+    if (host_is_np(hreq_hdr)) np_accepted++;
+    model.clear_rewrite();
     model.accept_request(hreq_hdr, hreq_sb);
+    if (model.rewrite_seen) begin
+      busmap_view view = new();
+      view.id    = rewrite_serial++;
+      view.entry = model.busmap_prior;
+      open_rewrites.push_back(view);
+      rewrite_id = view.id;
+    end
 
     while (model.freq_out.size() > 0) begin
       pending_freq_t item;
@@ -404,6 +438,9 @@ module vhe_tb;
       item.expect_cpl   = model.hcpl_out.pop_front();
       item.accept_cycle = cycle;
       item.measure      = 1'b0;
+      item.last         = 1'b1;
+      item.rewrite_id   = rewrite_id;
+      item.option_count = 0;
       expect_built.push_back(item);
     end
   endfunction
@@ -445,6 +482,7 @@ module vhe_tb;
                  expect_np[0].expect_req.sb == freq_sb) begin
       item = expect_np.pop_front();
       np_out++;
+      np_left++;
       last_np_cycle = cycle;
       if (expect_posted.size() > 0 && expect_posted[0].sequence_number < item.sequence_number) begin
         fail($sformatf("non-posted request passed posted request %0d on freq",
@@ -455,7 +493,7 @@ module vhe_tb;
         fail($sformatf("freq carries tag %0d that is still in use", tag));
       end
       if (auto_respond) schedule_response(tag, freq_hdr);
-      else held_requests.push_back('{tag: tag, request: freq_hdr});
+      else held_requests.push_back('{tag: tag, request: freq_hdr, sent_cycle: cycle});
     end else begin
       fail($sformatf("unexpected freq hdr=%h sb=%h", freq_hdr, freq_sb));
       if (expect_posted.size() > 0) begin
@@ -480,16 +518,69 @@ module vhe_tb;
     end
   endfunction
 
+  // Completer buses allowed by the bus maps of rewrites still in flight
+  function automatic void add_bus_options(ref pending_hcpl_t item, input logic [7:0] raw_bus);
+    item.bus_options[0] = item.expect_cpl.hdr[63:56];
+    item.option_count   = 1;
+    foreach (open_rewrites[i]) begin
+      logic [14:0] word = open_rewrites[i].entry[raw_bus];
+      logic [7:0]  bus  = (word[14] && word[5:0] == item.expect_cpl.sb[5:0]) ? word[13:6] : raw_bus;
+      bit          known = 1'b0;
+      for (int j = 0; j < item.option_count; j++) begin
+        if (item.bus_options[j] == bus) known = 1'b1;
+      end
+      if (!known && item.option_count < 4) begin
+        item.bus_options[item.option_count] = bus;
+        item.option_count++;
+      end
+    end
+  endfunction
+
   function automatic void on_fcpl();
     hcpl_expect_t  expect_cpl;
     pending_hcpl_t item;
+    logic [9:0]    tag = cpl_tag(fcpl_hdr);
+    bit            racing;
 
     fcpl_count++;
+    if (race_end.exists(int'(tag)) && cycle > race_end[int'(tag)]) begin
+      if (model.tag_in_use(tag)) model.timeout_tag(tag);
+      race_end.delete(int'(tag));
+      race_start.delete(int'(tag));
+    end
+    racing = race_start.exists(int'(tag)) && cycle >= race_start[int'(tag)];
+
     if (model.accept_completion(fcpl_hdr, fcpl_sb, expect_cpl)) begin
       item.expect_cpl   = expect_cpl;
       item.accept_cycle = cycle;
       item.measure      = latency_phase;
-      expect_fabric.push_back(item);
+      item.last         = fcpl_sb[0];
+      item.rewrite_id   = -1;
+      item.option_count = 0;
+      if (open_rewrites.size() > 0) add_bus_options(item, fcpl_hdr[63:56]);
+      if (racing) expect_maybe.push_back(item);
+      else expect_fabric.push_back(item);
+    end
+  endfunction
+
+  function automatic bit fabric_match(pending_hcpl_t item);
+    logic [127:0] bus_mask = ~(128'hFF << 56);
+
+    if (hcpl_sb[6:0] != item.expect_cpl.sb) return 1'b0;
+    if (item.option_count == 0) return hcpl_hdr == item.expect_cpl.hdr;
+    if ((hcpl_hdr & bus_mask) != (item.expect_cpl.hdr & bus_mask)) return 1'b0;
+    for (int i = 0; i < item.option_count; i++) begin
+      if (hcpl_hdr[63:56] == item.bus_options[i]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void close_rewrite(int id);
+    foreach (open_rewrites[i]) begin
+      if (open_rewrites[i].id == id) begin
+        open_rewrites.delete(i);
+        return;
+      end
     end
   endfunction
 
@@ -499,6 +590,7 @@ module vhe_tb;
     hcpl_count++;
     if (hcpl_sb[6]) begin
       built_count++;
+      np_left++;
       foreach (expect_built[i]) begin
         if ((hcpl_hdr & expect_built[i].expect_cpl.mask) ==
             (expect_built[i].expect_cpl.hdr & expect_built[i].expect_cpl.mask) &&
@@ -515,15 +607,35 @@ module vhe_tb;
         end
         return;
       end
+      if (expect_built[found].rewrite_id >= 0) close_rewrite(expect_built[found].rewrite_id);
       expect_built.delete(found);
       return;
     end
 
     foreach (expect_fabric[i]) begin
-      if (hcpl_hdr == expect_fabric[i].expect_cpl.hdr &&
-          hcpl_sb[6:0] == expect_fabric[i].expect_cpl.sb) begin
+      if (fabric_match(expect_fabric[i])) begin
         found = i;
         break;
+      end
+    end
+    if (found < 0) begin
+      foreach (expect_maybe[i]) begin
+        if (fabric_match(expect_maybe[i])) begin
+          found = i;
+          break;
+        end
+      end
+      if (found >= 0) begin
+        for (int i = 0; i < found; i++) begin
+          if (expect_maybe[i].expect_cpl.phys_tag == expect_maybe[found].expect_cpl.phys_tag) begin
+            fail($sformatf("completion of tag %0d delivered after an earlier one was dropped",
+                           expect_maybe[found].expect_cpl.phys_tag));
+            break;
+          end
+        end
+        maybe_delivered++;
+        expect_maybe.delete(found);
+        return;
       end
     end
     if (found < 0) begin
@@ -565,6 +677,12 @@ module vhe_tb;
 
   longint ready_rise_cycle = -1;
 
+  // hreq stalls while a request is offered
+  bit     stall_watch   = 1'b0;
+  int     stall_run     = 0;
+  int     stall_longest = 0;
+  longint stall_total   = 0;
+
   // Stream bits seen toggling, for the power workload
   bit           toggle_watch = 1'b0;
   logic [151:0] toggled [4];
@@ -585,6 +703,24 @@ module vhe_tb;
     fcpl_fire = fcpl_valid && fcpl_ready;
     np_fire   = hreq_fire && host_is_np(hreq_hdr);
     credit    = int'(hcpl_sb[11:8]);
+
+    // np_credit seen at this edge holds the transfers up to two edges back
+    if (!rst_n) begin
+      np_accepted     = 0;
+      np_accepted_lag = 0;
+      np_left         = 0;
+    end else if (ready_rise_cycle >= 0) begin
+      if (longint'(credit) < 8 - (np_accepted_lag - np_left)) begin
+        fail($sformatf("np_credit %0d with %0d non-posted requests accepted and not returned",
+                       credit, np_accepted_lag - np_left));
+      end
+      if (credit > 8 - int'(np_fire_lag)) begin
+        fail($sformatf("np_credit %0d two edges after a non-posted transfer", credit));
+      end
+    end
+    np_accepted_lag = np_accepted;
+    np_fire_lag     = np_fire_prev;
+    np_fire_prev    = np_fire && rst_n;
 
     if (!rst_n) ready_rise_cycle = -1;
     else if (hreq_ready && ready_rise_cycle < 0) ready_rise_cycle = cycle;
@@ -645,6 +781,14 @@ module vhe_tb;
     hcpl_ready <= chance(hcpl_ready_pct);
 
     idle_cycles = bench_idle() ? idle_cycles + 1 : 0;
+
+    if (stall_watch && hreq_valid && !hreq_ready) begin
+      stall_run++;
+      stall_total++;
+      if (stall_run > stall_longest) stall_longest = stall_run;
+    end else begin
+      stall_run = 0;
+    end
 
     if (toggle_watch) begin
       toggled[0] |= previous[0] ^ {hreq_sb, hreq_hdr};
@@ -840,6 +984,10 @@ module vhe_tb;
     expect_np.delete();
     expect_built.delete();
     expect_fabric.delete();
+    expect_maybe.delete();
+    open_rewrites.delete();
+    race_start.delete();
+    race_end.delete();
     stim.fabric_queue.delete();
     held_requests.delete();
   endfunction
@@ -938,7 +1086,7 @@ module vhe_tb;
 
     wait_ready(SWEEP_CYCLES + 200);
     reg_read(REG_ID, id);
-    if (id[31:8] != 24'h5648_08 || !(id[7:0] inside {8'h0A, 8'h0B})) begin
+    if (id[31:8] != {16'h5648, 8'(NUM_VDSP)} || !(id[7:0] inside {8'h0A, 8'h0B})) begin
       fail($sformatf("ID reads %h", id));
     end
     model.set_revision(id[7:0]);
@@ -1342,6 +1490,28 @@ module vhe_tb;
     send(mem_request(1'b0, {32'h0, 12'hC00, 20'h00100}), vh_of(0));
     wait_idle();
 
+    // Partial write over an uncorrectable bus-number word
+    arm_injection(32'h0000_0000, 7'h24);
+    trap_step(1, 2, 1'b1, 6, {8'h00, topo_subordinate(1, 2), topo_secondary(2), usp_of(1)});
+    trap_step(1, 2, 1'b1, 6, {8'h00, 8'hFF, 8'h00, 8'h00}, 4'b0100);
+    trap_step(1, 2, 1'b0, 6);
+    select_window(vh_of(1), 2);
+    reg_check(REG_WIN_BUS);
+    for (int i = 0; i < 4; i++) check_busmap(int'(topo_phys_base(1, 2)) + i);
+    cfg_read(vh_of(1), 1'b1, topo_secondary(2) + 8'd2, 0, 0);
+    cfg_read(vh_of(1), 1'b1, topo_secondary(2) + 8'd4, 0, 0);
+    wait_idle();
+    reg_check(REG_ECC_UNCORR_COUNT);
+
+    // Full write repairs and renumbers
+    trap_step(1, 2, 1'b1, 6, {8'h00, topo_secondary(2) + 8'd10, topo_secondary(2) + 8'd8,
+                              usp_of(1)});
+    trap_step(1, 2, 1'b0, 6);
+    reg_check(REG_WIN_BUS);
+    for (int i = 0; i < 4; i++) check_busmap(int'(topo_phys_base(1, 2)) + i);
+    cfg_read(vh_of(1), 1'b1, topo_secondary(2) + 8'd9, 0, 0);
+    trap_step(1, 2, 1'b1, 6, {8'h00, topo_subordinate(1, 2), topo_secondary(2), usp_of(1)});
+
     // Bridge 0 shadow
     arm_injection(32'h0000_0100, 7'h00);
     cfg_write(vh_of(2), 1'b0, 8'h00, 0, 15, 32'h0000_0099);
@@ -1403,6 +1573,13 @@ module vhe_tb;
     wait_idle();
     check_counters();
 
+    // Forwards with mse clear
+    reg_write(REG_MSE_COUNT, 32'h0);
+    repeat (13) send_mse_clear(1'b0);
+    repeat (8) send_mse_clear(1'b1);
+    wait_idle();
+    expect_register(REG_MSE_COUNT, (model.revision == 8'h0B) ? 32'd0 : 32'd21);
+
     // Timeout of one tick: no tag may go before 1,024 cycles, every tag is
     // gone 2 x 1,024 + 512 cycles after its allocation
     reg_write(REG_CPL_TIMEOUT, 32'h1);
@@ -1463,8 +1640,21 @@ module vhe_tb;
     wait_idle(20000);
     if (model.tags_in_use() != 1024) fail($sformatf("%0d tags in use", model.tags_in_use()));
 
+    // Posted requests pass two waiting reads
+    send_memory(2, 100);
+    wait_cycles(100);
+    if (expect_np.size() != 2) fail($sformatf("%0d reads waiting, expected 2", expect_np.size()));
+    if (int'(hcpl_sb[11:8]) != 6) fail($sformatf("np_credit %0d, expected 6", hcpl_sb[11:8]));
+    posted_before = posted_out;
+    send_memory(20, 0);
+    send(message(ROUTE_BROADCAST, random32(), random32()), vh_of(1));
+    send(message(ROUTE_ID, {topo_secondary(2), 24'(random32())}, random32()), vh_of(0));
+    wait_cycles(200);
+    if (expect_posted.size() != 0) fail("posted requests held behind two waiting reads");
+    if (posted_out - posted_before < 20) fail("posted requests missing");
+
     // Five reads wait for tags; a trapped read behind them needs no tag
-    send_memory(5, 100);
+    send_memory(3, 100);
     bridge_read(1, 2, 8);
     wait_cycles(200);
     if (expect_np.size() != 5 || expect_built.size() != 0) begin
@@ -1603,6 +1793,51 @@ module vhe_tb;
     repeat (100) send_memory(1, 100);
     wait_idle();
 
+    // Subordinate 0xFF on a vDSP that owns three physical buses
+    bridge_write(0, 2, 6, {8'h00, 8'hFF, topo_secondary(2), usp_of(0)});
+    wait_idle();
+    for (int bus = int'(topo_phys_base(0, 2)) - 1; bus < int'(topo_phys_base(0, 2)) + 10; bus++) begin
+      check_busmap(bus);
+    end
+    select_window(vh_of(0), 2);
+    reg_check(REG_WIN_BUS);
+    for (int i = 0; i < 6; i++) cfg_read(vh_of(0), 1'b1, topo_secondary(2) + 8'(i), 0, 0);
+    cfg_read(vh_of(0), 1'b1, topo_secondary(3), 0, 0);
+    cfg_read(vh_of(0), 1'b1, 8'hFF, 0, 0);
+    send(message(ROUTE_ID, {topo_secondary(2) + 8'd3, 24'(random32())}, random32()), vh_of(0));
+    repeat (100) send_memory(1, 100);
+    wait_idle(5000);
+    reg_check(REG_UR_COUNT);
+
+    // After a mismatch, take the design's count and drop the stale
+    // expectations, so that the rest of the run still checks
+    if (failures > 0) begin
+      logic [31:0] count;
+      reg_read(REG_UR_COUNT, count);
+      model.counters[CNT_UR] = count[15:0];
+      expect_built.delete();
+    end
+    bridge_write(0, 2, 6, {8'h00, topo_subordinate(0, 2), topo_secondary(2), usp_of(0)});
+    wait_idle();
+
+    // Overlapping windows. Revision A forwards either way, so the memory and
+    // prefetchable hits of one vDSP cannot be told apart at the ports.
+    bridge_write(1, 4, 9, {topo_mem_limit(1, 4), 4'h1, topo_mem_base(4), 4'h1});
+    bridge_write(1, 4, 10, 32'h0);
+    bridge_write(1, 4, 11, 32'h0);
+    repeat (12) send(mem_request(chance(50), {32'h0, topo_mem_base(4) + 12'(pick(0, 15)),
+                                              20'(random32())}), vh_of(1));
+    bridge_write(1, 4, 9, {topo_mem_limit(1, 2), 4'h1, topo_mem_base(2), 4'h1});
+    repeat (12) send(mem_request(chance(50), {32'h0, topo_mem_base(2) + 12'(pick(0, 15)),
+                                              20'(random32())}), vh_of(1));
+    wait_idle();
+    reg_check(REG_DROP_COUNT);
+    reg_check(REG_UR_COUNT);
+    bridge_write(1, 4, 9, {12'hFFF, 4'h1, 12'h000, 4'h1});
+    bridge_write(1, 4, 10, {16'h0, topo_pref_upper(4)});
+    bridge_write(1, 4, 11, {16'h0, topo_pref_upper(4)});
+    wait_idle();
+
     // Broadcast, ID-routed and address-routed messages
     for (int k = 0; k < 4; k++) begin
       repeat (3) send(message(ROUTE_BROADCAST, random32(), random32()), vh_of(k));
@@ -1710,6 +1945,830 @@ module vhe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Directed helpers
+  // --------------------------------------------------------------------------
+  task automatic expect_register(input logic [15:0] offset, input logic [31:0] value);
+    logic [31:0] data;
+
+    reg_read(offset, data);
+    if (data != value) begin
+      fail($sformatf("register 0x%03h reads %h, expected %h", offset, data, value));
+    end
+  endtask
+
+  function automatic int held_index(logic [9:0] tag);
+    foreach (held_requests[i]) begin
+      if (held_requests[i].tag == tag) return i;
+    end
+    return -1;
+  endfunction
+
+  // Last completion for a held request
+  function automatic void release_tag(logic [9:0] tag);
+    int index = held_index(tag);
+
+    if (index < 0) begin
+      fail($sformatf("tag %0d is not held", tag));
+      return;
+    end
+    queue_completion(tag, 1'b1);
+    held_requests.delete(index);
+  endfunction
+
+  // Fabric completions by due cycle
+  function automatic void schedule_sorted(fabric_cpl_t items [$]);
+    items.sort() with (item.due);
+    foreach (items[i]) stim.fabric_queue.push_back(items[i]);
+  endfunction
+
+  // Settles the tags that raced the timeout. A dropped last completion means
+  // the timeout freed its tag, a dropped partial one was counted on its own.
+  task automatic finish_race();
+    int dropped = expect_maybe.size();
+
+    foreach (race_start[tag]) begin
+      if (model.tag_in_use(10'(tag))) model.timeout_tag(10'(tag));
+    end
+    foreach (expect_maybe[i]) begin
+      model.count(CNT_CPL_DROP);
+      if (expect_maybe[i].last) model.count(CNT_TIMEOUT);
+    end
+    note($sformatf("timeout race: %0d completions delivered, %0d dropped", maybe_delivered,
+                   dropped));
+    expect_maybe.delete();
+    race_start.delete();
+    race_end.delete();
+    maybe_delivered = 0;
+  endtask
+
+  // A tag allocated at cycle sent is not freed before 1,024 x CPL_TIMEOUT
+  // cycles, and is freed by the next tick after that plus 512 cycles
+  function automatic void mark_racing(logic [9:0] tag, longint sent);
+    longint ticks = longint'(model.cpl_timeout);
+
+    race_start[int'(tag)] = sent + ticks * 1024 - 32;
+    race_end[int'(tag)]   = sent + (ticks + 1) * 1024 + 512 + 8;
+  endfunction
+
+  // Cycle of the first tag issued after the quiet time, which lies a few
+  // cycles after a tick
+  longint tick_phase = -1;
+
+  function automatic longint next_tick(longint after);
+    return after + (1024 - ((after - tick_phase) % 1024)) % 1024;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test: bus map rewrites and tag timeouts racing completions
+  // --------------------------------------------------------------------------
+  task automatic stream_partials(held_request_t reads [$], int cycles, int percent,
+                                 logic [7:0] first_bus, logic [7:0] last_bus);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (stim.fabric_queue.size() < 2 && chance(percent)) begin
+        logic [7:0]  bus;
+        logic [9:0]  tag = reads[pick(0, reads.size() - 1)].tag;
+
+        case (pick(0, 4))
+          0, 1:    bus = last_bus;
+          2:       bus = first_bus;
+          default: bus = 8'(pick(int'(first_bus), int'(last_bus)));
+        endcase
+        stim.fabric_queue.push_back('{hdr: fabric_completion(tag, {bus, 8'(random32())}, 1'b1),
+                                      sb: fabric_sideband(1'b0), due: cycle});
+      end
+    end
+  endtask
+
+  task automatic busmap_rewrite_race();
+    int             vh         = 17;
+    int             vdsp       = 2;
+    logic [7:0]     usp        = 8'h01;
+    logic [7:0]     phys_first = 8'd200;
+    int             phys_count = 56;
+    logic [7:0]     secondary  [$] = '{8'h20, 8'h48, 8'h70, 8'h98, 8'hA0};
+    held_request_t  reads [$];
+    int             current = 0;
+
+    // Top 56 physical buses on one vDSP
+    cfg_write(vh, 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, usp, 8'h00});
+    select_window(vh, vdsp);
+    reg_write(REG_WIN_PORT, {8'h0, 8'(phys_count), phys_first, 3'b000, 1'b1, 4'h7});
+    cfg_write(vh, 1'b1, usp, vdsp, 1, 32'h0000_0006);
+    cfg_write(vh, 1'b1, usp, vdsp, 6, {8'h00, secondary[0] + 8'd63, secondary[0], usp});
+    cfg_write(vh, 1'b1, usp, vdsp, 8, {12'h90F, 4'h0, 12'h900, 4'h0});
+    wait_idle();
+
+    // Reads to carry the completions
+    auto_respond = 1'b0;
+    repeat (16) send(mem_request(1'b0, {32'h0, 12'h900 + 12'(pick(0, 15)), 20'(random32())}), vh);
+    wait_idle();
+    reads = held_requests;
+
+    // Two bus-number writes in a row while completions of the range stream in.
+    // A completion must carry the old or the new host bus until the write
+    // has completed on hcpl, and the new one after that.
+    for (int round = 0; round < 12; round++) begin
+      int first  = (current + 1 + pick(0, 3)) % secondary.size();
+      int second = (first + 1 + pick(0, 3)) % secondary.size();
+
+      if (second == current) second = (second + 1) % secondary.size();
+      if (second == first) second = (first + 1) % secondary.size();
+      cfg_write(vh, 1'b1, usp, vdsp, 6, {8'h00, secondary[first] + 8'd63, secondary[first], usp});
+      cfg_write(vh, 1'b1, usp, vdsp, 6, {8'h00, secondary[second] + 8'd63, secondary[second], usp});
+      if (round % 3 == 2) cfg_read(vh, 1'b1, usp, vdsp, 6);
+      stream_partials(reads, 500, (round % 2 == 0) ? 100 : 60, phys_first,
+                      8'(int'(phys_first) + phys_count - 1));
+      current = second;
+    end
+    wait_idle();
+    if (open_rewrites.size() != 0) fail($sformatf("%0d bus map rewrites never completed",
+                                                  open_rewrites.size()));
+
+    for (int i = 0; i < phys_count; i += 11) check_busmap(int'(phys_first) + i);
+    check_busmap(int'(phys_first) + phys_count - 1);
+
+    // Jobs of zero to three entries end about when the write's completion
+    // is queued, and the completion must still be released. Trapped reads
+    // ahead of the write and a slow hcpl move the moment it is queued.
+    hcpl_ready_pct = 35;
+    for (int i = 0; i < 240; i++) begin
+      if (i % 60 == 0) begin
+        select_window(vh, 5);
+        reg_write(REG_WIN_PORT, {8'h0, 8'(i / 60), 8'd2, 3'b000, 1'b1, 4'h5});
+      end
+      repeat (pick(0, 3)) cfg_read(vh, 1'b1, usp, vdsp, pick(0, 15));
+      cfg_write(vh, 1'b1, usp, 5, 6, {8'h00, 8'hE8 + 8'(i % 2), 8'hE0 + 8'(i % 2), usp});
+      stream_partials(reads, pick(0, 12), 50, 8'd0, 8'd7);
+      wait_idle(3000);
+    end
+    hcpl_ready_pct = 100;
+    auto_respond   = 1'b1;
+    release_held();
+    wait_idle();
+  endtask
+
+  task automatic timeout_merge_race();
+    fabric_cpl_t   items [$];
+    held_request_t reads [$];
+    longint        flood_end;
+
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    auto_respond = 1'b0;
+
+    // Reads spread over one tick, with trapped reads in between so that
+    // built completions compete at the merge
+    for (int i = 0; i < 32; i++) begin
+      int k = pick(0, 3);
+      send(mem_request(1'b0, routed_address(k, pick(0, 5))), vh_of(k));
+      repeat (5) send_trap_access(pick(0, 3));
+      wait_cycles(20);
+    end
+    wait_sent(2000);
+    wait_cycles(40);
+    if (held_requests.size() != 32) fail($sformatf("%0d reads held, expected 32",
+                                                   held_requests.size()));
+    reads = held_requests;
+    held_requests.delete();
+
+    // Last completions on even reads, partial streams on odd reads
+    foreach (reads[i]) begin
+      longint sent = reads[i].sent_cycle;
+
+      mark_racing(reads[i].tag, sent);
+      if (i % 2 == 0) begin
+        items.push_back('{hdr: fabric_completion(reads[i].tag, 16'(random32()), 1'b1),
+                          sb: fabric_sideband(1'b1),
+                          due: sent + 1000 + (i / 2) * 100 + pick(0, 40)});
+      end else begin
+        for (longint due = sent + 900 + pick(0, 15); due < sent + 2800; due += 16) begin
+          items.push_back('{hdr: fabric_completion(reads[i].tag, 16'(random32()), 1'b1),
+                            sb: fabric_sideband(1'b0), due: due});
+        end
+      end
+    end
+    schedule_sorted(items);
+
+    flood_end = reads[reads.size() - 1].sent_cycle + 2900;
+    while (cycle < flood_end) begin
+      if (stim.host_queue.size() < 4) begin
+        if (chance(70)) send_trap_access(pick(0, 3));
+        else send(mem_request(1'b0, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
+      end
+      @(posedge clk);
+    end
+    wait_idle();
+    finish_race();
+    reg_check(REG_TIMEOUT_COUNT);
+    reg_check(REG_CPL_DROP_COUNT);
+
+    // Late completions before reissue
+    foreach (reads[i]) queue_completion(reads[i].tag, chance(50));
+    wait_idle();
+    reg_check(REG_CPL_DROP_COUNT);
+
+    // Reissue
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    auto_respond = 1'b1;
+    send_memory(1100, 100);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic timeout_bank_race();
+    held_request_t reads [$];
+    logic [9:0]    hot [$];
+    int            per_bank [4] = '{0, 0, 0, 0};
+    int            bank = 0;
+    longint        burst_tick;
+    longint        expiry;
+
+    // Every read of the burst is allocated within one tick, so all of them
+    // expire at one tick and must be freed within 512 cycles of it
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    auto_respond = 1'b0;
+    burst_tick = next_tick(cycle + 64);
+    wait (cycle >= burst_tick + 16);
+    send_memory(600, 100);
+    wait_idle(4000);
+    reads = held_requests;
+    held_requests.delete();
+    if (reads[reads.size() - 1].sent_cycle > burst_tick + 1000) begin
+      fail("read burst spans two ticks");
+    end
+    expiry = burst_tick + 2 * 1024;
+
+    foreach (reads[i]) per_bank[reads[i].tag[9:8]]++;
+    for (int b = 1; b < 4; b++) if (per_bank[b] > per_bank[bank]) bank = b;
+    foreach (reads[i]) begin
+      race_start[int'(reads[i].tag)] = expiry - 40;
+      race_end[int'(reads[i].tag)]   = expiry + 512 + 8;
+      if (reads[i].tag[9:8] == 2'(bank)) hot.push_back(reads[i].tag);
+    end
+    note($sformatf("%0d of 600 tags in bank %0d take a completion every cycle", hot.size(), bank));
+
+    // Busiest bank hit every cycle
+    while (cycle < expiry + 900) begin
+      if (stim.fabric_queue.size() < 2) begin
+        stim.fabric_queue.push_back('{hdr: fabric_completion(hot[pick(0, hot.size() - 1)],
+                                                             16'(random32()), 1'b1),
+                                      sb: fabric_sideband(1'b0), due: cycle});
+      end
+      @(posedge clk);
+      if (cycle == expiry + 512 + 16) begin
+        foreach (reads[i]) begin
+          if (model.tag_in_use(reads[i].tag)) model.timeout_tag(reads[i].tag);
+        end
+        reg_push(1'b0, REG_TIMEOUT_COUNT, 32'h0, 1'b1, '1, 1'b0);
+      end
+    end
+    reg_sync();
+    wait_idle();
+    finish_race();
+    reg_check(REG_TIMEOUT_COUNT);
+    reg_check(REG_CPL_DROP_COUNT);
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    auto_respond = 1'b1;
+  endtask
+
+  // Last completions aimed at the scrubber's pass over their bank, with
+  // built completions competing at the merge and hcpl held off, so that
+  // some wait there as their tag is freed. The pass is taken to reach
+  // entry i of a bank about i cycles after the tick.
+  task automatic timeout_kill_sweep();
+    held_request_t reads [$];
+    fabric_cpl_t   items [$];
+    longint        burst_tick;
+    longint        expiry;
+
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    auto_respond = 1'b0;
+    burst_tick = next_tick(cycle + 64);
+    wait (cycle >= burst_tick + 16);
+    send_memory(600, 100);
+    wait_idle(4000);
+    reads = held_requests;
+    held_requests.delete();
+    if (reads[reads.size() - 1].sent_cycle > burst_tick + 1000) begin
+      fail("read burst spans two ticks");
+    end
+    expiry = burst_tick + 2 * 1024;
+
+    foreach (reads[i]) begin
+      race_start[int'(reads[i].tag)] = expiry - 40;
+      race_end[int'(reads[i].tag)]   = expiry + 512 + 8;
+      items.push_back('{hdr: fabric_completion(reads[i].tag, 16'(random32()), 1'b1),
+                        sb: fabric_sideband(1'b1),
+                        due: expiry + longint'(reads[i].tag[7:0]) + longint'(i % 13) - 17});
+    end
+    schedule_sorted(items);
+
+    wait (cycle >= expiry - 100);
+    hcpl_ready_pct = 40;
+    while (cycle < expiry + 400) begin
+      if (cycle > expiry - 100 && stim.host_queue.size() < 4) begin
+        if (chance(50)) send_trap_access(pick(0, 3));
+        else send(mem_request(1'b0, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
+      end
+      @(posedge clk);
+    end
+    hcpl_ready_pct = 100;
+    wait_idle();
+    finish_race();
+    reg_check(REG_TIMEOUT_COUNT);
+    reg_check(REG_CPL_DROP_COUNT);
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    auto_respond = 1'b1;
+  endtask
+
+  // Only the chosen tags are free when reads arrive back to back, so each
+  // read must take one of them
+  task automatic tag_scanner_sweep();
+    auto_respond = 1'b0;
+    send_memory(1024, 100);
+    wait_idle(20000);
+    if (model.tags_in_use() != 1024) fail($sformatf("%0d tags in use, expected 1024",
+                                                    model.tags_in_use()));
+
+    for (int i = 0; i < 96; i++) begin
+      int         bank  = i % 4;
+      int         group = (i / 4) % 16;
+      logic [9:0] freed [$];
+      int         count = pick(2, 3);
+
+      freed.push_back(10'(bank * 256 + group * 16 + pick(0, 15)));
+      while (freed.size() < count) begin
+        logic [9:0] tag = (chance(50) || group == 0)
+                          ? 10'(bank * 256 + group * 16 + pick(0, 15))
+                          : 10'(bank * 256 + pick(0, group - 1) * 16 + pick(0, 15));
+        bit         known = 1'b0;
+        foreach (freed[j]) if (freed[j] == tag) known = 1'b1;
+        if (!known) freed.push_back(tag);
+      end
+      foreach (freed[j]) release_tag(freed[j]);
+      wait_idle();
+
+      repeat (count) send_memory(1, 100);
+      wait_idle();
+      for (int j = held_requests.size() - count; j < held_requests.size(); j++) begin
+        bit known = 1'b0;
+        foreach (freed[m]) if (freed[m] == held_requests[j].tag) known = 1'b1;
+        if (!known) fail($sformatf("read took tag %0d while only %0d tags of bank %0d were free",
+                                   held_requests[j].tag, count, bank));
+      end
+    end
+
+    auto_respond = 1'b1;
+    release_held();
+    wait_idle();
+  endtask
+
+  task automatic test_races();
+    bring_up(1'b0);
+
+    // A read that waits out the quiet time marks a tick
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    stim.usp_bus[0] = 8'h01;
+    cfg_write(vh_of(0), 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, 8'h01, 8'h00});
+    select_window(vh_of(0), 0);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd4, topo_phys_base(0, 0), 3'b000, 1'b1, 4'h0});
+    bridge_write(0, 0, 1, 32'h0000_0006);
+    bridge_write(0, 0, 8, {topo_mem_limit(0, 0), 4'h0, topo_mem_base(0), 4'h0});
+    send(mem_request(1'b0, {32'h0, topo_mem_base(0), 20'h0}), vh_of(0));
+    wait_sent(4000);
+    wait (np_out > 0 || cycle > 20000);
+    if (np_out == 0) fail("no tag issued after the quiet time");
+    tick_phase = last_np_cycle;
+    note($sformatf("first tag issued at cycle %0d", tick_phase));
+    wait_idle();
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    setup_topology();
+
+    busmap_rewrite_race();
+    timeout_merge_race();
+    timeout_bank_race();
+    timeout_kill_sweep();
+    tag_scanner_sweep();
+
+    send_mixed(1000);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: every window field through routing and readback
+  // --------------------------------------------------------------------------
+  localparam int FIELD_VH = 30;
+
+  function automatic void field_write(logic [7:0] usp, int vdsp, int dw, logic [31:0] data);
+    cfg_write(FIELD_VH, 1'b1, usp, vdsp, dw, data);
+  endfunction
+
+  function automatic void clear_windows(logic [7:0] usp, int vdsp);
+    field_write(usp, vdsp, 8, {12'h000, 4'h0, 12'hFFF, 4'h0});
+    field_write(usp, vdsp, 9, {12'h000, 4'h0, 12'hFFF, 4'h0});
+    field_write(usp, vdsp, 10, 32'h0000_FFFF);
+    field_write(usp, vdsp, 11, 32'h0000_0000);
+    field_write(usp, vdsp, 6, {8'h00, 8'h00, 8'h00, usp});
+  endfunction
+
+  // Window edges
+  function automatic void probe_window(logic [63:0] base, logic [63:0] limit, logic [63:0] step,
+                                       logic [63:0] top);
+    logic [63:0] offset = 64'(random32()) % step;
+
+    send(mem_request(chance(50), base + offset), FIELD_VH);
+    send(mem_request(chance(50), limit + offset), FIELD_VH);
+    if (base != 0) send(mem_request(chance(50), base - step + offset), FIELD_VH);
+    if (limit != top) send(mem_request(chance(50), limit + step + offset), FIELD_VH);
+  endfunction
+
+  task automatic field_probe(logic [7:0] usp, int vdsp);
+    logic [11:0] mem_base    = 12'(random32());
+    logic [11:0] mem_limit   = mem_base + 12'(pick(0, 12'hFFF - mem_base) % 97);
+    logic [27:0] pref_base   = 28'(random32());
+    logic [27:0] pref_limit  = pref_base + 28'(pick(0, 28'hFFF_FFFF - pref_base) % 4099);
+    logic [7:0]  secondary   = 8'(pick(1, 255));
+    logic [7:0]  subordinate = secondary + 8'(pick(0, 255 - int'(secondary)));
+    int          count       = int'(model.windows[FIELD_VH][vdsp].phys_count);
+    int          base        = int'(model.windows[FIELD_VH][vdsp].phys_base);
+
+    field_write(usp, vdsp, 1, {29'h0, 1'b1, 1'(chance(50)), 1'b0});
+    field_write(usp, vdsp, 6, {8'h00, subordinate, secondary, usp});
+    field_write(usp, vdsp, 8, {mem_limit, 4'h0, mem_base, 4'h0});
+    field_write(usp, vdsp, 9, {pref_limit[11:0], 4'h1, pref_base[11:0], 4'h1});
+    field_write(usp, vdsp, 10, {16'h0, pref_base[27:12]});
+    field_write(usp, vdsp, 11, {16'h0, pref_limit[27:12]});
+
+    // A window write to another macro moves the write buffer off this entry,
+    // so the probes below read the entry back from its macro
+    field_write(usp, (vdsp + 2) % NUM_VDSP, 1,
+                {29'h0, 1'b1, model.windows[FIELD_VH][(vdsp + 2) % NUM_VDSP].mse, 1'b0});
+    wait_cycles(8);
+
+    probe_window({32'h0, mem_base, 20'h0}, {32'h0, mem_limit, 20'h0}, 64'h10_0000,
+                 {32'h0, 12'hFFF, 20'h0});
+    probe_window({16'h0, pref_base, 20'h0}, {16'h0, pref_limit, 20'h0}, 64'h10_0000,
+                 {16'h0, 28'hFFF_FFFF, 20'h0});
+
+    // Type 1 accesses at the range ends
+    cfg_read(FIELD_VH, 1'b1, secondary, pick(0, 31), pick(0, 63));
+    cfg_read(FIELD_VH, 1'b1, secondary + 8'(count) - 8'd1, 0, pick(0, 63));
+    cfg_read(FIELD_VH, 1'b1, secondary + 8'(count), 0, pick(0, 63));
+    cfg_read(FIELD_VH, 1'b1, subordinate, 0, pick(0, 63));
+    cfg_read(FIELD_VH, 1'b1, subordinate + 8'd1, 0, pick(0, 63));
+    cfg_read(FIELD_VH, 1'b1, secondary - 8'd1, 0, pick(0, 63));
+    send(message(ROUTE_ID, {secondary + 8'(pick(0, count)), 24'(random32())}, random32()),
+         FIELD_VH);
+    wait_idle();
+
+    select_window(FIELD_VH, vdsp);
+    reg_check(REG_WIN_PORT);
+    reg_check(REG_WIN_BUS);
+    check_busmap(base);
+    check_busmap((base + count - 1) % NUM_PHYS);
+    check_busmap((base + count) % NUM_PHYS);
+
+    clear_windows(usp, vdsp);
+    wait_idle();
+  endtask
+
+  task automatic field_sweep();
+    logic [7:0] usp = 8'h01;
+
+    for (int d = 0; d < NUM_VDSP; d++) begin
+      select_window(FIELD_VH, d);
+      reg_write(REG_WIN_PORT, {8'h0, 8'd0, 8'd0, 3'b000, 1'b1, 4'(d)});
+    end
+    cfg_write(FIELD_VH, 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, usp, 8'h00});
+    for (int d = 0; d < NUM_VDSP; d++) clear_windows(usp, d);
+    wait_idle();
+
+    for (int round = 0; round < 6; round++) begin
+      // Ranges are emptied before they move, so that no two ever overlap
+      for (int d = 0; d < NUM_VDSP; d++) begin
+        select_window(FIELD_VH, d);
+        reg_write(REG_WIN_PORT, {8'h0, 8'd0, model.windows[FIELD_VH][d].phys_base, 3'b000,
+                                 1'b1, 4'(random32())});
+      end
+      for (int d = 0; d < NUM_VDSP; d++) begin
+        int slot  = NUM_PHYS / NUM_VDSP;
+        int count = pick(1, 12);
+        int base  = slot * ((d + 3 * round) % NUM_VDSP) + pick(0, slot - count);
+        select_window(FIELD_VH, d);
+        reg_write(REG_WIN_PORT, {8'h0, 8'(count), 8'(base), 3'b000,
+                                 1'(!(round == 3 && d % 3 == 0)), 4'(random32())});
+      end
+
+      usp = 8'(pick(1, 255));
+      cfg_write(FIELD_VH, 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, usp, 8'h00});
+      for (int d = 0; d < NUM_VDSP; d++) field_probe(usp, d);
+    end
+
+    // Wide physical ranges, one vDSP at a time
+    for (int d = 0; d < NUM_VDSP; d++) begin
+      select_window(FIELD_VH, d);
+      reg_write(REG_WIN_PORT, {8'h0, 8'd0, model.windows[FIELD_VH][d].phys_base, 3'b000,
+                               1'b1, 4'(d)});
+    end
+    for (int d = 0; d < NUM_VDSP; d++) begin
+      int base  = (d % 2 == 0) ? pick(0, 127) : pick(128, 255);
+      int count = (d % 2 == 0) ? pick(128, 256 - base) : pick(1, 256 - base);
+      select_window(FIELD_VH, d);
+      reg_write(REG_WIN_PORT, {8'h0, 8'(count), 8'(base), 3'b000, 1'b1, 4'(random32())});
+      reg_check(REG_WIN_PORT);
+      check_busmap(base);
+      check_busmap(base + count - 1);
+      if (base + count < NUM_PHYS) check_busmap(base + count);
+      reg_write(REG_WIN_PORT, {8'h0, 8'd0, 8'(base), 3'b000, 1'b0, 4'h0});
+      check_busmap(base + count - 1);
+    end
+  endtask
+
+  // Window accesses under posted traffic
+  task automatic window_access_under_load();
+    int     window_ops = 0;
+    int     slots      = 0;
+    int     longest    = 0;
+    longint stall_before;
+
+    send_memory(10000, 0);
+    wait_cycles(40);
+    stall_watch   = 1'b1;
+    stall_before  = stall_total;
+    stall_longest = 0;
+    for (int i = 0; i < 30; i++) begin
+      select_window(vh_of(i % 4), pick(0, NUM_VDSP - 1));
+      reg_check(REG_WIN_PORT);
+      if (reg_last_cycles > longest) longest = reg_last_cycles;
+      reg_check(REG_WIN_BUS);
+      if (reg_last_cycles > longest) longest = reg_last_cycles;
+      reg_write(REG_WIN_PORT, model.reg_read(REG_WIN_PORT));
+      if (reg_last_cycles > longest) longest = reg_last_cycles;
+      window_ops += 3;
+      slots      += 4;
+    end
+    stall_watch = 1'b0;
+    if (stim.host_queue.size() == 0) fail("memory traffic ended before the window accesses");
+    note($sformatf("%0d window accesses under load: longest %0d reg_clk cycles, hreq stalled %0d cycles, longest stall %0d",
+                   window_ops, longest, stall_total - stall_before, stall_longest));
+    if (longest > 24) fail($sformatf("window register access took %0d reg_clk cycles", longest));
+    if (stall_longest > 1) fail($sformatf("hreq stalled %0d cycles in a row for a window access",
+                                          stall_longest));
+    // A WIN_PORT write needs a second slot to write the merged word back
+    if (stall_total - stall_before > slots) begin
+      fail($sformatf("hreq stalled %0d cycles for %0d window accesses",
+                     stall_total - stall_before, window_ops));
+    end
+    wait_idle();
+  endtask
+
+  // Window reads take the free slots between trapped accesses, which keep
+  // their rate of one per four cycles
+  task automatic window_reads_during_traps();
+    int     trap_count = 1200;
+    int     window_ops = 0;
+    int     built_before;
+    longint first_cycle;
+    longint last_cycle;
+    longint extra;
+
+    wait_idle();
+    built_before = int'(built_count);
+    repeat (trap_count) send_trap_access(pick(0, 3));
+    wait (built_count > built_before);
+    first_cycle = cycle;
+    while (stim.host_queue.size() > 40) begin
+      select_window(vh_of(pick(0, 3)), pick(0, NUM_VDSP - 1));
+      reg_check(REG_WIN_PORT);
+      reg_check(REG_WIN_BUS);
+      window_ops += 2;
+    end
+    wait (built_count >= built_before + trap_count);
+    last_cycle = cycle;
+    extra = (last_cycle - first_cycle) - 4 * longint'(trap_count - 1);
+    note($sformatf("%0d trapped accesses with %0d window reads took %0d cycles beyond four each",
+                   trap_count, window_ops, extra));
+    if (extra > longint'(window_ops) + 8) begin
+      fail($sformatf("%0d window reads slowed trapped accesses by %0d cycles", window_ops, extra));
+    end
+    wait_idle();
+  endtask
+
+  // Window operations between trapped accesses
+  task automatic window_ops_between_traps();
+    for (int i = 0; i < 40; i++) begin
+      int k = i % 4;
+      int d = pick(0, 5);
+
+      for (int j = 0; j < 60; j++) begin
+        case (pick(0, 3))
+          0: bridge_write(k, d, 8, {topo_mem_limit(k, d), 4'h0, topo_mem_base(d), 4'h0});
+          1: bridge_read(k, d, chance(50) ? 6 : 8);
+          default: send_trap_access(k);
+        endcase
+      end
+      wait_cycles(pick(0, 40));
+      select_window(vh_of(k), d);
+      reg_check(REG_WIN_PORT);
+      reg_check(REG_WIN_BUS);
+      reg_write(REG_WIN_PORT, model.reg_read(REG_WIN_PORT));
+      reg_check(REG_WIN_PORT);
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_fields();
+    bring_up();
+
+    field_sweep();
+    setup_topology();
+    window_access_under_load();
+    window_reads_during_traps();
+    window_ops_between_traps();
+
+    send_mixed(1500);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: register map, counters, resets and saturation
+  // --------------------------------------------------------------------------
+  function automatic void send_unrouted(bit write);
+    send(mem_request(write, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
+  endfunction
+
+  function automatic void send_mse_clear(bit write);
+    send(mem_request(write, routed_address(3, 7)), vh_of(3));
+  endfunction
+
+  // Distinct non-zero values
+  task automatic load_distinct_values();
+    held_request_t expired [$];
+
+    for (int offset = int'(REG_DROP_COUNT); offset <= int'(REG_MSE_COUNT); offset += 4) begin
+      reg_write(16'(offset), 32'h0);
+    end
+
+    repeat (3) send_unrouted(1'b1);
+    repeat (5) send_unrouted(1'b0);
+    send_stray_completions(7);
+    repeat (9) send_mse_clear(chance(50));
+    wait_idle();
+
+    arm_injection(32'h0000_0400, 7'h00);
+    trap_step(0, 1, 1'b1, 15, 32'h0000_0021);
+    repeat (4) trap_step(0, 1, 1'b0, 15);
+    arm_injection(32'h0000_0000, 7'h30);
+    trap_step(1, 2, 1'b1, 15, 32'h0000_0042);
+    repeat (6) trap_step(1, 2, 1'b0, 15);
+
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    auto_respond = 1'b0;
+    send_memory(2, 100);
+    wait_idle();
+    wait (cycle >= last_np_cycle + 2 * 1024 + 512 + 8);
+    expired = held_requests;
+    held_requests.delete();
+    foreach (expired[i]) model.timeout_tag(expired[i].tag);
+    auto_respond = 1'b1;
+
+    reg_write(REG_CPL_TIMEOUT, 32'h0000_00A7);
+    reg_write(REG_PHYS_RID, 32'h0000_B1C2);
+    reg_write(REG_BRIDGE_ID, 32'hD3E4_F5A6);
+    reg_write(REG_ECC_INJECT_DATA, 32'h0123_4567);
+    reg_write(REG_ECC_INJECT_CTRL, 32'h0000_005A);
+    reg_write(REG_WIN_SEL, 32'h0000_052A);
+    reg_write(REG_BUSMAP_SEL, 32'h0000_003B);
+  endtask
+
+  task automatic check_distinct_values();
+    expect_register(REG_CPL_TIMEOUT, 32'h0000_00A7);
+    expect_register(REG_PHYS_RID, 32'h0000_B1C2);
+    expect_register(REG_BRIDGE_ID, 32'hD3E4_F5A6);
+    expect_register(REG_ECC_INJECT_DATA, 32'h0123_4567);
+    expect_register(REG_ECC_INJECT_CTRL, 32'h0000_005A);
+    expect_register(REG_DROP_COUNT, 32'd3);
+    expect_register(REG_UR_COUNT, 32'd5);
+    expect_register(REG_CPL_DROP_COUNT, 32'd7);
+    expect_register(REG_TIMEOUT_COUNT, 32'd2);
+    expect_register(REG_ECC_CORR_COUNT, 32'd4);
+    expect_register(REG_ECC_UNCORR_COUNT, 32'd6);
+    expect_register(REG_MSE_COUNT, 32'd9);
+    expect_register(REG_WIN_SEL, 32'h0000_052A);
+    expect_register(REG_BUSMAP_SEL, 32'h0000_003B);
+    for (int offset = 0; offset < 16'h0220; offset += 4) begin
+      if (offset >= 16'h040 && offset < 16'h100) continue;
+      if (offset >= 16'h110 && offset < 16'h200) continue;
+      reg_push(1'b0, 16'(offset) | 16'(pick(0, 3)), 32'h0, 1'b1, '1, 1'b0);
+    end
+    reg_sync();
+  endtask
+
+  // Register access during rst_n
+  task automatic access_during_reset(int round);
+    logic [31:0] value = {16'h0, 8'hC0 + 8'(round), 8'h5A};
+
+    rst_n = 1'b0;
+    stim.host_queue.delete();
+    wait_cycles(8);
+    flush_scoreboard();
+    model.reset_core();
+    case (round % 3)
+      0: reg_push(1'b1, REG_PHYS_RID, value, 1'b0, '0, 1'b1);
+      1: reg_push(1'b0, REG_CPL_TIMEOUT, 32'h0, 1'b1, '1, 1'b0);
+      default: reg_push(1'b1, REG_ECC_INJECT_DATA, value, 1'b0, '0, 1'b1);
+    endcase
+    wait_cycles(pick(20, 600));
+    #(pick(1, 800) * 1ps);
+    rst_n = 1'b1;
+    wait_ready(SWEEP_CYCLES + 200);
+    reg_sync();
+    if (round % 3 == 0) expect_register(REG_PHYS_RID, value);
+    if (round % 3 == 2) expect_register(REG_ECC_INJECT_DATA, value);
+    expect_register(REG_CPL_TIMEOUT, 32'h0000_0040);
+    check_counters();
+  endtask
+
+  // Counter saturation. DROP_COUNT is taken to 0xFFFF by the errors run,
+  // and the ECC and timeout counters share this logic but need far longer.
+  task automatic saturate_counters();
+    int total = 65536 + 8;
+
+    for (int round = 0; round < total; round++) begin
+      wait (stim.host_queue.size() < 32);
+      send_unrouted(1'b0);
+      send_mse_clear(1'b1);
+      send_stray_completions(1);
+    end
+    wait_idle(400000);
+
+    expect_register(REG_UR_COUNT, 32'h0000_FFFF);
+    expect_register(REG_MSE_COUNT, (model.revision == 8'h0B) ? 32'h0 : 32'h0000_FFFF);
+    expect_register(REG_CPL_DROP_COUNT, 32'h0000_FFFF);
+    check_counters();
+    for (int offset = int'(REG_DROP_COUNT); offset <= int'(REG_MSE_COUNT); offset += 4) begin
+      reg_write(16'(offset), random32());
+      expect_register(16'(offset), 32'h0);
+    end
+    send_unrouted(1'b1);
+    send_unrouted(1'b0);
+    send_mse_clear(1'b0);
+    send_stray_completions(1);
+    wait_idle();
+    expect_register(REG_DROP_COUNT, 32'd1);
+    expect_register(REG_UR_COUNT, (model.revision == 8'h0B) ? 32'd2 : 32'd1);
+    expect_register(REG_CPL_DROP_COUNT, 32'd1);
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    bring_up();
+    setup_topology();
+
+    // Distinct register values
+    load_distinct_values();
+    repeat (6) check_distinct_values();
+
+    // Selection beyond the last vDSP
+    for (int vdsp = NUM_VDSP; vdsp < 16; vdsp += 7) begin
+      reg_write(REG_WIN_SEL, {20'h0, 4'(vdsp), 2'b00, 6'(vh_of(1))});
+      reg_check(REG_WIN_SEL);
+      reg_check(REG_WIN_PORT);
+      reg_check(REG_WIN_BUS);
+      reg_write(REG_WIN_PORT, 32'h00FF_FF1F);
+      reg_check(REG_WIN_PORT);
+    end
+    for (int d = 0; d < NUM_VDSP; d++) begin
+      select_window(vh_of(1), d);
+      reg_check(REG_WIN_PORT);
+      reg_check(REG_WIN_BUS);
+    end
+    for (int bus = 0; bus < 64; bus++) check_busmap(bus);
+    reg_write(REG_BUSMAP_SEL, 32'h0000_0010);
+    reg_write(REG_BUSMAP_DATA, 32'h0001_FF3F);
+    reg_write(REG_WIN_SEL, 32'h0000_0105);
+    reg_write(REG_PHYS_RID, 32'h0000_7E7E);
+    reg_check(REG_BUSMAP_SEL);
+    reg_check(REG_BUSMAP_DATA);
+    reg_check(REG_WIN_SEL);
+    send_memory(200, 50);
+    wait_idle();
+
+    // Counters across rst_n
+    check_counters();
+    for (int round = 0; round < 6; round++) access_during_reset(round);
+
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    wait_tags_issued(80000);
+    reg_write(REG_PHYS_RID, random32());
+    reg_write(REG_BRIDGE_ID, random32());
+    setup_topology();
+    saturate_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
   initial begin
@@ -1722,6 +2781,7 @@ module vhe_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (test_name == "registers") watchdog = 800000;
     void'($value$plusargs("watchdog=%d", watchdog));
     void'($urandom(seed));
 
@@ -1745,6 +2805,9 @@ module vhe_tb;
       "ordering":     test_ordering();
       "windows":      test_windows();
       "random":       test_random();
+      "races":        test_races();
+      "fields":       test_fields();
+      "registers":    test_registers();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
