@@ -16,8 +16,8 @@ virtual bridges are answered inside the block. This document gives
 everything that is seen at the ports and registers. Section 8 gives the
 outcome wherever two requests can meet on one address or resource.
 
-Every figure below holds for NUM_VDSP = 8 unless a formula is given. N
-stands for NUM_VDSP.
+Every figure below holds for NUM_VDSP = 10, the implemented size, unless
+a formula is given. N stands for NUM_VDSP.
 
 1. Ports
 ========
@@ -458,7 +458,7 @@ are cleared by a write of any value.
 =======  =================  ====  ===========  ===============================================
 Offset   Name               Type  Reset        Contents
 =======  =================  ====  ===========  ===============================================
-0x000    ID                 RO    5648_080A    [31:16] 0x5648, [15:8] N, [7:0] revision
+0x000    ID                 RO    5648_0A0A    [31:16] 0x5648, [15:8] N, [7:0] revision
 0x004    STATUS             RO    0            [0] sweep done, [1] tags issued
 0x008    CPL_TIMEOUT        RW    0000_0040    [7:0] completion timeout in ticks
 0x00C    PHYS_RID           RW    0            [15:0] requester ID used on freq

@@ -7,7 +7,7 @@ package vhe_ref_model_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int NUM_VDSP    = 8;
+  localparam int NUM_VDSP    = 10;
   localparam int NUM_BRIDGES = NUM_VDSP + 1;
   localparam int NUM_VH      = 64;
   localparam int NUM_TAGS    = 1024;

@@ -5,7 +5,7 @@
 package vhe_pkg;
 
   // Sizing
-  localparam int NUM_VDSP       = 8;
+  localparam int NUM_VDSP       = 10;
   localparam int NUM_WIN_MACROS = NUM_VDSP / 2;
   localparam int NUM_BRIDGES    = NUM_VDSP + 1;
   localparam int NUM_VH         = 64;

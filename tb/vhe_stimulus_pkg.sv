@@ -17,6 +17,13 @@ package vhe_stimulus_pkg;
     longint       due;
   } fabric_cpl_t;
 
+  // Topology ranges stay below bus 200 because directed tests use the buses
+  // above. Ten vDSPs do not fit in steps of six from bus 8, so they start at
+  // bus 0 in steps of five.
+  localparam int PHYS_FITS  = (8 + 4 * NUM_VDSP * 6 <= 200);
+  localparam int PHYS_FIRST = PHYS_FITS ? 8 : 0;
+  localparam int PHYS_STEP  = PHYS_FITS ? 6 : 5;
+
   // Bus map as it stood before a rewrite that is still in flight
   class busmap_view;
     int          id;
@@ -164,7 +171,7 @@ package vhe_stimulus_pkg;
     endfunction
 
     function logic [7:0] topo_phys_base(int k, int d);
-      return 8'(8 + (k * NUM_VDSP + d) * 6);
+      return 8'(PHYS_FIRST + (k * NUM_VDSP + d) * PHYS_STEP);
     endfunction
 
     function logic [7:0] topo_phys_count(int d);

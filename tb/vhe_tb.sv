@@ -1551,9 +1551,9 @@ module vhe_tb;
     cfg_read(vh_of(0), 1'b0, 8'h00, 3, 0);
     send(cfg_request(1'b0, 1'b1, 8'h00, 5'd0, 3'd2, 10'd15, 4'hF, 32'h1), vh_of(1));
     send(cfg_request(1'b1, 1'b0, usp_of(0), 5'd2, 3'd1, 10'd0, 4'hF, 32'h0), vh_of(0));
-    cfg_read(vh_of(0), 1'b1, usp_of(0), 9, 0);
+    cfg_read(vh_of(0), 1'b1, usp_of(0), NUM_VDSP + 1, 0);
     cfg_read(vh_of(2), 1'b1, usp_of(2), 6, 0);
-    cfg_read(vh_of(2), 1'b1, usp_of(2), 7, 4);
+    cfg_read(vh_of(2), 1'b1, usp_of(2), NUM_VDSP - 1, 4);
     cfg_read(vh_of(1), 1'b1, topo_secondary(5) + 8'd4, 0, 0);
     cfg_read(vh_of(1), 1'b1, topo_secondary(5) + 8'd5, 0, 0);
     cfg_read(vh_of(0), 1'b1, topo_secondary(2) + 8'd3, 0, 0);
@@ -1775,7 +1775,7 @@ module vhe_tb;
     end
 
     // Renumbered buses: completions come back with the host's bus numbers
-    new_secondary = 8'h90;
+    new_secondary = topo_secondary(NUM_VDSP);
     bridge_write(0, 1, 6, {8'h00, new_secondary + 8'd7, new_secondary, usp_of(0)});
     wait_idle();
     select_window(vh_of(0), 1);
@@ -1862,7 +1862,7 @@ module vhe_tb;
     reg_check(REG_WIN_PORT);
 
     // Selection beyond the last vDSP
-    reg_write(REG_WIN_SEL, {20'h0, 4'd9, 2'b00, 6'd5});
+    reg_write(REG_WIN_SEL, {20'h0, 4'(NUM_VDSP + 1), 2'b00, 6'd5});
     reg_check(REG_WIN_SEL);
     reg_check(REG_WIN_PORT);
     reg_check(REG_WIN_BUS);
@@ -2732,7 +2732,7 @@ module vhe_tb;
     repeat (6) check_distinct_values();
 
     // Selection beyond the last vDSP
-    for (int vdsp = NUM_VDSP; vdsp < 16; vdsp += 7) begin
+    for (int vdsp = NUM_VDSP; vdsp < 16; vdsp += 15 - NUM_VDSP) begin
       reg_write(REG_WIN_SEL, {20'h0, 4'(vdsp), 2'b00, 6'(vh_of(1))});
       reg_check(REG_WIN_SEL);
       reg_check(REG_WIN_PORT);
