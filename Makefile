@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/ravenna_vhe.toml
 THREADS := 4
 
-.PHONY: all test bench model signoff ci
+.PHONY: all test bench model signoff ci revb-check
 
 all: place
 
@@ -23,4 +23,9 @@ model:
 
 include Makefile.flow
 
-ci: test place early flow-check
+# Revision B needs every pick-stage hit and mse register of revision A
+revb-check: synth
+	python3 scripts/check_revb_registers.py build/flow/1_synth.v rtl/vhe_pkg.sv
+	bash tests/cases/revb_missing_mse.sh build/flow/1_synth.v rtl/vhe_pkg.sv
+
+ci: test place revb-check early flow-check

@@ -8,7 +8,7 @@ Ravenna-VHE implementation
 
 Ravenna-VHE is the virtual hierarchy emulator of a shared-I/O PCIe switch.
 It serves up to 64 virtual hierarchies from the switch's host ports and is
-implemented flat in ASAP7 as one level, ``ravenna_vhe``, with 12 SRAMs and
+implemented flat in ASAP7 as one level, ``ravenna_vhe``, with 13 SRAMs and
 about 50,000 standard cells at a core clock of 1.125 GHz. The behaviour at
 the ports and registers is specified in the interface document; this
 document gives the pipeline, memories, clocks and floorplan that implement
@@ -162,3 +162,152 @@ Bits        Field             Written by
 The tag table word holds [5:0] VH, [21:6] host requester ID, [31:22] host
 tag, [34:32] TC, [37:35] Attr and [45:38] allocation time. The bus map word
 holds [5:0] VH, [15:8] host bus and [16] valid.
+
+5. Clocks, resets and test
+==========================
+
+The block has two clocks and two modes. The register port is the only
+logic on reg_clk.
+
+=========  =======  ==========  ==========  ==================================
+Clock      Port     func        shift       Uncertainty (hold, setup)
+=========  =======  ==========  ==========  ==================================
+clk        clk      0.889 ns    10 ns       10 ps, 25 ps
+reg_clk    reg_clk  4.0 ns      10 ns       10 ps, 100 ps
+=========  =======  ==========  ==========  ==================================
+
+The two clocks are asynchronous. The register port crosses into clk by a
+four-phase level handshake. The reg_clk side captures reg_we, reg_addr and
+reg_wdata into its own registers and then raises a request level. The
+core sees the level through a two-flop synchroniser, loads the held fields
+into clk registers, carries out the access, holds the read data in a clk
+register and raises an acknowledge level, which returns through a second
+synchroniser. Both levels return to zero before the next access. Every
+multi-bit crossing is therefore a register load enabled from a
+synchroniser's output, and each crossing path is bounded by a maximum
+delay of one core period.
+
+Each reset is sampled by three flip-flops in its own domain and acts
+synchronously, because the ASAP7 scan flip-flops have no asynchronous
+reset. The ready flops of the stream inputs take the reset from the second
+stage and everything else from the third, so no input accepts a transfer
+on the edge at which its buffer is cleared. In test_mode the synchronisers
+are bypassed so that scan controls the resets.
+
+Clock gates are the kit's ICGx1 cell behind vhe_clock_gate, on the
+write-buffer entries, the stage-3 and stage-4 registers, the non-posted
+queue, the trap's completion queue and the register file. Their test
+enable is scan_en. Scan is full: every flip-flop except the first stage of
+a synchroniser is on one of 16 chains, 15 on clk and one on reg_clk,
+stitched by location after global placement, with no chain above 1,000
+flip-flops.
+
+6. Floorplan
+============
+
+The core is three times as tall as it is wide, with its long edges against
+the port stack (west) and the crossbar (east). The SRAMs line both long
+edges in columns and one shadow macro stands in the spine, all with their
+pin edges facing a central logic spine, so each macro's bus is short and
+the stream pins sit on free edge segments next to the logic that takes
+them. Macros use R0 and MY only, so their pins face the spine and their M4
+supply pins stay horizontal. From north to south the bands follow the
+data flow.
+
+=============  ============================  ===================================  ============================
+Band           West column                   Spine                                East column
+=============  ============================  ===================================  ============================
+Trap           Shadow 0 (MY)                 Shadow 2, trap logic and register    Shadow 1 (R0)
+                                             port in the channels beside it
+Free           .                             Classifier                           .
+Window         Window macros 0, 1 and 2      Compare bank at the pin edges,       Window macros 3 and 4 (R0)
+               (MY)                          pick logic, request rewrite
+Completion     hreq and hcpl pins            Tag macros in two columns facing a   freq and fcpl pins
+                                             channel, bus map, completion path
+=============  ============================  ===================================  ============================
+
+With five window macros the west column reaches the trap band, so hreq
+enters in the completion band beside hcpl and the request turns north to
+the classifier. The header streams cross over the macros on M6 where they
+must.
+
+6.1 Sizes
+---------
+
+NUM_VDSP was 8 until the first synthesis of the full RTL, and was then set
+to the value whose cell count lies nearest 50,000. The counts below come
+from that synthesis (run 02 in runs/), one for each accepted value.
+
+========  ==============  ======  ===========
+NUM_VDSP  Window macros   Cells   Flip-flops
+========  ==============  ======  ===========
+6         3               46,206  7,155
+8         4               48,360  7,273
+10        5               50,100  7,389
+========  ==============  ======  ===========
+
+NUM_VDSP is therefore 10, with five window macros and 13 SRAMs in all. The
+band heights follow from the macro heights with a 2 um halo on each side.
+
+================  =====  ==================  ==========  ==========================
+Macro             Count  Size (um)           Area (um2)  Band height (um)
+================  =====  ==================  ==========  ==========================
+fakeram7_2048x39  3      20.33 x 166.60      10,160.9    170.6 (trap)
+fakeram7_64x256   5      33.25 x 46.80        7,780.5    152.4 (window, three high)
+fakeram_256x64    4      16.72 x 42.00        2,809.0     92.0 (completion, two high)
+fakeram7_256x32   1      8.36 x 42.00           351.1    .
+Total             13     .                   21,101.5    .
+================  =====  ==================  ==========  ==========================
+
+The core is sized so that standard cells and macros fill 48% of it. With
+about 7,300 um2 of standard cells after placement (7,026 um2 were placed
+at NUM_VDSP = 8, and the cell count grows by 3.6% to 10), the core needs
+(7,300 + 21,100) / 0.48 = 59,200 um2, which at 1:3 is 141 um by 421 um.
+The bands take 171 + 152 + 92 = 415 um of the height, which leaves a free
+band of 6 um. The window band keeps 141 - 2 x (33.25 + 4) = 66.5 um of
+spine between its columns, and the trap band two channels of 34 um beside
+the spine's shadow macro.
+
+The stream pins need 154 pins for each of hreq and hcpl on the west edge
+and 308 for freq and fcpl on the east edge, all in the 92 um completion
+band. On M4 and M6 together they stand at a pitch of 0.30 um.
+
+6.2 Power grid
+--------------
+
+The standard-cell rails are on M1 and M2. Straps on M5 and M6 run over the
+cells and across the SRAMs' M4 supply pins. The main mesh is on M8
+(horizontal) and M9 (vertical). Signals stay on M1 to M7. For the IR
+analysis the grid is fed from the bumps of a flip-chip array, each rail on
+its own 40 um lattice with VDD and VSS offset by 20 um, and each bump
+feeds the M9 straps that cross under its 16 um pad. The M8 and M9 strap
+widths are set from the first measured power and drop, against the
+static IR limit of 3% per rail.
+
+Cells are RVT first, then LVT, then SLVT only where timing needs them, for
+at most 32% SLVT cells.
+
+7. Timing budgets
+=================
+
+The SRAM read paths have the most logic after a macro. A macro's
+clock-to-output is about 240 ps with the 10% derate of its typical-only
+view, which leaves about 600 ps of the 864 ps (889 ps less 25 ps of
+uncertainty) for the window compare, the SEC-DED syndrome and the
+register setup. Stream inputs reach their skid register within
+889 - 355 = 534 ps on the host side and 889 - 445 = 444 ps on the fabric
+side, and stream outputs leave a flip-flop directly, so no logic stands
+between a stream pin and its register. Register port inputs have
+4,000 - 1,800 = 2,200 ps.
+
+8. Revision B
+=============
+
+Revision B routes a memory request that hits two windows of its VH, or
+whose lowest hitting vDSP has mse clear, to the Unsupported Request path.
+It is an ECO on the frozen routed database of revision A, in the pick logic
+of stage 3. Revision A therefore registers the memory hit, prefetchable
+hit and mse of every vDSP separately in stage 2 and uses them in stage 3
+(the pick and MSE_COUNT), and it already routes unrouted memory requests
+to the Unsupported Request path, so the ECO only adds the window count and
+the mse test in front of that decision.
