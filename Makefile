@@ -12,7 +12,7 @@ all: place
 
 # Function checks (the CI test command)
 test:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 bench:
 	scripts/run_bench.sh

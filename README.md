@@ -74,7 +74,7 @@ package `rumur`.
 
 | Command | Does |
 |---|---|
-| `make test` | The test command: `signoff run` of lock, design and testbench (CI runs it) |
+| `make test` | The test command: `signoff run` of lock, design, testbench, coverage and mutants (CI runs it) |
 | `make bench` | The 12 testbench runs through Verilator, with their FIGURE lines |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
