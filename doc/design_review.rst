@@ -16,61 +16,61 @@ covers it.
 1. Findings
 ===========
 
-The findings of both reviews are listed below. A cover marked "open" has
-no test or run yet.
+The findings of both reviews are listed below, each with the testbench
+run, model or implementation run that covers it.
 
-====  ===============================================  ========  ==================================================  ====================
-No.   Failing case                                     Severity  Fix                                                 Cover
-====  ===============================================  ========  ==================================================  ====================
-1     Request A's pick reads window data of request    high      Stage 2 registers per vDSP the hits, mse, egress    open
-      B, issued one edge later, because the SRAM                 and remap; the completion path registers the tag
-      output has moved on                                        and bus-map words. Nothing after stage 2 reads an
-                                                                 SRAM pin.
-2     A host renumbers a vDSP's buses; the bus map     high      The bus-map sequencer rewrites the vDSP's           open
-      keeps the old host bus, so completions carry               physical range; the write completes after the
-      a wrong completer ID                                       last entry.
-3     Trap and register port both read-modify-write    medium    One window read-modify-write point (stage 2) for    open
-      one window word; the later write restores the              both sources, with forwarding from the write
-      other's old field                                          buffer.
-4     Posted write queued behind a non-posted read     high      Non-posted queue of eight at the tag stage;         open
-      that waits for a tag, while the host withholds             posted requests pass it.
-      completions: deadlock
-5     A broadcast message hits no window and is        medium    The classifier marks broadcasts; stage 3 issues     open
-      dropped, or leaves once                                    one copy per present vDSP.
-6     A memory request right behind a window-          high      The write merges its word in its own stage-2 slot   open
-      changing write waits until the write lands,                into a write buffer that later requests of the VH
-      missing the 6-cycle latency                                use in their compare.
-7     A byte write to the subordinate bus number       high      Every write with byte enables other than 1111 is    open
-      must write 39 bits without the other bytes                 a read-modify-write of the shadow word.
-8     Lost completions leak tags until the pool is     high      Allocation time in every tag word; a scrubber       open
-      empty                                                      frees tags older than CPL_TIMEOUT.
-9     After rst_n a reissued tag meets a completion    high      Completions of free tags are dropped; no tag is     open
-      of a request sent before the reset                         issued for one timeout after the sweep.
-10    A one-sided reset breaks a toggle handshake      medium    Four-phase level handshake; each side sees the      open
-      and replays the last register write                        other's reset through a synchroniser.
-11    An input accepts a transfer on the edge that     medium    Ready flops take the synchronised reset one cycle   open
-      clears its skid register                                   ahead of the data path.
-12    Five window macros do not fit the floorplan      high      Macros line both long edges with pins facing a      open
-      as first drawn                                             central spine; height budget for N = 6, 8, 10.
-13    The planned bump feed misses the 3% static IR    high      Each rail has its own 40 um bump lattice, fed as    open
-      limit                                                      the M9 straps under each pad.
-R1    VH 0's host writes subordinate 0xFF while        high      phys_count per vDSP, written only by the register   open
-      scanning; the sequencer rewrites physical                  port, limits both the bus remap and the bus-map
-      buses owned by VH 1                                        rewrite; Type 1 accesses beyond it are
-                                                                 Unsupported Requests.
-R2    Two non-posted requests find no tag; the         high      The hold slot became a non-posted queue of eight,   open
-      second blocks every posted request behind it               with its free places given to the host as
-                                                                 np_credit on hcpl_sb, valid in every cycle.
-R3    Nothing in revision A reads the per-vDSP mse     high      Revision A counts forwards to a vDSP whose mse is   open
-      registers, so synthesis removes them before                clear (MSE_COUNT), so the registers have a use.
+====  =============================================  ========  ==================================================  ============================================
+No.   Failing case                                   Severity  Fix                                                 Cover
+====  =============================================  ========  ==================================================  ============================================
+1     Request A's pick reads window data of request  high      Stage 2 registers per vDSP the hits, mse, egress    Every run: the SRAM models scramble read
+      B, issued one edge later, because the SRAM               and remap; the completion path registers the tag    data outside the access cycle
+      output has moved on                                      and bus-map words. Nothing after stage 2 reads an
+                                                               SRAM pin.
+2     A host renumbers a vDSP's buses; the bus map   high      The bus-map sequencer rewrites the vDSP's physical  Testbench windows and races; model vhe_msg
+      keeps the old host bus, so completions carry             range; the write completes after the last entry.
+      a wrong completer ID
+3     Trap and register port both read-modify-write  medium    One window read-modify-write point (stage 2) for    Testbench windows and fields
+      one window word; the later write restores the            both sources, with forwarding from the write
+      other's old field                                        buffer.
+4     Posted write queued behind a non-posted read   high      Non-posted queue of eight at the tag stage; posted  Testbench ordering; model vhe_msg
+      that waits for a tag, while the host                     requests pass it.
+      withholds completions: deadlock
+5     A broadcast message hits no window and is      medium    The classifier marks broadcasts; stage 3 issues     Testbench windows
+      dropped, or leaves once                                  one copy per present vDSP.
+6     A memory request right behind a window-        high      The write merges its word in its own stage-2 slot   Testbench windows; workload figure
+      changing write waits until the write lands,              into a write buffer that later requests of the VH   req_latency_cycles 6; model vhe_pipe
+      missing the 6-cycle latency                              use in their compare.
+7     A byte write to the subordinate bus number     high      Every write with byte enables other than 1111 is a  Testbench ecc
+      must write 39 bits without the other bytes               read-modify-write of the shadow word.
+8     Lost completions leak tags until the pool is   high      Allocation time in every tag word; a scrubber       Testbench errors and races
+      empty                                                    frees tags older than CPL_TIMEOUT.
+9     After rst_n a reissued tag meets a completion  high      Completions of free tags are dropped; no tag is     Testbench reset_core; model vhe_msg
+      of a request sent before the reset                       issued for one timeout after the sweep.
+10    A one-sided reset breaks a toggle handshake    medium    Four-phase level handshake; each side sees the      Testbench reset_reg and reset_core
+      and replays the last register write                      other's reset through a synchroniser.
+11    An input accepts a transfer on the edge that   medium    Ready flops take the synchronised reset one cycle   Port checks in every run; testbench
+      clears its skid register                                 ahead of the data path.                             reset_core
+12    Five window macros do not fit the floorplan    high      Macros line both long edges with pins facing a      Run 04 (placement at NUM_VDSP = 10);
+      as first drawn                                           central spine; height budget for N = 6, 8, 10.      floorplan check
+13    The planned bump feed misses the 3% static IR  high      Each rail has its own 40 um bump lattice, fed as    Open: no IR analysis run yet
+      limit                                                    the M9 straps under each pad.
+R1    VH 0's host writes subordinate 0xFF while      high      phys_count per vDSP, written only by the register   Testbench windows
+      scanning; the sequencer rewrites physical                port, limits both the bus remap and the bus-map
+      buses owned by VH 1                                      rewrite; Type 1 accesses beyond it are Unsupported
+                                                               Requests.
+R2    Two non-posted requests find no tag; the       high      The hold slot became a non-posted queue of eight,   Testbench ordering; np_credit checked every
+      second blocks every posted request behind it             with its free places given to the host as           cycle
+                                                               np_credit on hcpl_sb, valid in every cycle.
+R3    Nothing in revision A reads the per-vDSP mse   high      Revision A counts forwards to a vDSP whose mse is   Testbench errors (MSE_COUNT); revision B
+      registers, so synthesis removes them before              clear (MSE_COUNT), so the registers have a use.     register check after synthesis
       the revision B ECO needs them
-R4    Sustained memory traffic leaves the window       medium    A register access waits at most eight cycles for    open
-      macros no free slot, so a register write is                a window slot, then the request input is held for
-      never acknowledged                                         one cycle.
-R5    Both windows of one vDSP hit; revision B must    high      Stage 2 registers the memory and prefetchable hits  open
-      answer Unsupported Request but sees one hit                of every vDSP separately; revision B counts
-                                                                 windows.
-R6    A partial write over a word with a double-bit    high      A partial write over an uncorrectable word stores   open
-      error stores the wrong byte with valid check               nothing, changes no window and completes with CA;
-      bits                                                       a full write repairs the word.
-====  ===============================================  ========  ==================================================  ====================
+R4    Sustained memory traffic leaves the window     medium    A register access waits at most eight cycles for a  Testbench fields
+      macros no free slot, so a register write is              window slot, then the request input is held for
+      never acknowledged                                       one cycle.
+R5    Both windows of one vDSP hit; revision B must  high      Stage 2 registers the memory and prefetchable hits  Testbench windows (revision A routing only;
+      answer Unsupported Request but sees one hit              of every vDSP separately; revision B counts         the separate hits are not visible at the
+                                                               windows.                                            ports); revision B register check
+R6    A partial write over a word with a double-bit  high      A partial write over an uncorrectable word stores   Testbench ecc
+      error stores the wrong byte with valid check             nothing, changes no window and completes with CA;
+      bits                                                     a full write repairs the word.
+====  =============================================  ========  ==================================================  ============================================

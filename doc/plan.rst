@@ -311,3 +311,44 @@ hit and mse of every vDSP separately in stage 2 and uses them in stage 3
 (the pick and MSE_COUNT), and it already routes unrouted memory requests
 to the Unsupported Request path, so the ECO only adds the window count and
 the mse test in front of that decision.
+
+9. Verification
+===============
+
+The testbench (tb/) and its reference model (model/vhe_ref_model.sv) were
+written from the interface specification alone. Every transfer on freq
+and hcpl is checked against the model, with the ordering rules of the
+specification, and port checks hold the stream and reset rules in every
+cycle. The twelve runs are listed below.
+
+===============  ===================================================================
+Run              Covers
+===============  ===================================================================
+workload         Sustained traffic of every class; prints the five FIGURE lines and
+                 gives the activity for power
+reset_core       rst_n alone in mid-traffic, a register write racing it, the quiet
+                 time, and an access in the first cycle after the sweep
+reset_reg        reg_rst_n alone during register accesses with core traffic running
+backpressure     freq_ready and hcpl_ready held low for 600 cycles, then released
+ecc              Single and double shadow errors, partial writes over them, repair
+errors           Free-tag completions, every unrouted case, timeout, MSE_COUNT
+ordering         Tags exhausted, posted requests passing, np_credit
+windows          Window-changing writes, host and register writes to one entry, bus
+                 renumbering with completions, phys_count limit, broadcasts
+random           Every class mixed under random back-pressure
+races            Bus-map rewrites with completions streaming, completions racing the
+                 timeout and the scrubber
+fields           Every window field bit on every vDSP, window register accesses
+                 under back-to-back traffic
+registers        Every register read back, counters saturating and clearing, six
+                 resets with register accesses in flight
+===============  ===================================================================
+
+The sign-off command's mutant draw leaves four survivors, which no port
+test reaches. Two weaken the scrubber's urgency hold in the completion
+path, which only changes when a late scrub pass frees tags within its
+512-cycle bound. One removes the clearing of the held register access at
+its start, which only matters if the core went idle while the request
+level was still high. One forces a counter's clock-gate enable on during
+reset, which changes no value. The Murphi models (doc/models.rst) check
+the tag, window and bus-map protocols at their smallest colliding sizes.
