@@ -6,9 +6,9 @@ include = "signoff/ravenna_vhe.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/10_final.odb"
+gds   = "build/flow/10_final.gds"
 
 # Modes
 [[mode]]
