@@ -18,4 +18,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 02     6, 8, 10    Synthesis    .           .           .            .           .          50,100    .
 03     8           Placement    +0.2        0           +12.6        not run     not run    50,327    7,026.4
 04     10          Placement    +3.0        0           +12.5        not run     not run    53,787    7,382.4
+05     10          Placement    +7.4        0           +12.5        not run     not run    53,796    7,383.1
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -11,9 +11,9 @@ virtual bridges are answered inside the block from SEC-DED-protected
 shadow registers. The block is implemented flat in ASAP7 at 1.125 GHz,
 with 13 SRAMs and about 51,000 cells.
 
-<img src="runs/img/run04_place.png" alt="Placed layout, run 04" width="160">
+<img src="runs/img/run05_place.png" alt="Placed layout, run 05" width="160">
 
-The placed layout of run 04: shadow SRAMs in the trap band (north), window
+The placed layout of run 05: shadow SRAMs in the trap band (north), window
 SRAMs along both long edges, tag SRAMs and the bus map in the completion
 band (south).
 
@@ -33,15 +33,15 @@ figures come from commit of this README's landing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +3.0 ps after placement, ideal clocks | run 04 |
-| Hold at FF, 10 ps | slack >= 0 | +12.5 ps after placement, ideal clocks | run 04 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +7.4 ps after placement, ideal clocks | run 05 |
+| Hold at FF, 10 ps | slack >= 0 | +12.5 ps after placement, ideal clocks | run 05 |
 | Register clock | 4.0 ns, asynchronous | constrained; not yet timed after the tree | . |
-| Standard cells | about 50,000 | 51,480 synthesised, 53,787 placed with taps and buffers | run 04 |
+| Standard cells | about 50,000 | 51,480 synthesised, 53,796 placed with taps and buffers | run 05 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
-| Utilisation | 48% | 47.95% | run 04 |
-| Outline | 1:3 | core 141.05 x 421.2 um | run 04 |
-| SLVT share | at most 32% of cells | 11.6% | run 04 |
-| Scan chains | at most 1,000 flip-flops | 15 x 488 or fewer on clk, 85 on reg_clk | run 04 |
+| Utilisation | 48% | 47.95% | run 05 |
+| Outline | 1:3 | core 141.05 x 421.2 um | run 05 |
+| SLVT share | at most 32% of cells | 11.7% | run 05 |
+| Scan chains | at most 1,000 flip-flops | 15 x 488 or fewer on clk, 85 on reg_clk | run 05 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
