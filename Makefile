@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/ravenna_vhe.toml
 THREADS := 4
 
-.PHONY: all test bench model signoff ci revb-check
+.PHONY: all test bench model signoff ci revb-check xcheck check-cases
 
 all: place
 
@@ -28,4 +28,15 @@ revb-check: synth
 	python3 scripts/check_revb_registers.py build/flow/1_synth.v rtl/vhe_pkg.sv
 	bash tests/cases/revb_missing_mse.sh build/flow/1_synth.v rtl/vhe_pkg.sv
 
-ci: test place revb-check early flow-check
+# No control output may be unknown after reset, in four-state simulation
+xcheck: synth
+	scripts/reset_xcheck.sh build/flow/1_synth.v
+
+# Each own check, shown to fail on its bad input
+check-cases: place
+	bash tests/cases/revb_missing_mse.sh build/flow/1_synth.v rtl/vhe_pkg.sv
+	bash tests/cases/reset_xcheck_no_reset.sh build/flow/1_synth.v
+	bash tests/cases/rotated_macro.sh
+	bash tests/cases/slvt_share.sh
+
+ci: test place revb-check xcheck early flow-check

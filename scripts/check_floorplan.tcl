@@ -121,6 +121,35 @@ if {[regexp -line {^utilisation_pct\s+(\S+)$} $report -> reported] && abs($repor
 verdict [format "utilisation %.2f%% (target %.1f +/- %.1f)" $util_pct $target_util_pct $util_tolerance_pct] $problems
 
 # ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+# The specification allows at most 32% of the cells in SLVT. Taps are left
+# out of the count, which can only raise the share.
+set slvt_limit_pct 32.0
+set slvt_cells  0
+set logic_cells 0
+foreach inst $std_cells {
+  set master_name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master_name]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master_name]} {
+    incr slvt_cells
+  }
+}
+set problems {}
+if {$logic_cells == 0} {
+  lappend problems "no standard cells found"
+  set slvt_pct 0.0
+} else {
+  set slvt_pct [expr {100.0 * $slvt_cells / $logic_cells}]
+}
+if {$slvt_pct > $slvt_limit_pct} {
+  lappend problems [format "SLVT share %.1f%% exceeds %.1f%%" $slvt_pct $slvt_limit_pct]
+}
+verdict [format "SLVT share %.1f%% of %d cells (at most %.1f%%)" $slvt_pct $logic_cells $slvt_limit_pct] $problems
+
+# ----------------------------------------------------------------------------
 # Macros: count, halo, orientation
 # ----------------------------------------------------------------------------
 

@@ -40,7 +40,7 @@ figures come from commit of this README's landing.
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
 | Utilisation | 48% | 47.95% | run 05 |
 | Outline | 1:3 | core 141.05 x 421.2 um | run 05 |
-| SLVT share | at most 32% of cells | 11.7% | run 05 |
+| SLVT share | at most 32% of cells | 11.7% (taps left out) | run 05 |
 | Scan chains | at most 1,000 flip-flops | 15 x 488 or fewer on clk, 85 on reg_clk | run 05 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
@@ -78,7 +78,10 @@ package `rumur`.
 | `make bench` | The 12 testbench runs through Verilator, with their FIGURE lines |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
-| `make flow-check` | Holds the placed design to the floorplan and scan targets |
+| `make flow-check` | Holds the placed design to the floorplan, SLVT and scan targets |
+| `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
+| `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
+| `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
 | `make model` | The two Murphi models (outside CI) |
 | `.ci/run` | Everything that CI runs |
 
