@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/ravenna_vhe.toml
 THREADS := 4
 
-.PHONY: all test bench model signoff ci revb-check xcheck check-cases
+.PHONY: all test bench model signoff ci revb-check xcheck scan-shift check-cases
 
 all: place
 
@@ -32,11 +32,16 @@ revb-check: synth
 xcheck: synth
 	scripts/reset_xcheck.sh build/flow/1_synth.v
 
+# Every scan chain of the placed database flushes a pseudo-random pattern
+scan-shift: place
+	scripts/scan_shift.sh build/flow/6_place.odb build/flow/scan_chains.txt
+
 # Each own check, shown to fail on its bad input
 check-cases: place
 	bash tests/cases/revb_missing_mse.sh build/flow/1_synth.v rtl/vhe_pkg.sv
 	bash tests/cases/reset_xcheck_no_reset.sh build/flow/1_synth.v
 	bash tests/cases/rotated_macro.sh
 	bash tests/cases/slvt_share.sh
+	bash tests/cases/scan_shift_cut_chain.sh
 
 ci: test place revb-check xcheck early flow-check

@@ -78,5 +78,7 @@ scan_in[15] and scan_out[15] on reg_clk. No chain exceeds 1,000
 flip-flops. In shift mode scan_en and test_mode are high and both clocks
 run at 100 MHz. test_mode bypasses the reset synchronisers so that scan
 controls the resets, and it must be low in functional operation. The
-chains invert, because the kit's scan flip-flop has only an inverted
-output.
+kit's scan flip-flop has only an inverted output, so a chain with an odd
+number of flip-flops returns its data inverted. The chain lengths and
+their order are written by the flow (build/flow/scan_chains.txt) and
+checked by a flush of every chain (make scan-shift).

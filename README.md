@@ -41,7 +41,7 @@ figures come from commit of this README's landing.
 | Utilisation | 48% | 47.95% | run 05 |
 | Outline | 1:3 | core 141.05 x 421.2 um | run 05 |
 | SLVT share | at most 32% of cells | 11.7% (taps left out) | run 05 |
-| Scan chains | at most 1,000 flip-flops | 15 x 488 or fewer on clk, 85 on reg_clk | run 05 |
+| Scan chains | at most 1,000 flip-flops | 15 x 488 or fewer on clk, 85 on reg_clk; all 16 flush (make scan-shift) | run 05 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
@@ -81,6 +81,7 @@ package `rumur`.
 | `make flow-check` | Holds the placed design to the floorplan, SLVT and scan targets |
 | `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
+| `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
 | `make model` | The two Murphi models (outside CI) |
 | `.ci/run` | Everything that CI runs |
