@@ -23,13 +23,17 @@ The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow through placement are in place. Clock tree,
 routing, GDS and the full sign-off run have not been run yet, so timing
 below rests on placement with ideal clocks, and every figure that depends
-on the SRAMs' typical-only timing views is an estimate.
+on the SRAMs' typical-only timing views is an estimate. `signoff/pending`
+lists what is not met. It also records that the locked planned size
+(100,000 cells) is twice the specification's 50,000.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured result and the run that produced it (records in `runs/`). The
-figures come from commit of this README's landing.
+implementation figures come from commit 08a0068, whose RTL and flow are
+unchanged since, and the testbench figures from the `make test` run of
+the landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
