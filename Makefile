@@ -44,4 +44,10 @@ check-cases: place
 	bash tests/cases/slvt_share.sh
 	bash tests/cases/scan_shift_cut_chain.sh
 
+# Full sign-off of the final layout, with the checks that it does not make
+signoff: gds
+	scripts/scan_shift.sh build/flow/10_final.odb build/flow/scan_chains.txt
+	scripts/reset_xcheck.sh build/flow/10_final.v
+	signoff run $(CONFIG) -j 8 --out build/signoff/full
+
 ci: test place revb-check xcheck early flow-check

@@ -8,8 +8,11 @@ Ravenna-VHE runs
 
 Each run that decided something is listed below, with a record of its
 own. Setup is at the WC corner and hold at the BC corner, both with 5%
-derates and the specification's uncertainty, ideal clocks and placement
-parasitics. Overflow and DRC need routing, which no run has reached yet.
+derates and the specification's uncertainty. Runs 01 to 05 use ideal
+clocks and placement parasitics, run 06 the built trees with placement
+parasitics and run 07 global-route parasitics. Setup from run 06 on is in
+the functional mode (scan_en at 0). Run 08 stopped in the router's second
+pass, and its DRC figure is the router's count after the first.
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -19,4 +22,7 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 03     8           Placement    +0.2        0           +12.6        not run     not run    50,327    7,026.4
 04     10          Placement    +3.0        0           +12.5        not run     not run    53,787    7,382.4
 05     10          Placement    +7.4        0           +12.5        not run     not run    53,796    7,383.1
+06     10          Clock tree   -184.1      -154.7      +0.1         not run     not run    57,878    7,807.4
+07     10          Glob. route  -207.7      -212.9      +4.8         0           not run    58,380    7,844.1
+08     10          Det. route   .           .           .            .           15,368     58,380    7,844.1
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

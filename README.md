@@ -20,10 +20,14 @@ band (south).
 ## Status
 
 The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in place. Clock tree,
-routing, GDS and the full sign-off run have not been run yet, so timing
-below rests on placement with ideal clocks, and every figure that depends
-on the SRAMs' typical-only timing views is an estimate. `signoff/pending`
+constraints and the flow through placement are in place and meet their
+targets. The clock tree and global routing have been run once (runs 06
+and 07) and miss setup by 208 ps, mostly at the late-clocked shadow SRAMs
+and the pick stage's clock gate. The first detailed routing was stopped
+with 15,368 router markers after its first pass (run 08), so no GDS and no
+full sign-off run exist yet. Timing in the table rests on placement with
+ideal clocks, and every figure that depends on the SRAMs' typical-only
+timing views is an estimate. `signoff/pending`
 lists what is not met. It also records that the locked planned size
 (100,000 cells) is twice the specification's 50,000.
 
@@ -39,7 +43,9 @@ the landed commit.
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +7.4 ps after placement, ideal clocks | run 05 |
 | Hold at FF, 10 ps | slack >= 0 | +12.5 ps after placement, ideal clocks | run 05 |
-| Register clock | 4.0 ns, asynchronous | constrained; not yet timed after the tree | . |
+| Register clock | 4.0 ns, asynchronous | +1,565 ps setup after global routing | run 07 |
+| Setup after clock tree and global routing | slack >= 0 | -207.7 ps, TNS -212.9 ns (not met) | run 07 |
+| Clock insertion and spread (clk, WC) | . | 404 to 530 ps, spread 127 ps | run 07 |
 | Standard cells | about 50,000 | 51,480 synthesised, 53,796 placed with taps and buffers | run 05 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
 | Utilisation | 48% | 47.95% | run 05 |
@@ -86,6 +92,8 @@ package `rumur`.
 | `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
+| `make gds` | Clock tree, global and detailed routing, final database and GDS |
+| `make signoff` | Scan flush and reset check of the final netlist, then the full `signoff run` |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
 | `make model` | The two Murphi models (outside CI) |
 | `.ci/run` | Everything that CI runs |
