@@ -426,3 +426,12 @@ its start, which only matters if the core went idle while the request
 level was still high. One forces a counter's clock-gate enable on during
 reset, which changes no value. The Murphi models (doc/models.rst) check
 the tag, window and bus-map protocols at their smallest colliding sizes.
+
+Three checks of the project's own run on the final netlist in ``make
+signoff``, because the sign-off command does not make them. A four-state
+Icarus simulation from power-up holds every control output known once
+the reset has passed its synchroniser. A pseudo-random pattern is
+flushed through each of the 16 scan chains in shift mode. The final
+report is held to the SLVT share of at most 32% of cells and must carry
+the clock insertion and spread figures. Each of the three is shown to
+fail on a bad input in ``tests/cases/``.

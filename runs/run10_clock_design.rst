@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. run10_clock_design.rst : designed clock tree, routed and signed off
+.. run10_clock_design.rst : designed clock tree, route and sign-off run
 .. ===========================================================================
 
 ==========================================================
@@ -80,3 +80,60 @@ Global routing started with repair_tie_fanout, which placed 115 tie
 cells beside their loads, and had no overflow. Setup read -68.5 ps on
 global-route parasitics, and repair brought it to +9.9 ps before hold
 repair and -18.9 ps after it.
+
+Detailed routing and final database
+-----------------------------------
+
+Detailed routing on 8 threads began with 17,565 markers after the first
+pass and 2,160 after the second, and ended with none. It took about 90
+minutes while other work ran on the machine. The final stage read the
+extracted parasitics and gave the figures below.
+
+==================================  ========================
+Figure                              Run 10 final
+==================================  ========================
+Setup WNS, WC, functional mode      -8.8 ps
+Setup TNS, WC                       -113.2 ps
+Hold WNS, BC                        -4.1 ps
+Cells                               59,013
+Standard-cell area                  7,909.2 um2
+SLVT share                          14.0% of cells
+clk insertion, WC                   481.7 to 542.4 ps
+clk insertion, BC                   252.7 to 311.5 ps
+SRAM clock pins, WC                 432.0 to 480.9 ps
+reg_clk insertion, WC               139.0 ps mean, 4.0 ps spread
+==================================  ========================
+
+The project's own checks passed on the final netlist: all 16 scan chains
+flush (``scripts/scan_shift.sh``), no control output is unknown after
+2,100 cycles of the four-state reset simulation, and the final report's
+SLVT share and clock figures pass ``scripts/check_final_report.py``.
+
+Sign-off
+--------
+
+The sign-off command ran every check on the routed GDS in both modes, at
+the slow and fast corners, on extracted parasitics, and wrote
+``runs/signoff.csv``. The verdict was SIGNOFF FAIL. These checks passed:
+lock, size, structure, equiv, rtl, crossings, bench, design, coverage,
+gatesim (24 of 24 runs), grid, placement, macros, power, ir, lvs, drc,
+parasitics, corners, constrained, exceptions and sdc. Three failed.
+
+==============  ============================  ===========  ========================================================
+Check           Item                          Figure       Cause
+==============  ============================  ===========  ========================================================
+electrical      slew                          0.417 ns     scan_en at the SE pins of the split clock gates (34 pins over 0.32 ns)
+slack           setup, func, SS               -5.5 ps      fcpl_valid into the completion input skid (13 endpoints)
+slack           hold, func, SS                -0.2 ps      one endpoint
+slack           hold, func and shift, FF      -4.1 ps      scan-in paths between neighbouring flip-flops (15 endpoints)
+slack           setup, shift, SS              -4.42 ns     rst_n into the register port's copy of the core reset
+clocks          clock-pin slew, TT            77.4 ps      split gates that drive up to 32 registers directly (138 of 7,397 pins over 60 ps)
+==============  ============================  ===========  ========================================================
+
+The shift-mode setup miss is a constraint fault. The crossing bound of
+889 ps between clk and reg_clk also applies in shift mode, where rst_n
+carries an input delay of 4 ns against clk and ends on a reg_clk
+synchroniser. The build folder of this run was lost before the remaining
+items of its report (routing, antenna, goals, mutants, record) were read,
+and no layout picture of it was kept, so run 11 repeats the whole build
+with the fixes.

@@ -13,8 +13,9 @@ clocks and placement parasitics, run 06 the built trees with placement
 parasitics and run 07 global-route parasitics. Setup from run 06 on is in
 the functional mode (scan_en at 0). Run 08 stopped in the router's second
 pass, and its DRC figure is the router's count after the first. From run
-09 on, the routed runs give the sign-off command's figures on extracted
-parasitics, and DRC is the router's count at the end.
+09 on, the routed runs give the sign-off command's worst setup and hold
+slack on extracted parasitics (functional mode), and DRC is the router's
+count at the end. Run 10's TNS is the final stage's, also extracted.
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -28,4 +29,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 07     10          Glob. route  -207.7      -212.9      +4.8         0           not run    58,380    7,844.1
 08     10          Det. route   .           .           .            .           15,368     58,380    7,844.1
 09     10          Sign-off     -189.9      -158.9      -2.8         0           0          58,301    7,838.4
+10     10          Sign-off     -5.5        -0.113      -4.1         0           0          59,013    7,909.2
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

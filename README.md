@@ -11,54 +11,52 @@ virtual bridges are answered inside the block from SEC-DED-protected
 shadow registers. The block is implemented flat in ASAP7 at 1.125 GHz,
 with 13 SRAMs and about 51,000 cells.
 
-<img src="runs/img/run05_place.png" alt="Placed layout, run 05" width="160">
+<img src="runs/img/run09_route.png" alt="Routed layout, run 09" width="160">
 
-The placed layout of run 05: shadow SRAMs in the trap band (north), window
+The routed layout of run 09: shadow SRAMs in the trap band (north), window
 SRAMs along both long edges, tag SRAMs and the bus map in the completion
 band (south).
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through placement are in place and meet their
-targets. The clock tree and global routing have been run once (runs 06
-and 07) and miss setup by 208 ps, mostly at the late-clocked shadow SRAMs
-and the pick stage's clock gate. The first detailed routing was stopped
-with 15,368 router markers after its first pass (run 08), so no GDS and no
-full sign-off run exist yet. Timing in the table rests on placement with
-ideal clocks, and every figure that depends on the SRAMs' typical-only
-timing views is an estimate. `signoff/pending`
-lists what is not met. It also records that the locked planned size
-(100,000 cells) is twice the specification's 50,000.
+The design is **not signed off**. The RTL is frozen (doc/plan.rst,
+section 6.2), and every stage from synthesis to GDS runs from `make
+signoff`. The latest full sign-off run (run 10) ended SIGNOFF FAIL with
+three checks open: slew on the scan enable of the split clock gates,
+slack (setup -5.5 ps and hold -4.1 ps in the functional mode, and a
+constraint fault in shift mode), and clock-pin slew behind the split
+clock gates. `signoff/pending` lists each item with its figure. It also
+records that the locked planned size (100,000 cells) is twice the
+specification's 50,000. Figures that depend on the SRAMs' typical-only
+timing views are estimates.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured result and the run that produced it (records in `runs/`). The
-implementation figures come from commit 08a0068, whose RTL and flow are
-unchanged since, and the testbench figures from the `make test` run of
-the landed commit.
+testbench figures come from the `make test` run of the landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +7.4 ps after placement, ideal clocks | run 05 |
-| Hold at FF, 10 ps | slack >= 0 | +12.5 ps after placement, ideal clocks | run 05 |
-| Register clock | 4.0 ns, asynchronous | +1,565 ps setup after global routing | run 07 |
-| Setup after clock tree and global routing | slack >= 0 | -207.7 ps, TNS -212.9 ns (not met) | run 07 |
-| Clock insertion and spread (clk, WC) | . | 404 to 530 ps, spread 127 ps | run 07 |
-| Standard cells | about 50,000 | 51,480 synthesised, 53,796 placed with taps and buffers | run 05 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | -5.5 ps, functional mode, extracted (not met) | run 10 |
+| Hold at FF, 10 ps | slack >= 0 | -4.1 ps, extracted (not met) | run 10 |
+| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the functional-mode misses | run 10 |
+| Scan shift | 100 MHz | shift-mode setup -4.42 ns on the reset crossing bound (constraint fault) | run 10 |
+| Clock insertion and spread (clk, WC) | . | 481.7 to 542.4 ps, spread 60.7 ps | run 10 |
+| Standard cells | about 50,000 | 51,480 synthesised, 59,013 routed with taps, tree and repair | run 10 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
-| Utilisation | 48% | 47.95% | run 05 |
-| Outline | 1:3 | core 141.05 x 421.2 um | run 05 |
-| SLVT share | at most 32% of cells | 11.7% (taps left out) | run 05 |
-| Scan chains | at most 1,000 flip-flops | 15 x 488 or fewer on clk, 85 on reg_clk; all 16 flush (make scan-shift) | run 05 |
+| Utilisation | 48% at RTL freeze | 47.95% | run 05 |
+| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um | run 05 |
+| SLVT share | at most 32% of cells | 14.0% | run 10 |
+| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 10 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
 | Request latency | at most 6 cycles | 6 | testbench workload |
 | Completion latency | at most 5 cycles | 5 | testbench workload |
-| Static IR drop | at most 3% per rail | not run | . |
-| Routing, DRC, LVS, antennas | clean | not run | . |
+| Static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.18% | run 09 |
+| Routing, DRC, LVS | clean | router 0 markers, drc and lvs pass | run 10 |
+| Line and branch coverage | 90% | 100% of 1,002 lines and 453 branches | make test |
 
 ## Repository
 
@@ -70,7 +68,7 @@ the landed commit.
 | `flow/` | SDC, synthesis settings for OpenROAD-flow-scripts and the project's own Tcl stages |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `runs/` | Run table, run records and layout pictures |
-| `scripts/` | Testbench runner and the floorplan check |
+| `scripts/` | Testbench runner and the project's own checks (floorplan, scan flush, reset, final report, revision B registers) |
 
 ## Tools
 
@@ -93,7 +91,7 @@ package `rumur`.
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
 | `make gds` | Clock tree, global and detailed routing, final database and GDS |
-| `make signoff` | Scan flush and reset check of the final netlist, then the full `signoff run` |
+| `make signoff` | Scan flush, reset check and final-report check of the final netlist, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
 | `make model` | The two Murphi models (outside CI) |
 | `.ci/run` | Everything that CI runs |
