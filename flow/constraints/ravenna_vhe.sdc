@@ -169,11 +169,14 @@ set_output_delay {*}$reg_outside -min 0               $scan_reg_out
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# reg_clk to clk: the handshake is synchronised, so only skew between its bits is bounded
-set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk to clk: the handshake is synchronised, so only skew between its bits
+# is bounded, to one core clock period. In shift mode that period is 10 ns,
+# and the bound then also carries the reset inputs, which the tester drives
+# against clk, into the register port's synchronisers on reg_clk.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # clk to reg_clk: the acknowledge and read data are synchronised the same way
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # reg_clk to clk: the synchroniser resamples, so hold across it has no meaning
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
