@@ -53,12 +53,15 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Shift mode: every chain shifts and the resets bypass their synchronisers
+# Shift mode: every chain shifts and the resets bypass their synchronisers.
+# The tester holds both resets inactive while the chains shift, because no
+# register loads its functional input with scan_en high.
 if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 }
 
-# Flow mode: test_mode only selects the reset bypass, which shift mode times
+# Flow mode: test_mode only selects the reset bypass, which only shift mode uses
 if {$sdc_mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -169,14 +172,11 @@ set_output_delay {*}$reg_outside -min 0               $scan_reg_out
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# reg_clk to clk: the handshake is synchronised, so only skew between its bits
-# is bounded, to one core clock period. In shift mode that period is 10 ns,
-# and the bound then also carries the reset inputs, which the tester drives
-# against clk, into the register port's synchronisers on reg_clk.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk to clk: the handshake is synchronised, so only skew between its bits is bounded
+set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # clk to reg_clk: the acknowledge and read data are synchronised the same way
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # reg_clk to clk: the synchroniser resamples, so hold across it has no meaning
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -184,20 +184,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # clk to reg_clk: the synchroniser resamples, so hold across it has no meaning
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# In shift mode the resets bypass their synchronisers and the tester drives
-# them like the scan inputs, so they are timed the same way. In the other
-# modes the zero input delays only anchor their bound to a clock.
-if {$sdc_mode eq "shift"} {
-  set reset_delay     $scan_core_delay
-  set reg_reset_delay $scan_reg_delay
-} else {
-  set reset_delay     0
-  set reg_reset_delay 0
-}
-set_input_delay {*}$outside     -max $reset_delay     [get_ports rst_n]
-set_input_delay {*}$outside     -min 0                [get_ports rst_n]
-set_input_delay {*}$reg_outside -max $reg_reset_delay [get_ports reg_rst_n]
-set_input_delay {*}$reg_outside -min 0                [get_ports reg_rst_n]
+# The zero input delays of the two resets only anchor their bound to a
+# clock. Shift mode holds both resets, so the bound is left out there.
+set_input_delay {*}$outside     0 [get_ports rst_n]
+set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
 
 if {$sdc_mode ne "shift"} {
   # Both resets are asynchronous and enter through their own synchronisers
