@@ -11,9 +11,11 @@ set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_cluster_size     20
 set clock_cluster_diameter 50
 
-# Every clock gate is cloned until it drives at most this many registers
+# Every clock gate is cloned until it drives at most this many registers.
+# At 32, 138 register clock pins behind the widest copies saw 77 ps of
+# slew at TT against the 60 ps limit (run 10).
 set clock_gate_cell        ICGx4_ASAP7_75t_R
-set clock_gate_sinks       32
+set clock_gate_sinks       16
 
 # The SRAM clock pins lead the register leaves by this much (ps), which
 # covers the fakeram input hold of about 50 ps and gives the read paths
@@ -31,10 +33,12 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_delay_stage      30
 set leaf_target_percentile 97
 
-set setup_margin           10
+# Routing and extraction took about 10 ps of setup and 9 ps of hold from
+# the global-route figures of run 10, so repair aims that far above zero
+set setup_margin           20
 set max_utilization        75
 set setup_repair_tns       30
-set hold_margin            5
+set hold_margin            15
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -53,6 +57,15 @@ set route_adjustments {
   M6 0.25
   M7 0.25
 }
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The changed nets are estimated from placement and every other net keeps
+# its extracted parasitics, so a small margin covers the difference
+set eco_setup_margin       5
+set eco_hold_margin        5
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill

@@ -83,6 +83,12 @@ foreach gate $gates {
 }
 puts "cts.tcl: [llength $gates] clock gates, $clone_count clones added"
 
+# The copies share their original's enable and scan-enable nets, which then
+# carry many times the load (890 ps of slew on one enable), so those
+# nets are buffered again before the tree is built
+detailed_placement
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 
