@@ -192,7 +192,9 @@ synchronously, because the ASAP7 scan flip-flops have no asynchronous
 reset. The ready flops of the stream inputs take the reset from the second
 stage and everything else from the third, so no input accepts a transfer
 on the edge at which its buffer is cleared. In test_mode the synchronisers
-are bypassed so that scan controls the resets.
+are bypassed so that scan controls the resets. In shift mode scan_en and
+test_mode are high and the tester holds rst_n and reg_rst_n high, so no
+reset path is timed there.
 
 Clock gates are the kit's ICGx1 cell behind vhe_clock_gate, on the
 write-buffer entries, the stage-3 and stage-4 registers, the non-posted
@@ -208,8 +210,9 @@ flip-flops.
 The clk tree is built in four steps, each by query on the placed database.
 
 1. Every clock gate is split by location until each copy drives at most
-   32 registers, and every copy is an ICGx4. The 27 gates of the netlist
-   become 171.
+   16 registers, and every copy is an ICGx4. The 27 gates of the netlist
+   become 320. The copies share their original's enable and scan-enable
+   nets, which are then buffered again.
 2. The tree builder makes the tree from BUFx12f buffers, with clock wires
    estimated on M5 and routed on M4 to M7. It also puts two levels of
    buffers and dummy loads below every gate, and those are taken out
@@ -336,6 +339,32 @@ static IR limit of 3% per rail.
 
 Cells are RVT first, then LVT, then SLVT only where timing needs them, for
 at most 32% SLVT cells.
+
+6.4 Implementation stages
+-------------------------
+
+The stages below run from ``make``, each on the database of the stage
+before it, and each is run again when its scripts, settings or
+constraints change.
+
+==============  ====================================================================
+Stage           Work
+==============  ====================================================================
+synth           OpenROAD-flow-scripts synthesis, with the cell counts
+floorplan       Outline, SRAM placement with 2 um halos, pins by interface
+pdn             Rails, straps and the M8/M9 mesh
+place           Global placement, scan stitching by location, repair and
+                legalisation
+cts             Clock gate split, clock trees, SRAM lead, leaf balance, setup
+                repair in the functional mode and hold repair with scan_en free
+route           Tie cells per load, global routing with repair, detailed routing
+eco             Setup and hold repair on extracted parasitics of the routed
+                database, with only the changed nets routed again
+final           Fillers, final database, DEF, netlist and extracted timing
+gds             GDS through KLayout
+handoff         LEF abstract, netlist, SPEF, SDC of each mode, Liberty of each
+                corner (one session per corner) and doc/pin_order.csv
+==============  ====================================================================
 
 7. Timing budgets
 =================

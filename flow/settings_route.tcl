@@ -33,12 +33,14 @@ set clock_delay_buffer     BUFx2_ASAP7_75t_R
 set clock_delay_stage      30
 set leaf_target_percentile 97
 
-# Routing and extraction took about 10 ps of setup and 9 ps of hold from
-# the global-route figures of run 10, so repair aims that far above zero
+# Routing and extraction took about 10 ps of setup from the global-route
+# figures of run 10, so setup repair aims that far above zero. A hold
+# margin of 15 ps took 6,788 buffers and 46 ps of setup, so hold keeps a
+# small margin here and is repaired again on the routed database.
 set setup_margin           20
 set max_utilization        75
 set setup_repair_tns       30
-set hold_margin            15
+set hold_margin            5
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -185,9 +185,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # The zero input delays of the two resets only anchor their bound to a
-# clock. Shift mode holds both resets, so the bound is left out there.
-set_input_delay {*}$outside     0 [get_ports rst_n]
-set_input_delay {*}$reg_outside 0 [get_ports reg_rst_n]
+# clock edge. They count from the ideal edge, not from the mean register
+# arrival, because a reset edge has no relation to the tree's insertion
+# delay, which would otherwise take up most of the bound. Shift mode holds
+# both resets, so the bound is left out there.
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 if {$sdc_mode ne "shift"} {
   # Both resets are asynchronous and enter through their own synchronisers
