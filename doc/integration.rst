@@ -8,7 +8,11 @@ Ravenna-VHE integration notes
 
 Ravenna-VHE is delivered as a hard macro with its GDS, LEF abstract,
 Liberty timing model, netlist, SPEF and SDC, for revision A and revision
-B. Both revisions have the same outline, pins and timing arcs at the
+B. ``make handoff`` writes them to build/handoff/ from the final database.
+The Liberty models are written at WC (SS) and BC (FF), each in a session
+that loads only its own corner, from the design's own extracted
+parasitics and without the SDC's driving cells. Their SRAM arcs rest on
+the macros' typical-only views and are estimates. Both revisions have the same outline, pins and timing arcs at the
 ports. This document gives what the neighbouring blocks and the chip top
 must provide.
 
@@ -18,8 +22,8 @@ must provide.
 The block is 1:3, with its long edges against the port stack (west) and
 the crossbar (east). Pins are grouped by interface and ordered by bit
 within each bus, as listed below. The exact pin positions are those of the
-LEF abstract, and the file doc/pin_order.csv gives edge, layer and offset
-of every pin from the placed database.
+LEF abstract, and the file doc/pin_order.csv, which ``make handoff``
+writes from the final database, gives edge, layer and offset of every pin.
 
 =============================  ========  ==========================================
 Interface                      Edge      Segment
