@@ -14,7 +14,9 @@ set_routing_layers -clock  $clock_min_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-read_guides $flow_build/8_route.guide
+if {![grt::have_routes]} {
+  read_guides $flow_build/8_route.guide
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -37,10 +39,29 @@ puts [format "eco.tcl: before repair, setup %.1f ps, hold %.1f ps" $setup_before
 # Repair
 # ----------------------------------------------------------------------------
 
+# Cells and the pins of each net before repair, so that every changed net
+# is found afterwards, also where repair only swapped pins or removed a
+# buffer
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 set placed_before {}
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+set pins_before [net_pins $block]
 
 global_route -start_incremental
 
@@ -56,43 +77,60 @@ read_mode flow
 set hold_after  [sta::worst_slack -scene BC -min]
 puts [format "eco.tcl: after repair, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
 
-# Only new and resized cells move in legalisation
-set changed {}
+# Only new and resized cells move in legalisation. Should that fail, every
+# cell may move, and the moved ones are routed again as well.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed_before $name] &&
+  if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      ![[$inst getMaster] isBlock] &&
       [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
+    $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+set legalised [expr {![catch {detailed_placement} message]}]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
 }
+if {!$legalised} {
+  puts "eco.tcl: legalisation with the old cells locked failed ($message), so every cell may move"
+  detailed_placement
+}
 
-# Wires of every net on a new or resized cell are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] ||
+      [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+
+# Wires of every net on a new, resized or moved cell, and of every net
+# whose pins changed, are routed again
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+set touched [dict values $touched]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco.tcl: [llength $changed] new or resized cells, [llength $touched] nets to route again"
+puts "eco.tcl: [llength $changed] new, resized or moved cells, [llength $touched] nets to route again"
 
 global_route -end_incremental
 
