@@ -132,7 +132,12 @@ foreach net $touched {
 }
 puts "eco.tcl: [llength $changed] new, resized or moved cells, [llength $touched] nets to route again"
 
-global_route -end_incremental
+# The routes restored from the guides fill whole guide boxes, so the
+# incremental router sees congestion that the routed wires do not have
+# (GRT-0116 on the first ECO). Its guides are only a start for the
+# detailed router, whose marker count is the check.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_build/reports/9_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Route
