@@ -359,7 +359,8 @@ cts             Clock gate split, clock trees, SRAM lead, leaf balance, setup
                 repair in the functional mode and hold repair with scan_en free
 route           Tie cells per load, global routing with repair, detailed routing
 eco             Setup and hold repair on extracted parasitics of the routed
-                database, with only the changed nets routed again
+                database, with only the changed nets routed again (``make
+                eco``, not yet in the chain to the final database)
 final           Fillers, final database, DEF, netlist and extracted timing
 gds             GDS through KLayout
 handoff         LEF abstract, netlist, SPEF, SDC of each mode, Liberty of each

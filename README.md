@@ -90,7 +90,8 @@ package `rumur`.
 | `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
-| `make gds` | Clock tree, global and detailed routing, repair on the routed database, final database and GDS |
+| `make gds` | Clock tree, global and detailed routing, final database and GDS |
+| `make eco` | Setup and hold repair on the routed database, with the changed nets routed again (not yet in the chain to `make gds`) |
 | `make handoff` | Hand-off views in `build/handoff/`: GDS, LEF abstract, netlist, SPEF, SDC of each mode, Liberty at WC and BC, and `doc/pin_order.csv` |
 | `make signoff` | Scan flush, reset check and final-report check of the final netlist, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
