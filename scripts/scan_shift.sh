@@ -33,14 +33,20 @@ for chain in $(seq 0 15); do
   lengths+=("+len$chain=$count")
 done
 
-# RVT models under the LVT and SLVT names, which have the same function
+# RVT models under the LVT and SLVT names, which have the same function.
+# The flip-flop outputs get 50 ps of delay. With none, a register whose
+# clock passes more zero-delay tree buffers than its neighbour's samples
+# the neighbour's new value, and a chain loses bits that it keeps in
+# silicon (run 11, chain 0).
 models=()
 for file in "$cells"/asap7sc7p5t_*_RVT_TT_*.v; do
   [ -f "$file" ] || { echo "scan_shift: no cell models in $cells" >&2; exit 2; }
   base=$(basename "$file" .v)
-  cp "$file" "$work/$base.v"
-  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" > "$work/${base}_L.v"
-  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$file" > "$work/${base}_SL.v"
+  sed -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #0.05 (QN, int_fwire_IQN);/' \
+      -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.05 (Q, int_fwire_IQ);/' \
+      "$file" > "$work/$base.v"
+  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$work/$base.v" > "$work/${base}_L.v"
+  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$work/$base.v" > "$work/${base}_SL.v"
   models+=("$work/$base.v" "$work/${base}_L.v" "$work/${base}_SL.v")
 done
 
