@@ -15,7 +15,8 @@ the functional mode (scan_en at 0). Run 08 stopped in the router's second
 pass, and its DRC figure is the router's count after the first. From run
 09 on, the routed runs give the sign-off command's worst setup and hold
 slack on extracted parasitics (functional mode), and DRC is the router's
-count at the end. Run 10's TNS is the final stage's, also extracted.
+count at the end. From run 10 on, TNS is the final stage's, also
+extracted.
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -30,4 +31,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 08     10          Det. route   .           .           .            .           15,368     58,380    7,844.1
 09     10          Sign-off     -189.9      -158.9      -2.8         0           0          58,301    7,838.4
 10     10          Sign-off     -5.5        -0.113      -4.1         0           0          59,013    7,909.2
+11     10          Sign-off     -44.1       -1.899      -11.7        0           0          60,989    8,137.2
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

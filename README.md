@@ -11,9 +11,9 @@ virtual bridges are answered inside the block from SEC-DED-protected
 shadow registers. The block is implemented flat in ASAP7 at 1.125 GHz,
 with 13 SRAMs and about 51,000 cells.
 
-<img src="runs/img/run09_route.png" alt="Routed layout, run 09" width="160">
+<img src="runs/img/run11_route.png" alt="Routed layout, run 11" width="160">
 
-The routed layout of run 09: shadow SRAMs in the trap band (north), window
+The routed layout of run 11: shadow SRAMs in the trap band (north), window
 SRAMs along both long edges, tag SRAMs and the bus map in the completion
 band (south).
 
@@ -21,14 +21,15 @@ band (south).
 
 The design is **not signed off**. The RTL is frozen (doc/plan.rst,
 section 6.2), and every stage from synthesis to GDS runs from `make
-signoff`. The latest full sign-off run (run 10) ended SIGNOFF FAIL with
-three checks open: slew on the scan enable of the split clock gates,
-slack (setup -5.5 ps and hold -4.1 ps in the functional mode, and a
-constraint fault in shift mode), and clock-pin slew behind the split
-clock gates. `signoff/pending` lists each item with its figure. It also
-records that the locked planned size (100,000 cells) is twice the
-specification's 50,000. Figures that depend on the SRAMs' typical-only
-timing views are estimates.
+signoff`. The latest full sign-off run (run 11) ended SIGNOFF FAIL with
+timing open: setup -44.1 ps at SS and hold -11.7 ps at FF on the routed
+database, and eight pins 17 ps over the slew limit. The repair on the
+routed database (`make eco`) reaches -10.0 ps and +5.0 ps but its
+detailed routing does not yet finish, so it stands outside the chain.
+`signoff/pending` lists each item with its figure. It also records that
+the locked planned size (100,000 cells) is twice the specification's
+50,000. Figures that depend on the SRAMs' typical-only timing views are
+estimates.
 
 ## Targets and results
 
@@ -38,25 +39,27 @@ testbench figures come from the `make test` run of the landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | -5.5 ps, functional mode, extracted (not met) | run 10 |
-| Hold at FF, 10 ps | slack >= 0 | -4.1 ps, extracted (not met) | run 10 |
-| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the functional-mode misses | run 10 |
-| Scan shift | 100 MHz | shift-mode setup -4.42 ns on the reset crossing bound (constraint fault) | run 10 |
-| Clock insertion and spread (clk, WC) | . | 481.7 to 542.4 ps, spread 60.7 ps | run 10 |
-| Standard cells | about 50,000 | 51,480 synthesised, 59,013 routed with taps, tree and repair | run 10 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | -44.1 ps, functional mode, extracted (not met) | run 11 |
+| Hold at FF, 10 ps | slack >= 0 | -11.7 ps, extracted (not met) | run 11 |
+| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the misses | run 11 |
+| Scan shift | 100 MHz | setup +560 ps at SS; hold as in the functional mode | run 11 |
+| Clock insertion and spread (clk, WC) | . | 613.1 to 676.9 ps, spread 63.7 ps; clock-pin slew 48.7 ps (at most 60) | run 11 |
+| Standard cells | about 50,000 | 51,480 synthesised, 60,989 routed with taps, tree and repair | run 11 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
 | Utilisation | 48% at RTL freeze | 47.95% | run 05 |
 | Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um | run 05 |
-| SLVT share | at most 32% of cells | 14.0% | run 10 |
-| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 10 |
+| SLVT share | at most 32% of cells | 14.4% | run 11 |
+| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 11 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
 | Request latency | at most 6 cycles | 6 | testbench workload |
 | Completion latency | at most 5 cycles | 5 | testbench workload |
-| Static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.18% | run 09 |
-| Routing, DRC, LVS | clean | router 0 markers, drc and lvs pass | run 10 |
-| Line and branch coverage | 90% | 100% of 1,002 lines and 453 branches | make test |
+| Static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.20% | run 11 |
+| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 11 |
+| Line and branch coverage | 90% | 100% of lines and branches | run 11 |
+| Mutants caught | 85%, 70% in control logic | 93.3%, 90% | run 11 |
+| Power, sustained workload at TT | . | 91.8 mW | run 11 |
 
 ## Repository
 
