@@ -90,3 +90,10 @@ max = 6
 [[goal]]
 figure = "bench_cpl_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: 48% utilisation of the frozen netlist's cells and
+# macros at 1:3 gives a core of 141.048 x 421.2 um and a die of
+# 145.368 x 425.52 um (61,857 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 61860
