@@ -73,6 +73,11 @@ set scan_max_flops    1000
 set scan_aim_flops    800
 set scan_band_height  10.8
 
+# Delay buffers at each chain head and tail, about 11 ps each at FF
+set scan_delay_buffer BUFx2_ASAP7_75t_R
+set scan_head_stages  4
+set scan_tail_stages  2
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

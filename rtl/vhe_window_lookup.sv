@@ -72,6 +72,7 @@ module vhe_window_lookup
   logic                          writeback;
   logic                          writeback_index;
   logic [NUM_ENTRIES-1:0]        writeback_hit;
+  logic [NUM_ENTRIES-1:0]        older_copy;
   logic                          read_issue;
 
   logic [NUM_WIN_MACROS-1:0][255:0] ram_rdata;
@@ -143,10 +144,21 @@ module vhe_window_lookup
   assign writeback      = writeback_slot & ~sweep_write & (|buffer_valid);
   assign read_issue     = read_valid & ~writeback_slot;
 
+  // The older copy that a held partial write waits for is found from the
+  // entry registers alone. A valid entry that the stage 2 op updates holds
+  // the same VH and macro, so query_hit is not needed here, and the select
+  // of 1,280 write-data muxes does not wait for the stage 2 compare.
   always_comb begin
-    if (query_partial && query_hit[0] && buffer_valid[0]) begin
+    for (int k = 0; k < NUM_ENTRIES; k++) begin
+      older_copy[k] = query_partial & buffer_valid[k]
+                    & (buffer_vh[k] == read_vh) & (buffer_macro[k] == query_macro);
+    end
+  end
+
+  always_comb begin
+    if (older_copy[0]) begin
       writeback_index = 1'b0;
-    end else if (query_partial && query_hit[1] && buffer_valid[1]) begin
+    end else if (older_copy[1]) begin
       writeback_index = 1'b1;
     end else begin
       writeback_index = buffer_valid[1] & (~buffer_valid[0] | (buffer_age[1] > buffer_age[0]));

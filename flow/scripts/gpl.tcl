@@ -157,14 +157,37 @@ proc drive_port {port_name net} {
   }
 }
 
+# The scan ports count from the mean register arrival with a minimum delay
+# of zero, so a chain head clocked later than the mean, or a tail clocked
+# earlier, misses hold at the port by the clock spread. Each head and tail
+# therefore gets a short chain of delay buffers beside its flop, which the
+# 355 ps setup budget of the ports easily carries in both modes.
+proc delay_chain {net count name inst} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_delay_buffer]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_${stage}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
 set chain_file [open $flow_build/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain index clock flops
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [delay_chain $previous $scan_head_stages scan_head${index} [lindex $flops 0]]
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
+  set previous [delay_chain $previous $scan_tail_stages scan_tail${index} [lindex $flops end]]
   drive_port "scan_out\[$index\]" $previous
 
   puts $chain_file "chain $index clock $clock count [llength $flops] in scan_in\[$index\] out scan_out\[$index\]"
