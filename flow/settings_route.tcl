@@ -22,9 +22,10 @@ set clock_gate_sinks       16
 # the same amount of extra time
 set sram_clock_lead        50
 
+# SRAM trunk buffers stand this far apart (um) down the spine
+set sram_trunk_step        60
 set sram_lead_tolerance    15
-set sram_rounds            5
-set sram_tap_delay         40
+set sram_rounds            6
 
 # Early leaves and SRAMs are delayed by chains of small buffers. The leaves
 # are brought up to the 97th percentile of their arrivals, so that the

@@ -101,9 +101,21 @@ estimate_parasitics -placement
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The SRAM clock pins stay on clk. The tree builder gives them a tree of
-# their own, clocked ahead of the registers, and their lead is trimmed
-# below once the register tree is known.
+# The tree builder puts SRAMs and clock gates on a macro tree of their own
+# and delays the whole register tree to match it. In run 11 that put 14
+# buffers (250 ps) above the register tree, and the gated branches it
+# balanced against were taken out again below. The SRAM clock pins are
+# therefore left off the tree and get a trunk of their own afterwards, and
+# the gates are balanced as plain sinks.
+set sram_clock_iterms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_iterms $iterm
+    $iterm disconnect
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list      $clock_buffers \
@@ -111,7 +123,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -no_insertion_delay
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -199,35 +212,89 @@ puts [format "cts.tcl: leaves %.1f to %.1f ps, target %.1f" \
   [lindex $arrivals 0] [lindex $arrivals end] $leaf_target]
 
 # ----------------------------------------------------------------------------
+# SRAM clock trunk
+# ----------------------------------------------------------------------------
+
+# The SRAMs line both long edges from the trap band down to the tag
+# macros, so they get a trunk of their own down the spine from the clock
+# pin, with a tap buffer beside each clock pin. Tapping them from the
+# register tree put long wires on its upper nets and made those registers
+# up to 170 ps late. The trunk runs north to south, so the lead of the
+# northern SRAMs is trimmed below.
+# A buffer that would land on a macro or its halo stands beside the
+# nearer long edge of the macro instead
+proc free_spine_x {x y} {
+  global macro_halo
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [expr {int($macro_halo * 1000)}]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+        $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        return [expr {[$box xMin] - $halo - 1000}]
+      }
+      return [expr {[$box xMax] + $halo + 1000}]
+    }
+  }
+  return $x
+}
+
+proc new_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set x [free_spine_x $x $y]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set clock_net  [[$block findBTerm clk] getNet]
+set tap_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set core       [$block getCoreArea]
+set spine_x    [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y     [expr {[$core yMax] - 2000}]
+set sram_root  [new_clock_buffer sram_clkroot $tap_master $spine_x $root_y $clock_net]
+
+set sram_pins {}
+foreach iterm $sram_clock_iterms {
+  lassign [$iterm getAvgXY] found x y
+  lappend sram_pins [list $iterm $x $y]
+}
+set sram_pins [lsort -integer -decreasing -index 2 $sram_pins]
+
+set trunk_buffer $sram_root
+set trunk_y      $root_y
+set trunk_count  0
+set sram_taps    {}
+foreach entry $sram_pins {
+  lassign $entry iterm x y
+  while {$trunk_y - $y > $sram_trunk_step * 1000} {
+    set trunk_y [expr {$trunk_y - $sram_trunk_step * 1000}]
+    set trunk_buffer [new_clock_buffer sram_clktrunk_$trunk_count $tap_master $spine_x $trunk_y \
+      [[$trunk_buffer findITerm Y] getNet]]
+    incr trunk_count
+  }
+  set tap [new_clock_buffer sram_clktap_[llength $sram_taps] $tap_master $x $y \
+    [[$trunk_buffer findITerm Y] getNet]]
+  $iterm connect [[$tap findITerm Y] getNet]
+  lappend sram_taps $tap
+}
+puts "cts.tcl: SRAM trunk of $trunk_count buffers, [llength $sram_taps] taps"
+detailed_placement
+estimate_parasitics -placement
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 
-# Arrival at the load of a net nearest to a point, with that load's place
-proc nearest_load {net x y} {
-  set best {}
-  set best_distance 1e12
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found load_x load_y
-    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set best [list [get_property $pin arrival_max_rise] $load_x $load_y]
-    }
-  }
-  return $best
-}
-
-# The tree builder clocks the SRAMs close to the register leaves, some ahead
-# of them and some behind. A late SRAM is moved to its own buffer, fed from
-# the net on its own clock path whose arrival leaves room for the buffer,
-# and the buffer stands at the load of that net nearest the SRAM, so that it
-# drives the long wire. An early SRAM gets delay buffers in front of its
-# pin, one in the first round, since a stage that drives an SRAM clock pin
-# is slow, and then as many as the measured stage delay calls for.
 proc insert_delay {iterm master prefix} {
   global block delay_count
   set input_net [$iterm getNet]
@@ -240,86 +307,83 @@ proc insert_delay {iterm master prefix} {
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   incr delay_count
 }
 
+proc sram_arrivals {} {
+  set values {}
+  foreach pin [sram_clock_pins] {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return $values
+}
+
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set delay_count  0
-set tap_master   [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set tap_count    0
+set sram_target  [expr {$leaf_target - $sram_clock_lead}]
+set arrivals     [sram_arrivals]
+puts [format "cts.tcl: SRAM trunk %.1f to %.1f ps, target %.1f" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $sram_target]
+
+# The first round adds one stage to every early SRAM and measures its
+# delay there, since a stage ahead of a tap is slower than a leaf's. Later
+# rounds add whole stages below the target and take one out of an SRAM
+# that overshot.
 for {set round 1} {$round <= $sram_rounds} {incr round} {
-  set sram_target [expr {$leaf_target - $sram_clock_lead}]
   set changed 0
   foreach pin [sram_clock_pins] {
+    set name    [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
-    set excess [expr {$sram_target - $arrival}]
+    set excess  [expr {$sram_target - $arrival}]
+    set tap     [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set input   [$tap findITerm A]
+    set above   [[$input getNet] getFirstOutput]
+    if {[info exists sram_count($name)] && $sram_count($name) > 0} {
+      set sram_step($name) [expr {($arrival - $sram_start($name)) / $sram_count($name)}]
+    }
     if {$round == $sram_rounds} {
-      puts [format "cts.tcl: %s at %.1f ps, target %.1f" [get_full_name $pin] $arrival $sram_target]
+      puts [format "cts.tcl: %s at %.1f ps, target %.1f" $name $arrival $sram_target]
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found pin_x pin_y
 
-    # Late: new tap
+    # Late: one stage out
     if {$excess < -$sram_lead_tolerance} {
-      set net [$iterm getNet]
-      set tap {}
-      while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        lassign [nearest_load $net $pin_x $pin_y] net_arrival tap_x tap_y
-        if {$net_arrival + $sram_tap_delay <= $sram_target + $sram_lead_tolerance} {
-          set tap [list $net $tap_x $tap_y]
-          break
-        }
+      if {$above ne "NULL" && [string match sram_clkdly_* [[$above getInst] getName]]} {
+        set delay [$above getInst]
+        set delay_net [$above getNet]
+        set upstream [[$delay findITerm A] getNet]
+        $input disconnect
+        $input connect $upstream
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        incr sram_count($name) -1
+        puts [format "cts.tcl: round %d %s at %.1f ps, target %.1f, one stage out" \
+          $round $name $arrival $sram_target]
+        incr changed
       }
-      if {$tap eq {}} {
-        puts [format "cts.tcl: round %d %s at %.1f ps, target %.1f, no earlier tap" \
-          $round [get_full_name $pin] $arrival $sram_target]
-        continue
-      }
-      lassign $tap net tap_x tap_y
-      set buffer [odb::dbInst_create $block $tap_master sram_clktap_$tap_count]
-      set buffer_net [odb::dbNet_create $block sram_clktap_net_$tap_count]
-      $buffer_net setSigType CLOCK
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      $iterm connect $buffer_net
-      $buffer setLocation $tap_x $tap_y
-      $buffer setPlacementStatus PLACED
-      puts [format "cts.tcl: round %d %s at %.1f ps, target %.1f, tapped from %s" \
-        $round [get_full_name $pin] $arrival $sram_target [$net getName]]
-      unset -nocomplain sram_stages([get_full_name $pin])
-      incr tap_count
-      incr changed
       continue
     }
 
-    # Early: delay buffers
-    set name [get_full_name $pin]
-    if {[info exists sram_stages($name)] && $sram_stages($name) > 0} {
-      set sram_delay($name) [expr {($arrival - $sram_before($name)) / $sram_stages($name)}]
+    # Early: stages in
+    if {![info exists sram_start($name)]} {
+      set sram_start($name) $arrival
+      set sram_count($name) 0
     }
-    set stage_delay $clock_delay_stage
-    if {[info exists sram_delay($name)]} {
-      set stage_delay $sram_delay($name)
+    if {[info exists sram_step($name)]} {
+      set stages [expr {int(floor(($excess + $sram_lead_tolerance) / max($sram_step($name), 1.0)))}]
+    } else {
+      set stages [expr {$excess > $sram_lead_tolerance ? 1 : 0}]
     }
-    set stages [expr {max(0, int(round($excess / max($stage_delay, 1.0))))}]
-    if {$round == 1} {
-      set stages [expr {min($stages, 1)}]
+    if {$stages <= 0} {
+      continue
     }
-    set sram_before($name) $arrival
-    set sram_stages($name) $stages
     puts [format "cts.tcl: round %d %s at %.1f ps, target %.1f, %d delay stages" \
-      $round [get_full_name $pin] $arrival $sram_target $stages]
+      $round $name $arrival $sram_target $stages]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_delay $iterm $delay_master sram_clkdly
+      insert_delay $input $delay_master sram_clkdly
+      incr sram_count($name)
       incr changed
     }
   }
@@ -402,8 +466,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
 set arrivals [leaf_arrivals]
 set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "cts.tcl: register leaves at %.1f ps, %d SRAM taps, %d SRAM delay buffers" \
-  $leaf_mean $tap_count $sram_delay_count]
+puts [format "cts.tcl: register leaves at %.1f ps, SRAM trunk of %d buffers, %d SRAM delay buffers" \
+  $leaf_mean $trunk_count $sram_delay_count]
 
 # ----------------------------------------------------------------------------
 # Repair

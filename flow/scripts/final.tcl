@@ -9,6 +9,54 @@ load_stage $flow_build/9_route.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Cell boxes for the layout picture
+# ----------------------------------------------------------------------------
+
+# Written before fill, so that the picture shows the cells, the clock tree
+# and the macros rather than the fillers
+proc box_line {kind box {name ""}} {
+  set values {}
+  foreach edge {xMin yMin xMax yMax} {
+    lappend values [format %.3f [expr {[$box $edge] / 1000.0}]]
+  }
+  return [string trim "$kind $name [join $values]"]
+}
+
+set boxes [open $flow_build/reports/10_final_boxes.txt w]
+puts $boxes [box_line die [$block getDieArea]]
+puts $boxes [box_line core [$block getCoreArea]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set halo [expr {int($macro_halo * 1000)}]
+    puts $boxes [format "halo %.3f %.3f %.3f %.3f" \
+      [expr {([$box xMin] - $halo) / 1000.0}] [expr {([$box yMin] - $halo) / 1000.0}] \
+      [expr {([$box xMax] + $halo) / 1000.0}] [expr {([$box yMax] + $halo) / 1000.0}]]
+    puts $boxes [box_line macro $box "[$inst getName] [$master getName]"]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    puts $boxes [box_line tap $box]
+  } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    puts $boxes [box_line flop $box]
+  } elseif {[string match ICG* [$master getName]] ||
+            ([$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL" &&
+             [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK")} {
+    puts $boxes [box_line clock $box]
+  } else {
+    puts $boxes [box_line cell $box]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      puts $boxes [box_line pin $shape [$bterm getName]]
+    }
+  }
+}
+close $boxes
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -25,6 +25,7 @@ kinds = {
     "flop":  (6, 0xe07b00, 0xe07b00, 0),
     "macro": (7, 0xb0b0b0, 0x404040, 0),
     "pin":   (8, 0xd62728, 0xd62728, 0),
+    "clock": (10, 0x2ca02c, 0x2ca02c, 0),
 }
 
 layout = pya.Layout()
@@ -83,5 +84,6 @@ view.set_config("text-font", "1")
 view.set_config("default-text-size", "3")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1000, 2900)
+width = int(os.environ.get("IMAGE_WIDTH", "1000"))
+view.save_image(png_file, width, int(width * 2.9))
 print(f"wrote {png_file}")
