@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/ravenna_vhe.toml
 THREADS := 4
 
-.PHONY: all test bench model signoff ci revb-check xcheck scan-shift check-cases
+.PHONY: all test bench model signoff ci revb-check revb-src revb-bench xcheck scan-shift check-cases
 
 all: place
 
@@ -27,6 +27,22 @@ include Makefile.flow
 revb-check: synth
 	python3 scripts/check_revb_registers.py build/flow/1_synth.v rtl/vhe_pkg.sv
 	bash tests/cases/revb_missing_mse.sh build/flow/1_synth.v rtl/vhe_pkg.sv
+
+# Revision B sources: rtl/ with eco/revb.patch, and a design file whose
+# list names the patched copy and whose runs are eco/revb_runs.txt
+REVB := build/revb
+
+revb-src:
+	rm -rf $(REVB)/rtl $(REVB)/design.json
+	mkdir -p $(REVB)
+	cp -r rtl design.json $(REVB)/
+	patch -p1 -d $(REVB) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < eco/revb.patch
+	jq --arg dir $(REVB)/ --rawfile runs eco/revb_runs.txt \
+	  '.files |= map($$dir + .) | .bench.plusargs = ($$runs | split("\n") | map(select(length > 0)))' \
+	  design.json > $(REVB)/design.json
+
+revb-bench: revb-src
+	scripts/run_bench.sh $(REVB)/design.json eco/revb_runs.txt $(REVB)/bench
 
 # No control output may be unknown after reset, in four-state simulation
 xcheck: synth

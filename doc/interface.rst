@@ -241,8 +241,9 @@ Message, routing 011           One copy to every present vDSP of the VH in incre
 Message, routing 010 (ID)      Bus hit on DW2[31:24] and B - secondary < phys_count:
                                forwarded with the bus remapped as for Type 1. Otherwise
                                dropped.
-Message, routing 001           As a memory request in revision A, with the address of
-(address)                      DW2 and DW3. No hit: dropped.
+Message, routing 001           Forwarded to the lowest vDSP with a window hit for the
+(address)                      address of DW2 and DW3, whatever its mse and in both
+                               revisions. Never counted in MSE_COUNT. No hit: dropped.
 Message, other routing         Dropped (it ends at the virtual upstream bridge).
 Completion                     Dropped.
 Unsupported                    Unrouted.
@@ -262,6 +263,25 @@ separately, so the memory and the prefetchable window of one vDSP are two
 windows. A memory request that hits two or more windows of its VH, or
 whose lowest hitting vDSP has mse clear, is unrouted instead of being
 forwarded. MSE_COUNT then stays at zero, and ID reads revision 0x0B.
+
+The outcome of a memory request in each revision is given below. The mse
+of a vDSP that has no hit plays no part, and address-routed messages are
+routed as in revision A.
+
+==================  ============  ==================================  ==========
+Windows hit         mse of the    Revision A                          Revision B
+in the VH           lowest hit
+==================  ============  ==================================  ==========
+None                .             Unrouted                            Unrouted
+One                 Set           Forwarded                           Forwarded
+One                 Clear         Forwarded, counted in MSE_COUNT     Unrouted
+Two or more         Set           Forwarded to the lowest             Unrouted
+Two or more         Clear         Forwarded to the lowest, counted    Unrouted
+                                  in MSE_COUNT
+==================  ============  ==================================  ==========
+
+Two or more windows may belong to several vDSPs, or be the memory and the
+prefetchable window of one vDSP.
 
 3.5 Completions built by the block
 ----------------------------------
@@ -459,6 +479,7 @@ are cleared by a write of any value.
 Offset   Name               Type  Reset        Contents
 =======  =================  ====  ===========  ===============================================
 0x000    ID                 RO    5648_0A0A    [31:16] 0x5648, [15:8] N, [7:0] revision
+                                               (0x0A, or 0x0B in revision B)
 0x004    STATUS             RO    0            [0] sweep done, [1] tags issued
 0x008    CPL_TIMEOUT        RW    0000_0040    [7:0] completion timeout in ticks
 0x00C    PHYS_RID           RW    0            [15:0] requester ID used on freq
@@ -473,7 +494,7 @@ Offset   Name               Type  Reset        Contents
 0x030    ECC_CORR_COUNT     RC    0            Correctable shadow errors
 0x034    ECC_UNCORR_COUNT   RC    0            Uncorrectable shadow errors
 0x038    MSE_COUNT          RC    0            Memory requests forwarded to a vDSP with mse
-                                               clear (revision A)
+                                               clear (revision A, zero in revision B)
 0x100    WIN_SEL            RW    0            [5:0] VH, [11:8] vDSP
 0x104    WIN_PORT           RW    0            Selected entry: [3:0] egress, [4] present,
                                                [15:8] phys_base, [23:16] phys_count

@@ -392,6 +392,18 @@ hit and mse of every vDSP separately in stage 2 and uses them in stage 3
 to the Unsupported Request path, so the ECO only adds the window count and
 the mse test in front of that decision.
 
+The change is kept as a patch of the RTL until the ECO is made. It adds
+the window count and the mse test to the pick of stage 3, with no
+flip-flop and no port, and sets the ID register's revision field to
+0x0B. The testbench and the model take the revision as a run option
+(+revision=A by default, or +revision=B). Run mem_routing sends reads,
+writes and address-routed messages to one VH whose vDSP windows overlap
+in each way of the outcome table in the interface specification (section
+3.4), and holds every outcome and counter to that table. ``make
+revb-bench`` patches a copy of the RTL and runs mem_routing, the workload
+and ten of the other runs with +revision=B. reset_reg, which no routing
+rule reaches, is left out to stay within twelve runs.
+
 9. Verification
 ===============
 

@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_bench.sh : builds the testbench and runs every entry of tb/runs.txt
+# run_bench.sh : builds the testbench and runs every entry of a run list
 # ============================================================================
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 
-build_dir=build/bench
+# Design file, run list and build folder, by default those of revision A
+design_file=${1:-design.json}
+run_list=${2:-tb/runs.txt}
+build_dir=${3:-build/bench}
+build_jobs=${BENCH_JOBS:-4}
 period_ns=0.889
 run_timeout=120
 
@@ -23,8 +27,8 @@ for tool in verilator jq timeout; do
   command -v "$tool" >/dev/null 2>&1 || die "$tool not found"
 done
 
-if [[ -f design.json ]]; then
-  mapfile -t rtl_files < <(jq -r '.files[]' design.json) || die "design.json has no file list"
+if [[ -f $design_file ]]; then
+  mapfile -t rtl_files < <(jq -r '.files[]' "$design_file") || die "$design_file has no file list"
 else
   rtl_files=(rtl/vhe_pkg.sv)
   for file in rtl/*.sv; do
@@ -42,7 +46,7 @@ bench_files=(
   tb/vhe_tb.sv
 )
 
-for file in "${rtl_files[@]}" "${model_files[@]}" "${bench_files[@]}" tb/runs.txt; do
+for file in "${rtl_files[@]}" "${model_files[@]}" "${bench_files[@]}" "$run_list"; do
   [[ -f $file ]] || die "missing $file"
 done
 
@@ -52,7 +56,7 @@ done
 mkdir -p "$build_dir" || die "cannot create $build_dir"
 rm -rf "$build_dir/obj"
 
-if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+if ! verilator --binary --timing -j "$build_jobs" -Wno-fatal --timescale 1ns/1ps \
        --top-module vhe_tb -Mdir "$build_dir/obj" -o vhe_bench \
        "${rtl_files[@]}" "${model_files[@]}" "${bench_files[@]}" \
        > "$build_dir/build.log" 2>&1; then
@@ -90,8 +94,8 @@ while IFS= read -r plusargs || [[ -n $plusargs ]]; do
   printf '%-4s %-44s %4d.%03d s  %s\n' "$verdict" "$plusargs" $((elapsed_ms / 1000)) \
     $((elapsed_ms % 1000)) "$last"
   grep '^FIGURE' "$log"
-done < tb/runs.txt
+done < "$run_list"
 
-[[ $run_count -gt 0 ]] || die "tb/runs.txt lists no run"
+[[ $run_count -gt 0 ]] || die "$run_list lists no run"
 echo "run_bench: $((run_count - fail_count)) of $run_count runs passed"
 [[ $fail_count -eq 0 ]]

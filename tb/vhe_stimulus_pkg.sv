@@ -239,6 +239,9 @@ package vhe_stimulus_pkg;
         logic [63:0] address;
 
         if (!topo_present(k, d) || !topo_mse(k, d)) d = pick(0, 5);
+        // Revision B refuses the window that vDSP 3 of the second VH shares
+        // with vDSPs 4 and 5, and the rates count forwarded requests only
+        if (model.revision == 8'h0B && k == 1 && d inside {4, 5}) d = pick(0, 2);
         address = chance(hit_pct) ? routed_address(k, d) : any_address();
         send(mem_request(chance(read_pct) ? 1'b0 : 1'b1, address), vh_list[k]);
       end

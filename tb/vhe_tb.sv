@@ -16,16 +16,22 @@ module vhe_tb;
   localparam int  SWEEP_CYCLES      = 2048;
   localparam int  REG_PERIOD_PS     = 4000;
   localparam int  REG_TIMEOUT       = 4000;
-  localparam int  MAX_FAILURES      = 20;
   localparam int  IDLE_QUIET_CYCLES = 32;
 
   // --------------------------------------------------------------------------
   // Run options
   // --------------------------------------------------------------------------
   real   period_ns;
-  int    seed      = 1;
-  int    watchdog  = 400000;
-  string test_name = "workload";
+  int    seed         = 1;
+  int    watchdog     = 400000;
+  string test_name    = "workload";
+  int    max_failures = 20;
+
+  // --------------------------------------------------------------------------
+  // Revision under test
+  // --------------------------------------------------------------------------
+  string      revision    = "A";
+  logic [7:0] revision_id = 8'h0A;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -150,7 +156,7 @@ module vhe_tb;
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
-    if (failures >= MAX_FAILURES) begin
+    if (failures >= max_failures) begin
       $display("BENCH FAIL: stopped after %0d failures", failures);
       $finish;
     end
@@ -1096,10 +1102,9 @@ module vhe_tb;
 
     wait_ready(SWEEP_CYCLES + 200);
     reg_read(REG_ID, id);
-    if (id[31:8] != {16'h5648, 8'(NUM_VDSP)} || !(id[7:0] inside {8'h0A, 8'h0B})) begin
-      fail($sformatf("ID reads %h", id));
+    if (id != {16'h5648, 8'(NUM_VDSP), revision_id}) begin
+      fail($sformatf("ID reads %h, revision %s expected", id, revision));
     end
-    model.set_revision(id[7:0]);
     note($sformatf("ID %h", id));
     reg_check(REG_STATUS, 32'h1);
     reg_check(REG_CPL_TIMEOUT);
@@ -2799,7 +2804,7 @@ module vhe_tb;
     repeat (3) send_unrouted(1'b1);
     repeat (5) send_unrouted(1'b0);
     send_stray_completions(7);
-    repeat (9) send_mse_clear(chance(50));
+    repeat (9) send_mse_clear((revision_id == 8'h0B) ? 1'b1 : chance(50));
     wait_idle();
 
     arm_injection(32'h0000_0400, 7'h00);
@@ -2834,13 +2839,13 @@ module vhe_tb;
     expect_register(REG_BRIDGE_ID, 32'hD3E4_F5A6);
     expect_register(REG_ECC_INJECT_DATA, 32'h0123_4567);
     expect_register(REG_ECC_INJECT_CTRL, 32'h0000_005A);
-    expect_register(REG_DROP_COUNT, 32'd3);
+    expect_register(REG_DROP_COUNT, (revision_id == 8'h0B) ? 32'd12 : 32'd3);
     expect_register(REG_UR_COUNT, 32'd5);
     expect_register(REG_CPL_DROP_COUNT, 32'd7);
     expect_register(REG_TIMEOUT_COUNT, 32'd2);
     expect_register(REG_ECC_CORR_COUNT, 32'd4);
     expect_register(REG_ECC_UNCORR_COUNT, 32'd6);
-    expect_register(REG_MSE_COUNT, 32'd9);
+    expect_register(REG_MSE_COUNT, (revision_id == 8'h0B) ? 32'd0 : 32'd9);
     expect_register(REG_WIN_SEL, 32'h0000_052A);
     expect_register(REG_BUSMAP_SEL, 32'h0000_003B);
     for (int offset = 0; offset < 16'h0220; offset += 4) begin
@@ -2954,6 +2959,166 @@ module vhe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: memory requests on overlapping windows and clear mse
+  // --------------------------------------------------------------------------
+  localparam int         ROUTING_VH  = 30;
+  localparam logic [7:0] ROUTING_USP = 8'hE0;
+
+  bit           routing_mse [NUM_VDSP];
+  int           routing_drops = 0;
+  int           routing_urs   = 0;
+  int           routing_mses  = 0;
+  logic [23:0]  routing_freq_sb;
+  logic [127:0] routing_hcpl_hdr;
+
+  always @(posedge clk) begin
+    if (freq_valid && freq_ready) routing_freq_sb <= freq_sb;
+    if (hcpl_valid && hcpl_ready) routing_hcpl_hdr <= hcpl_hdr;
+  end
+
+  // Windows in Address[31:20] (memory) and Address[47:20] (prefetchable);
+  // a base above its limit switches the window off
+  task automatic routing_vdsp(int d, bit mse, logic [11:0] mem_base, logic [11:0] mem_limit,
+                              logic [27:0] pref_base, logic [27:0] pref_limit);
+    routing_mse[d] = mse;
+    select_window(ROUTING_VH, d);
+    reg_write(REG_WIN_PORT, {27'h0, 1'b1, 4'(d)});
+    cfg_write(ROUTING_VH, 1'b1, ROUTING_USP, d, 1, {29'h0, 1'b1, mse, 1'b0});
+    cfg_write(ROUTING_VH, 1'b1, ROUTING_USP, d, 8, {mem_limit, 4'h0, mem_base, 4'h0});
+    cfg_write(ROUTING_VH, 1'b1, ROUTING_USP, d, 9,
+              {pref_limit[11:0], 4'h1, pref_base[11:0], 4'h1});
+    cfg_write(ROUTING_VH, 1'b1, ROUTING_USP, d, 10, {16'h0, pref_base[27:12]});
+    cfg_write(ROUTING_VH, 1'b1, ROUTING_USP, d, 11, {16'h0, pref_limit[27:12]});
+    wait_idle();
+  endtask
+
+  function automatic logic [63:0] routing_address(logic [27:0] window);
+    return {16'h0, window, 20'(random32())};
+  endfunction
+
+  // taken_a and taken_b name the vDSP that takes the request in each
+  // revision, -1 where it is unrouted
+  task automatic routing_case(string name, bit is_message, bit write, logic [27:0] window,
+                              int taken_a, int taken_b);
+    int           taken        = (revision_id == 8'h0B) ? taken_b : taken_a;
+    logic [63:0]  address      = routing_address(window);
+    longint       freq_before  = freq_count;
+    longint       built_before = built_count;
+    logic [31:0]  drops;
+    logic [31:0]  urs;
+    logic [31:0]  mses;
+    string        label;
+    string        problem      = "";
+
+    if (is_message) begin
+      label = {name, ", message:"};
+      send(message(ROUTE_ADDRESS, address[63:32], address[31:0]), ROUTING_VH);
+    end else begin
+      label = write ? {name, ", write:"} : {name, ", read:"};
+      send(mem_request(write, address), ROUTING_VH);
+    end
+
+    // A missed expectation is reported and dropped, so that the next case starts clean
+    wait_idle(4000);
+    if (!bench_idle()) flush_scoreboard();
+
+    if (taken >= 0) begin
+      if (!is_message && !routing_mse[taken]) routing_mses++;
+      if (freq_count != freq_before + 1 || built_count != built_before) begin
+        problem = $sformatf(" not forwarded to vDSP %0d", taken);
+      end else if (routing_freq_sb[3:0] != 4'(taken)) begin
+        problem = $sformatf(" forwarded to vDSP %0d, not %0d", routing_freq_sb[3:0], taken);
+      end
+    end else if (write || is_message) begin
+      routing_drops++;
+      if (freq_count != freq_before || built_count != built_before) begin
+        problem = " forwarded or answered instead of dropped";
+      end
+    end else begin
+      routing_urs++;
+      if (freq_count != freq_before || built_count != built_before + 1 ||
+          routing_hcpl_hdr[47:45] != STATUS_UR) begin
+        problem = " not answered with Unsupported Request";
+      end
+    end
+
+    reg_read(REG_DROP_COUNT, drops);
+    reg_read(REG_UR_COUNT, urs);
+    reg_read(REG_MSE_COUNT, mses);
+    if (drops != 32'(routing_drops) || urs != 32'(routing_urs) || mses != 32'(routing_mses)) begin
+      problem = {problem, $sformatf(" DROP_COUNT %0d UR_COUNT %0d MSE_COUNT %0d, expected %0d %0d %0d",
+                                    drops, urs, mses, routing_drops, routing_urs, routing_mses)};
+      routing_drops = int'(drops);
+      routing_urs   = int'(urs);
+      routing_mses  = int'(mses);
+    end
+
+    if (problem != "") begin
+      fail({label, problem});
+    end else begin
+      note($sformatf("%s %s", label, (taken >= 0) ? $sformatf("vDSP %0d", taken) : "unrouted"));
+    end
+  endtask
+
+  task automatic routing_pair(string name, logic [27:0] window, int taken_a, int taken_b);
+    routing_case(name, 1'b0, 1'b0, window, taken_a, taken_b);
+    routing_case(name, 1'b0, 1'b1, window, taken_a, taken_b);
+  endtask
+
+  task automatic test_mem_routing();
+    logic [27:0] windows [$];
+
+    bring_up();
+    setup_topology();
+    cfg_write(ROUTING_VH, 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, ROUTING_USP, 8'h00});
+    wait_idle();
+
+    // vDSP windows of the routing VH
+    routing_vdsp(0, 1'b0, 12'hA00, 12'hA0F, 28'hFFF_FFFF, 28'h0);
+    routing_vdsp(1, 1'b1, 12'hA10, 12'hA1F, 28'hFFF_FFFF, 28'h0);
+    routing_vdsp(2, 1'b1, 12'hA20, 12'hA2F, 28'hFFF_FFFF, 28'h0);
+    routing_vdsp(3, 1'b1, 12'hA28, 12'hA3F, 28'hFFF_FFFF, 28'h0);
+    routing_vdsp(4, 1'b1, 12'hA40, 12'hA4F, 28'h000_0A40, 28'h000_0A4F);
+    routing_vdsp(5, 1'b1, 12'hFFF, 12'h000, 28'h001_0000, 28'h001_000F);
+    routing_vdsp(6, 1'b0, 12'hA60, 12'hA6F, 28'hFFF_FFFF, 28'h0);
+    routing_vdsp(7, 1'b1, 12'hA68, 12'hA7F, 28'hFFF_FFFF, 28'h0);
+    routing_vdsp(8, 1'b1, 12'hFFF, 12'h000, 28'h001_0008, 28'h001_001F);
+    routing_vdsp(9, 1'b1, 12'hFFF, 12'h000, 28'h000_0A70, 28'h000_0A7F);
+    for (int offset = int'(REG_DROP_COUNT); offset <= int'(REG_MSE_COUNT); offset += 4) begin
+      reg_write(16'(offset), 32'h0);
+    end
+
+    // One request at a time
+    routing_pair("single memory hit, mse set", 28'h000_0A15, 1, 1);
+    routing_pair("single prefetchable hit, mse set", 28'h001_0003, 5, 5);
+    routing_pair("mse clear on a lower vDSP that misses", 28'h000_0A1A, 1, 1);
+    routing_pair("mse clear on the only hit", 28'h000_0A05, 0, -1);
+    routing_pair("memory windows of two vDSPs", 28'h000_0A2C, 2, -1);
+    routing_pair("both windows of one vDSP", 28'h000_0A44, 4, -1);
+    routing_pair("memory and prefetchable window of two vDSPs", 28'h000_0A74, 7, -1);
+    routing_pair("prefetchable windows of two vDSPs", 28'h001_000A, 5, -1);
+    routing_pair("two vDSPs, mse clear on the lower", 28'h000_0A6A, 6, -1);
+    routing_pair("no window", 28'h000_0A90, -1, -1);
+    routing_case("address message on two vDSPs", 1'b1, 1'b0, 28'h000_0A2C, 2, 2);
+    routing_case("address message on both windows", 1'b1, 1'b0, 28'h000_0A44, 4, 4);
+    routing_case("address message, mse clear", 1'b1, 1'b0, 28'h000_0A05, 0, 0);
+
+    // Back to back with output stalls, so that the spare pick entries fill
+    windows = '{28'h000_0A15, 28'h001_0003, 28'h000_0A05, 28'h000_0A2C, 28'h000_0A44,
+                28'h000_0A74, 28'h001_000A, 28'h000_0A6A, 28'h000_0A90};
+    freq_ready_pct = 40;
+    hcpl_ready_pct = 60;
+    repeat (600) begin
+      logic [63:0] address = routing_address(windows[pick(0, windows.size() - 1)]);
+      send(mem_request(chance(50), address), ROUTING_VH);
+    end
+    wait_idle(40000);
+    freq_ready_pct = 100;
+    hcpl_ready_pct = 100;
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
   initial begin
@@ -2966,8 +3131,16 @@ module vhe_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%s", revision));
+    case (revision)
+      "A":     revision_id = 8'h0A;
+      "B":     revision_id = 8'h0B;
+      default: fail($sformatf("unknown revision %s", revision));
+    endcase
+    model.set_revision(revision_id);
     if (test_name == "registers") watchdog = 800000;
     void'($value$plusargs("watchdog=%d", watchdog));
+    void'($value$plusargs("max_failures=%d", max_failures));
     void'($urandom(seed));
 
     period_ps   = int'(period_ns * 1000.0);
@@ -2977,7 +3150,8 @@ module vhe_tb;
       $display("BENCH FAIL: period_ns %f unusable", period_ns);
       $fatal(1);
     end
-    note($sformatf("test %s seed %0d clk period %0d ps", test_name, seed, period_ps));
+    note($sformatf("test %s revision %s seed %0d clk period %0d ps", test_name, revision, seed,
+                   period_ps));
     clocks_run = 1'b1;
 
     case (test_name)
@@ -2993,6 +3167,7 @@ module vhe_tb;
       "races":        test_races();
       "fields":       test_fields();
       "registers":    test_registers();
+      "mem_routing":  test_mem_routing();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

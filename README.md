@@ -70,6 +70,7 @@ testbench figures come from the `make test` run of the landed commit.
 | `tb/`, `model/` | Self-checking testbench, reference model and the Murphi protocol models |
 | `flow/` | SDC, synthesis settings for OpenROAD-flow-scripts and the project's own Tcl stages |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `eco/` | Revision B as a patch of `rtl/` and its testbench runs (`make revb-src`, `make revb-bench`) |
 | `runs/` | Run table, run records and layout pictures |
 | `scripts/` | Testbench runner and the project's own checks (floorplan, scan flush, reset, final report, revision B registers) |
 
