@@ -223,6 +223,11 @@ module vhe_tb;
   int     req_latency_count = 0;
   int     cpl_latency_count = 0;
 
+  // Completion latency held to the bound of interface section 9 (five
+  // cycles with hcpl_ready high and nothing else for the output)
+  bit     cpl_latency_bound = 1'b0;
+  int     cpl_latency_over  = 0;
+
   // --------------------------------------------------------------------------
   // Host and fabric sources
   // --------------------------------------------------------------------------
@@ -553,7 +558,7 @@ module vhe_tb;
     if (model.accept_completion(fcpl_hdr, fcpl_sb, expect_cpl)) begin
       item.expect_cpl   = expect_cpl;
       item.accept_cycle = cycle;
-      item.measure      = latency_phase;
+      item.measure      = latency_phase || cpl_latency_bound;
       item.last         = fcpl_sb[0];
       item.rewrite_id   = -1;
       item.option_count = 0;
@@ -657,6 +662,12 @@ module vhe_tb;
       int latency = int'(offer_cycle - expect_fabric[found].accept_cycle);
       cpl_latency_count++;
       if (latency > cpl_latency_max) cpl_latency_max = latency;
+      if (cpl_latency_bound && latency > 5) begin
+        cpl_latency_over++;
+        fail($sformatf("completion of tag %0d taken at %0d offered at %0d, %0d cycles",
+                       expect_fabric[found].expect_cpl.phys_tag,
+                       expect_fabric[found].accept_cycle, offer_cycle, latency));
+      end
     end
     expect_fabric.delete(found);
   endfunction
@@ -2508,10 +2519,13 @@ module vhe_tb;
     wait_idle();
   endtask
 
-  task automatic test_races();
-    bring_up(1'b0);
+  // --------------------------------------------------------------------------
+  // Test: scrub passes against completion streams (interface 5.1 and 9)
+  // --------------------------------------------------------------------------
+  localparam int SCRUB_BANK = 2;
 
-    // A read that waits out the quiet time marks a tick
+  // The first tag issued after the quiet time marks the tick phase
+  task automatic find_tick_phase();
     reg_write(REG_CPL_TIMEOUT, 32'h1);
     stim.usp_bus[0] = 8'h01;
     cfg_write(vh_of(0), 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, 8'h01, 8'h00});
@@ -2527,6 +2541,166 @@ module vhe_tb;
     note($sformatf("first tag issued at cycle %0d", tick_phase));
     wait_idle();
     reg_write(REG_CPL_TIMEOUT, 32'h0);
+  endtask
+
+  // Every tag taken by reads that are held without a completion
+  task automatic take_every_tag();
+    auto_respond = 1'b0;
+    send_memory(1024, 100);
+    wait_idle(20000);
+    if (model.tags_in_use() != 1024) fail($sformatf("%0d tags in use, expected 1024",
+                                                    model.tags_in_use()));
+  endtask
+
+  // Last completions for the held reads whose tag lies in a bank from a
+  // first entry on (in_bank), or outside that bank (!in_bank)
+  task automatic release_bank(int bank, int first_entry, bit in_bank);
+    logic [9:0] tags [$];
+
+    foreach (held_requests[i]) begin
+      logic [9:0] tag = held_requests[i].tag;
+      bit         here = tag[9:8] == 2'(bank) && int'(tag[7:0]) >= first_entry;
+      if (here == in_bank) tags.push_back(tag);
+    end
+    foreach (tags[i]) release_tag(tags[i]);
+  endtask
+
+  // The 256 tags of one bank are all taken within one tick, and the other
+  // 768 are free again before those expire. From just before the expiry
+  // tick, completions of that bank arrive in every cycle, most of them for
+  // the tag that a pass in tag order meets last. Every tag must be freed
+  // within 512 cycles of the tick at which its age exceeds CPL_TIMEOUT
+  // (5.1): completions accepted later must all be dropped.
+  task automatic scrub_full_bank();
+    held_request_t hot [$];
+    logic [9:0]    last_tag = {2'(SCRUB_BANK), 8'hFF};
+    longint        fill_tick;
+    longint        bank_tick;
+    longint        expiry;
+    longint        streamed = 0;
+
+    reg_write(REG_CPL_TIMEOUT, 32'h3);
+    fill_tick = next_tick(cycle + 64);
+    wait (cycle >= fill_tick + 16);
+    take_every_tag();
+    release_bank(SCRUB_BANK, 0, 1'b1);
+    wait_idle(4000);
+
+    // Only the bank's tags are free, so the next reads take all of them
+    bank_tick = next_tick(cycle + 16);
+    if (bank_tick != fill_tick + 2 * 1024) fail("tags not all taken within two ticks");
+    wait (cycle >= bank_tick + 16);
+    send_memory(256, 100);
+    wait_idle(4000);
+    foreach (held_requests[i]) begin
+      if (held_requests[i].tag[9:8] == 2'(SCRUB_BANK)) hot.push_back(held_requests[i]);
+    end
+    if (hot.size() != 256) fail($sformatf("%0d reads hold a tag of bank %0d, expected 256",
+                                          hot.size(), SCRUB_BANK));
+    if (hot[hot.size() - 1].sent_cycle >= bank_tick + 1024) fail("bank reads span two ticks");
+
+    // The fill's tags go before they can expire
+    release_bank(SCRUB_BANK, 0, 1'b0);
+    wait_idle(4000);
+    if (cycle >= fill_tick + 4 * 1024 - 32) fail("fill tags released after their expiry");
+    if (model.tags_in_use() != 256) fail($sformatf("%0d tags in use, expected 256",
+                                                   model.tags_in_use()));
+
+    expiry = bank_tick + 4 * 1024;
+    foreach (hot[i]) begin
+      race_start[int'(hot[i].tag)] = expiry - 40;
+      race_end[int'(hot[i].tag)]   = expiry + 512 + 8;
+    end
+    note($sformatf("bank %0d full from cycle %0d, expiry tick at %0d", SCRUB_BANK,
+                   hot[hot.size() - 1].sent_cycle, expiry));
+
+    wait (cycle >= expiry - 24);
+    while (cycle < expiry + 640) begin
+      if (stim.fabric_queue.size() < 2) begin
+        logic [9:0] tag = chance(75) ? last_tag : hot[pick(0, hot.size() - 1)].tag;
+        stim.fabric_queue.push_back('{hdr: fabric_completion(tag, 16'(random32()), 1'b1),
+                                      sb: fabric_sideband(1'b0), due: cycle});
+        streamed++;
+      end
+      @(posedge clk);
+    end
+    wait_idle();
+    note($sformatf("%0d completions streamed on bank %0d", streamed, SCRUB_BANK));
+    held_requests.delete();
+    finish_race();
+    reg_check(REG_TIMEOUT_COUNT);
+    reg_check(REG_CPL_DROP_COUNT);
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    auto_respond = 1'b1;
+  endtask
+
+  // One bank keeps its first 64 tags and frees the rest; every other bank
+  // stays full, and CPL_TIMEOUT is long enough that nothing expires. At
+  // each tick a burst of reads takes the free tags while the scrub pass
+  // reads the bank. One completion of that bank arrives just after the
+  // tick, and one of another bank a varied time later. hcpl_ready stays
+  // high and nothing else competes for hcpl, so every completion must be
+  // offered within five cycles (section 9).
+  task automatic scrub_latency();
+    held_request_t keep [$];
+    logic [9:0]    own [$];
+    logic [9:0]    other [$];
+    int            rounds = 48;
+
+    take_every_tag();
+    release_bank(SCRUB_BANK, 64, 1'b1);
+    wait_idle(4000);
+    keep = held_requests;
+    foreach (keep[i]) begin
+      if (keep[i].tag[9:8] == 2'(SCRUB_BANK)) own.push_back(keep[i].tag);
+      else other.push_back(keep[i].tag);
+    end
+    reg_write(REG_CPL_TIMEOUT, 32'd200);
+
+    cpl_latency_bound = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      longint tick = next_tick(cycle + 64);
+
+      wait (cycle >= tick - 12);
+      send_memory(96, 100);
+      wait (cycle >= tick + 2);
+      queue_completion(own[pick(0, own.size() - 1)], 1'b0);
+      wait (cycle >= tick + 34 + (round % 24));
+      queue_completion(other[pick(0, other.size() - 1)], 1'b0);
+
+      // The burst's tags are freed after the pass
+      wait (cycle >= tick + 600);
+      wait_sent(2000);
+      wait_idle(2000);
+      while (held_requests.size() > keep.size()) begin
+        held_request_t burst = held_requests.pop_back();
+        queue_completion(burst.tag, 1'b1);
+      end
+      wait_idle(2000);
+    end
+    cpl_latency_bound = 1'b0;
+    note($sformatf("%0d rounds, longest completion latency %0d, %0d over five", rounds,
+                   cpl_latency_max, cpl_latency_over));
+
+    reg_write(REG_CPL_TIMEOUT, 32'h0);
+    auto_respond = 1'b1;
+    release_held();
+    wait_idle();
+  endtask
+
+  // The scrub cases alone; the races run ends with the same two
+  task automatic test_scrub();
+    bring_up(1'b0);
+    find_tick_phase();
+    setup_topology();
+    scrub_full_bank();
+    scrub_latency();
+    check_counters();
+  endtask
+
+  task automatic test_races();
+    bring_up(1'b0);
+    find_tick_phase();
     setup_topology();
 
     busmap_rewrite_race();
@@ -2537,6 +2711,12 @@ module vhe_tb;
 
     send_mixed(1000);
     wait_idle();
+    check_counters();
+
+    // The scrub cases of the plan's section 9 end this run, because the
+    // sign-off command takes at most twelve runs
+    scrub_full_bank();
+    scrub_latency();
     check_counters();
   endtask
 
@@ -2991,6 +3171,7 @@ module vhe_tb;
       "windows":      test_windows();
       "random":       test_random();
       "races":        test_races();
+      "scrub":        test_scrub();
       "fields":       test_fields();
       "registers":    test_registers();
       default:        fail($sformatf("unknown test %s", test_name));
