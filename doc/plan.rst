@@ -163,6 +163,15 @@ The tag table word holds [5:0] VH, [21:6] host requester ID, [31:22] host
 tag, [34:32] TC, [37:35] Attr and [45:38] allocation time. The bus map word
 holds [5:0] VH, [15:8] host bus and [16] valid.
 
+The window write buffer holds two entries. Its write-back takes a slot
+that no stage 1 read uses, and the entry written back is chosen from the
+entry registers alone, so that the select of the 1,280 write-data
+multiplexers at the five window macros starts at a flip-flop. A held
+partial write drains the older copy of its word first, and only a valid
+entry can hold that copy, whose VH and macro a stage 2 update never
+changes. In run 11 the select came through the stage 2 compare, and 126
+of the 152 setup misses ended at the window macro pins.
+
 5. Clocks, resets and test
 ==========================
 
@@ -213,21 +222,26 @@ The clk tree is built in four steps, each by query on the placed database.
    16 registers, and every copy is an ICGx4. The 27 gates of the netlist
    become 320. The copies share their original's enable and scan-enable
    nets, which are then buffered again.
-2. The tree builder makes the tree from BUFx12f buffers, with clock wires
-   estimated on M5 and routed on M4 to M7. It also puts two levels of
-   buffers and dummy loads below every gate, and those are taken out
-   again, so that each gate drives its registers directly and is clocked
-   only one gate delay ahead of them.
-3. The SRAM clock pins are set 50 ps ahead of the register leaf target.
-   A late SRAM gets a buffer of its own, fed from an earlier net on its
-   own clock path, and an early SRAM gets BUFx2 delay stages at its pin,
-   each round timed again.
-4. The tree leaves the register leaves about 200 ps apart on this tall
-   core, with the middle of the spine early and both ends late. Each leaf
-   group, or each clock gate with its registers, that arrives early gets
-   BUFx2 delay stages up to the 97th percentile of the leaf arrivals, so
-   that the registers on port paths lie within 5% of the period of the
-   mean arrival.
+2. The SRAM clock pins are taken off the clock net, and the tree builder
+   makes the register tree from BUFx12f buffers, with clock wires
+   estimated on M5 and routed on M4 to M7. The gates are balanced as
+   plain sinks (``-no_insertion_delay``). The two levels of buffers and
+   dummy loads that the builder puts below every gate are taken out
+   again, so that each gate drives its registers directly.
+3. The SRAMs get a trunk of their own from the clock port: a root buffer
+   at the north end of the spine, BUFx12f trunk buffers every 60 um down
+   the spine, and a tap buffer beside each SRAM clock pin. Each SRAM is
+   then brought to 50 ps ahead of the register leaf target by BUFx2
+   stages ahead of its tap, each round timed again.
+4. Each leaf group, or each clock gate with its registers, that arrives
+   early gets BUFx2 delay stages up to the 97th percentile of the leaf
+   arrivals, in up to three rounds, so that the registers on port paths
+   lie close to the mean arrival.
+
+With the SRAMs and the gates' subtrees on the builder's macro tree, as in
+runs 06 to 11, the builder delayed the whole register tree by 14 buffers
+(250 ps) to match them, and 1,935 delay buffers then padded the leaves to
+699 ps. Step 2 and the trunk of step 3 remove both (run 13).
 
 The 50 ps lead covers the SRAMs' input hold of 50 ps without delay cells
 on their inputs and gives the read paths the same extra time. reg_clk has

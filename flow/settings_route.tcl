@@ -30,9 +30,12 @@ set sram_rounds            6
 # Early leaves and SRAMs are delayed by chains of small buffers. The leaves
 # are brought up to the 97th percentile of their arrivals, so that the
 # registers on port paths lie within 5% of the period of the mean arrival.
+# A stage took 26 to 88 ps in run 13, the first behind a large net the
+# longest, so whole stages are counted at 40 ps and rounded down.
 set clock_delay_buffer     BUFx2_ASAP7_75t_R
-set clock_delay_stage      30
+set clock_delay_stage      40
 set leaf_target_percentile 97
+set leaf_rounds            3
 
 # Routing and extraction took about 10 ps of setup from the global-route
 # figures of run 10, so setup repair aims that far above zero. A hold

@@ -328,8 +328,9 @@ puts [format "cts.tcl: SRAM trunk %.1f to %.1f ps, target %.1f" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $sram_target]
 
 # The first round adds one stage to every early SRAM and measures its
-# delay there, since a stage ahead of a tap is slower than a leaf's. Later
-# rounds add whole stages below the target and take one out of an SRAM
+# delay there, since the first stage behind a long trunk wire took 88 ps
+# in run 13 and later ones about 30. Each later round adds whole stages
+# at the delay measured in the round before, and takes one out of an SRAM
 # that overshot.
 for {set round 1} {$round <= $sram_rounds} {incr round} {
   set changed 0
@@ -340,9 +341,12 @@ for {set round 1} {$round <= $sram_rounds} {incr round} {
     set tap     [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
     set input   [$tap findITerm A]
     set above   [[$input getNet] getFirstOutput]
-    if {[info exists sram_count($name)] && $sram_count($name) > 0} {
-      set sram_step($name) [expr {($arrival - $sram_start($name)) / $sram_count($name)}]
+    if {[info exists sram_added($name)] && $sram_added($name) > 0} {
+      set step [expr {($arrival - $sram_before($name)) / $sram_added($name)}]
+      set sram_step($name) [expr {min(max($step, $clock_delay_stage / 2.0), 2.0 * $clock_delay_stage)}]
     }
+    set sram_before($name) $arrival
+    set sram_added($name)  0
     if {$round == $sram_rounds} {
       puts [format "cts.tcl: %s at %.1f ps, target %.1f" $name $arrival $sram_target]
       continue
@@ -358,7 +362,6 @@ for {set round 1} {$round <= $sram_rounds} {incr round} {
         $input connect $upstream
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $delay_net
-        incr sram_count($name) -1
         puts [format "cts.tcl: round %d %s at %.1f ps, target %.1f, one stage out" \
           $round $name $arrival $sram_target]
         incr changed
@@ -367,10 +370,6 @@ for {set round 1} {$round <= $sram_rounds} {incr round} {
     }
 
     # Early: stages in
-    if {![info exists sram_start($name)]} {
-      set sram_start($name) $arrival
-      set sram_count($name) 0
-    }
     if {[info exists sram_step($name)]} {
       set stages [expr {int(floor(($excess + $sram_lead_tolerance) / max($sram_step($name), 1.0)))}]
     } else {
@@ -383,7 +382,7 @@ for {set round 1} {$round <= $sram_rounds} {incr round} {
       $round $name $arrival $sram_target $stages]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_delay $input $delay_master sram_clkdly
-      incr sram_count($name)
+      incr sram_added($name)
       incr changed
     }
   }
@@ -429,7 +428,7 @@ proc delay_point {driver} {
   }
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
   set arrivals {}
   array unset group_sum
   array unset group_count
@@ -448,7 +447,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set added 0
   foreach key [array names group_sum] {
     set mean [expr {$group_sum($key) / $group_count($key)}]
-    set stages [expr {int(round(($leaf_target - $mean) / $clock_delay_stage))}]
+    set stages [expr {int(floor(($leaf_target - $mean) / $clock_delay_stage + 0.25))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_delay $group_point($key) $delay_master leaf_clkdly
       incr added
@@ -468,6 +467,65 @@ set arrivals [leaf_arrivals]
 set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "cts.tcl: register leaves at %.1f ps, SRAM trunk of %d buffers, %d SRAM delay buffers" \
   $leaf_mean $trunk_count $sram_delay_count]
+
+# ----------------------------------------------------------------------------
+# Clock gate skew
+# ----------------------------------------------------------------------------
+
+# A gate is clocked one gate delay ahead of its registers, and its enable
+# setup time is 66 ps at SS. In run 13 the enables of the pick stage's spare
+# entry gates and of the counter gates missed setup by up to 52 ps at global
+# routing, while the paths out of their registers had 220 to 640 ps to
+# spare. Each such gate is therefore delayed by whole stages, as far as the
+# paths out of its registers allow.
+proc gated_register_slack {gate} {
+  set worst 1e9
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    foreach output {QN Q} {
+      set pin [get_pins -quiet $name/$output]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+read_mode func
+set skewed_gates 0
+set skew_buffers 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {$enable_slack eq "" || $enable_slack >= $setup_margin} {
+    continue
+  }
+  set room [expr {[gated_register_slack $gate] - 2 * $setup_margin}]
+  set need [expr {$setup_margin - $enable_slack}]
+  set stages [expr {min(int(ceil($need / $clock_delay_stage)), int(floor($room / $clock_delay_stage)))}]
+  if {$stages <= 0} {
+    continue
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_delay [$gate findITerm CLK] $delay_master gate_clkdly
+    incr skew_buffers
+  }
+  incr skewed_gates
+}
+puts "cts.tcl: $skewed_gates clock gates delayed by $skew_buffers stages"
+detailed_placement
+estimate_parasitics -placement
+read_sdc $sdc_file
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -66,8 +66,11 @@ estimate_parasitics -global_routing
 read_mode func
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
   -max_utilization $max_utilization
+
+# Extraction of run 11 read hold 15 ps below this stage's estimate, and
+# 9 ps on average over its 20 worst endpoints, so hold aims 15 ps high
 read_mode flow
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin 15 -max_utilization $max_utilization
 
 global_route -start_incremental
 detailed_placement
