@@ -216,7 +216,7 @@ flip-flops.
 5.1 Clock trees
 ---------------
 
-The clk tree is built in four steps, each by query on the placed database.
+The clk tree is built in five steps, each by query on the placed database.
 
 1. Every clock gate is split by location until each copy drives at most
    16 registers, and every copy is an ICGx4. The 27 gates of the netlist
@@ -237,6 +237,10 @@ The clk tree is built in four steps, each by query on the placed database.
    early gets BUFx2 delay stages up to the 97th percentile of the leaf
    arrivals, in up to three rounds, so that the registers on port paths
    lie close to the mean arrival.
+5. A clock gate is clocked one gate delay ahead of its registers, and the
+   ICGx4 needs 66 ps of enable setup at SS. Each gate whose enable misses
+   setup gets BUFx2 stages ahead of its clock pin, as far as the slack of
+   the paths out of its own registers allows.
 
 With the SRAMs and the gates' subtrees on the builder's macro tree, as in
 runs 06 to 11, the builder delayed the whole register tree by 14 buffers

@@ -17,6 +17,8 @@ pass, and its DRC figure is the router's count after the first. From run
 slack on extracted parasitics (functional mode), and DRC is the router's
 count at the end. From run 10 on, TNS is the final stage's, also
 extracted.
+Run 12 compares run 11's global-route estimate with its extraction and
+builds no layout. Run 13 was stopped after global routing.
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -32,4 +34,6 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 09     10          Sign-off     -189.9      -158.9      -2.8         0           0          58,301    7,838.4
 10     10          Sign-off     -5.5        -0.113      -4.1         0           0          59,013    7,909.2
 11     10          Sign-off     -44.1       -1.899      -11.7        0           0          60,989    8,137.2
+12     10          Analysis     .           .           .            .           .          .         .
+13     10          Glob. route  -53.0       -1.567      +13.3        0           not run    59,643    8,034.4
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
