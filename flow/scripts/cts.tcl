@@ -469,6 +469,17 @@ puts [format "cts.tcl: register leaves at %.1f ps, SRAM trunk of %d buffers, %d 
   $leaf_mean $trunk_count $sram_delay_count]
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired in the functional mode, where scan_en is held at 0,
+# because in the flow mode the scan enable tree is timed at the core period.
+# Hold is repaired in the flow mode, so that the shift paths are covered.
+read_mode func
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+  -max_utilization $max_utilization
+
+# ----------------------------------------------------------------------------
 # Clock gate skew
 # ----------------------------------------------------------------------------
 
@@ -476,8 +487,9 @@ puts [format "cts.tcl: register leaves at %.1f ps, SRAM trunk of %d buffers, %d 
 # setup time is 66 ps at SS. In run 13 the enables of the pick stage's spare
 # entry gates and of the counter gates missed setup by up to 52 ps at global
 # routing, while the paths out of their registers had 220 to 640 ps to
-# spare. Each such gate is therefore delayed by whole stages, as far as the
-# paths out of its registers allow.
+# spare. Each gate whose enable still misses after setup repair is
+# therefore delayed by whole stages, as far as the paths out of its
+# registers allow, and setup is repaired again.
 proc gated_register_slack {gate} {
   set worst 1e9
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -507,7 +519,7 @@ foreach gate [$block getInsts] {
     continue
   }
   set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
-  if {$enable_slack eq "" || $enable_slack >= $setup_margin} {
+  if {$enable_slack eq "" || $enable_slack >= 0} {
     continue
   }
   set room [expr {[gated_register_slack $gate] - 2 * $setup_margin}]
@@ -527,14 +539,6 @@ detailed_placement
 estimate_parasitics -placement
 read_sdc $sdc_file
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Setup is repaired in the functional mode, where scan_en is held at 0,
-# because in the flow mode the scan enable tree is timed at the core period.
-# Hold is repaired in the flow mode, so that the shift paths are covered.
-read_mode func
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
   -max_utilization $max_utilization
 
