@@ -29,11 +29,23 @@ foreach corner {WC BC} {
   read_spef -corner $corner $flow_build/9_route.spef
 }
 
+# Pins over the slew limit at the slow corner in functional mode, and the
+# worst slew slack of all corners
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes WC -digits 3
+  set text [sta::redirect_string_end]
+  return [regexp -all {VIOLATED} $text]
+}
+
 read_mode func
 set setup_before [sta::worst_slack -scene WC -max]
+set slew_before  [slew_violations]
+set slew_slack_before [sta::max_slew_check_slack]
 read_mode flow
 set hold_before  [sta::worst_slack -scene BC -min]
-puts [format "eco.tcl: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "eco.tcl: before repair, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  $setup_before $hold_before $slew_before]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -63,9 +75,15 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
+remove_fillers
 global_route -start_incremental
 
+# Slew, capacitance and fanout first, on the extracted parasitics (run 11
+# left 8 pins at 0.337 ns against the 0.32 ns limit at the slow corner).
+# The resizer warns that the design is routed (EST-0027) and goes on.
 read_mode func
+repair_design -max_utilization $max_utilization
+
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_utilization $max_utilization
 read_mode flow
@@ -73,9 +91,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilizat
 
 read_mode func
 set setup_after [sta::worst_slack -scene WC -max]
+set slew_after  [slew_violations]
+set slew_slack_after [sta::max_slew_check_slack]
 read_mode flow
 set hold_after  [sta::worst_slack -scene BC -min]
-puts [format "eco.tcl: after repair, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+puts [format "eco.tcl: after repair, setup %.1f ps, hold %.1f ps, %d pins over the slew limit" \
+  $setup_after $hold_after $slew_after]
 
 # Only new and resized cells move in legalisation. Should that fail, every
 # cell may move, and the moved ones are routed again as well.
@@ -143,11 +164,131 @@ global_route -end_incremental -allow_congestion \
 # Route
 # ----------------------------------------------------------------------------
 
+# Every net that keeps its wires is routed already, so the detailed router
+# works incrementally: its first three passes route only the nets without
+# wires and leave every other wire as it is. But it checks the wires that
+# it reads back from the database against the spacing of their CTS rule
+# right up to the clock pins, where it drew them tapered to the default
+# rule (the taper is not read back). A routing pass on the untouched
+# database found 8,102 markers, 8,100 of them metal spacing on M1 and M2
+# at the clock pins of the 368 clock nets with a rule, among them the same
+# 6,816 on M1 as in run 11's repair; the standalone checker (check_drc)
+# found none there. Those markers kept every pass busy over the whole
+# layout, and the later passes rip up untouched nets for them. The rules
+# are therefore taken off for the route, so that the old wires are checked
+# with the default rule, and put back before the database is written. A
+# clock net that is routed again here gets the default rule.
+set clock_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend clock_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco.tcl: [expr {[llength $clock_rules] / 2}] nets routed without their CTS rule"
+
+# The neighbours of a pin that the router finds without an access point
+# (DRT-1231): new, resized or moved cells within 2 um of its cell
+proc changed_neighbours {inst changed} {
+  set box [$inst getBBox]
+  set margin 2000
+  set names {}
+  foreach other $changed {
+    set obox [$other getBBox]
+    if {[$obox xMax] >= [$box xMin] - $margin && [$obox xMin] <= [$box xMax] + $margin &&
+        [$obox yMax] >= [$box yMin] - $margin && [$obox yMin] <= [$box yMax] + $margin &&
+        $other ne $inst} {
+      lappend names [$other getName]
+    }
+  }
+  return $names
+}
+
+# A pin without an access point stops the router. Its net loses its wires
+# and the route runs again, at most three times in all.
 file mkdir $flow_build/reports
-detailed_route \
-  -output_drc      $flow_build/reports/9_eco_drc.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
+set eco_route_attempts 3
+set route_start [clock seconds]
+set route_runs 0
+set access_retries {}
+while 1 {
+  incr route_runs
+  set failed [catch {
+    detailed_route \
+      -output_drc      $flow_build/reports/9_eco_drc.rpt \
+      -droute_end_iter $route_end_iteration \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {![string match *DRT-1231* $message]} {
+    error "eco.tcl: detailed routing failed: $message"
+  }
+  # The message names the pin; the log is read when the message does not
+  set pin_name ""
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    set channel [open $flow_build/logs/9_eco.log]
+    foreach line [split [read $channel] \n] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $channel
+  }
+  if {$pin_name eq ""} {
+    error "eco.tcl: DRT-1231 without a pin name: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco.tcl: DRT-1231 names $pin_name, whose cell is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  puts "eco.tcl: DRT-1231 at $pin_name (net [$net getName]); changed cells within 2 um:\
+    [changed_neighbours $inst $changed]"
+  if {$route_runs >= $eco_route_attempts} {
+    error "eco.tcl: detailed routing still stops on DRT-1231 after $route_runs runs\
+      (pins [concat $access_retries $pin_name])"
+  }
+  if {[lsearch -exact $access_retries $pin_name] >= 0} {
+    error "eco.tcl: DRT-1231 at $pin_name again after its net lost its wires"
+  }
+  lappend access_retries $pin_name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend touched $net
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
+
+# Checked here, straight after routing: at the end of the first complete
+# run, design_is_routed stopped the stage with "invalid command name
+# file5" after the database and the report had been written
+set routed [$block designIsRouted 0]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Rerouted long nets can break antenna rules again. The ASAP7 technology
+# LEF has none, so the repair runs only if the check ever finds one.
+set antenna_count [check_antennas -report_file $flow_build/reports/9_eco_antennas.rpt]
+if {$antenna_count > 0} {
+  repair_antennas -iterations 3
+  detailed_route \
+    -output_drc      $flow_build/reports/9_eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+  set antenna_count [check_antennas -report_file $flow_build/reports/9_eco_antennas.rpt]
+  set routed [$block designIsRouted 0]
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
+
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
 
 write_db $flow_build/9_eco.odb
 
@@ -169,12 +310,23 @@ puts $report [format "%-28s %12.1f" setup_before_ps $setup_before]
 puts $report [format "%-28s %12.1f" hold_before_ps $hold_before]
 puts $report [format "%-28s %12.1f" setup_repaired_ps $setup_after]
 puts $report [format "%-28s %12.1f" hold_repaired_ps $hold_after]
+puts $report [format "%-28s %12d" slew_violations_before $slew_before]
+puts $report [format "%-28s %12d" slew_violations_after $slew_after]
+puts $report [format "%-28s %12.3f" slew_slack_before $slew_slack_before]
+puts $report [format "%-28s %12.3f" slew_slack_after $slew_slack_after]
 puts $report [format "%-28s %12d" changed_cells [llength $changed]]
 puts $report [format "%-28s %12d" rerouted_nets [llength $touched]]
+puts $report [format "%-28s %12d" router_runs $route_runs]
+puts $report [format "%-28s %12d" router_seconds $route_seconds]
 puts $report [format "%-28s %12d" router_drc_markers $drc_count]
+puts $report [format "%-28s %12d" antenna_nets $antenna_count]
+puts $report [format "%-28s %12d" routed $routed]
 close $report
 puts [exec cat $flow_build/reports/9_eco.rpt]
 
-if {![design_is_routed]} {
+if {!$routed} {
   error "eco.tcl: the design has unrouted nets"
+}
+if {$drc_count > 0} {
+  error "eco.tcl: the router left $drc_count markers"
 }
