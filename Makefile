@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/ravenna_vhe.toml
 THREADS := 4
 
-.PHONY: all test bench model signoff ci revb-check revb-src revb-bench xcheck scan-shift check-cases
+.PHONY: all test bench model signoff ci revb-check revb-src revb-bench revb-synth revb-eco xcheck scan-shift check-cases
 
 all: place
 
@@ -43,6 +43,33 @@ revb-src:
 
 revb-bench: revb-src
 	scripts/run_bench.sh $(REVB)/design.json eco/revb_runs.txt $(REVB)/bench
+
+# Revision B netlist, with revision A's synthesis script and settings. The
+# copies differ only in their paths, so that revision A's build/flow stays
+# as it is.
+revb-synth: revb-src
+	rm -rf $(REVB)/flow
+	mkdir -p $(REVB)/flow
+	cp -r flow/constraints $(REVB)/flow/
+	cp flow/config.mk $(REVB)/flow/config.mk
+	sed -e 's|^build=build/flow$$|build=$(REVB)/flow|' \
+	    -e 's|"$$PWD/flow/config.mk"|"$$PWD/$(REVB)/flow/config.mk"|' \
+	    flow/scripts/synth.sh > $(REVB)/flow/synth.sh
+	bash $(REVB)/flow/synth.sh $(THREADS)
+
+# Revision B logic on revision A's routed database, up to global routing,
+# proved against revision B's netlist and held to the ECO cell count
+REVB_START    ?= build/flow/10_final.odb
+REVB_OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+revb-eco: revb-synth
+	mkdir -p $(REVB)/flow/logs
+	REVB_START_ODB=$(REVB_START) \
+	  $(REVB_OPENROAD) -log $(REVB)/flow/logs/9_revb_eco.log flow/scripts/revb_eco.tcl
+	python3 scripts/revb_equiv.py $(REVB)/flow/1_synth.v $(REVB)/flow/9_revb_placed.v $(REVB)/equiv
+	ECO_START=$(REVB_START) ECO_RESULT=$(REVB)/flow/9_revb_placed.odb \
+	  $(REVB_OPENROAD) -log $(REVB)/flow/logs/9_revb_count.log scripts/eco_count.tcl
+	bash tests/cases/eco_count_moved_macro.sh $(REVB_START)
 
 # No control output may be unknown after reset, in four-state simulation
 xcheck: synth

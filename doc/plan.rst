@@ -422,6 +422,23 @@ revb-bench`` patches a copy of the RTL and runs mem_routing, the workload
 and ten of the other runs with +revision=B. reset_reg, which no routing
 rule reaches, is left out to stay within twelve runs.
 
+``make revb-eco`` makes the ECO on revision A's final database, up to
+global routing. Revision B's RTL is synthesised with revision A's
+settings, and the endpoints whose logic differs are found by simulating
+both netlists under random patterns. An endpoint is a register or latch
+data pin, a clock-gate enable, an SRAM input or an output port. Their new
+logic is copied from revision B's gates, reusing database nets of
+identical gate structure, and the old gates that no other endpoint uses
+are removed. Only the new cells are legalised, with every other cell
+locked, and the changed nets are routed globally in incremental mode.
+Detailed routing is that of the repair on the routed database.
+
+The patched netlist is proved equivalent to revision B's netlist by ABC,
+on a miter of the two with the registers, clock gates and SRAMs cut, and
+an undecided proof fails. The ECO may add at most 400 cells and move or
+resize at most 400, and no macro, pin, power-grid shape or clock-tree cell
+may change.
+
 9. Verification
 ===============
 

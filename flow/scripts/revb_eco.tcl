@@ -1,0 +1,1178 @@
+# ============================================================================
+# revb_eco.tcl : revision B logic patched into revision A's routed database
+# ============================================================================
+
+source flow/scripts/setup.tcl
+source flow/settings_route.tcl
+
+if {![info exists ::env(REVB_START_ODB)]} {
+  error "revb_eco.tcl: REVB_START_ODB is not set"
+}
+set start_odb  $::env(REVB_START_ODB)
+set netlist_a  $flow_build/1_synth.v
+set revb_build build/revb/flow
+set netlist_b  $revb_build/1_synth.v
+foreach file [list $start_odb $netlist_a $netlist_b] {
+  if {![file exists $file]} {
+    error "revb_eco.tcl: $file is missing"
+  }
+}
+interp recursionlimit {} 100000
+
+load_stage $start_odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Cell functions
+# ----------------------------------------------------------------------------
+
+# A cell's Liberty functions as expressions over the pin values, one per
+# output, for bit-parallel simulation
+proc output_expressions {master_name outputs} {
+  set cell [sta::find_liberty_cell $master_name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "revb_eco.tcl: $master_name has no Liberty view"
+  }
+  set expressions {}
+  foreach output $outputs {
+    set function [[$cell find_liberty_port $output] function]
+    if {$function eq ""} {
+      error "revb_eco.tcl: $master_name/$output has no function"
+    }
+    set body [string map {* & + | ! ~} $function]
+    regsub -all {[A-Z][A-Z0-9]*} $body {$value(&)} body
+    lappend expressions $output "($body) & \$::simulation_mask"
+  }
+  return $expressions
+}
+
+# Kind, function name, signal inputs, outputs and output expressions
+proc cell_info {master_name} {
+  global cell_table
+  if {[info exists cell_table($master_name)]} {
+    return $cell_table($master_name)
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "revb_eco.tcl: no cell $master_name in the libraries"
+  }
+  set inputs {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$mterm getName]
+    } else {
+      lappend inputs [$mterm getName]
+    }
+  }
+  regsub {x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master_name {} function
+  set classes {}
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[llength $outputs] == 0} {
+    set kind physical
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name]} {
+    set kind sequential
+  } elseif {[regexp {^(BUF|HB[0-9])} $master_name]} {
+    set kind buffer
+  } elseif {[regexp {^(INV|CKINV)} $master_name]} {
+    set kind inverter
+  } elseif {[string match TIELO* $master_name]} {
+    set kind tie0
+  } elseif {[string match TIEHI* $master_name]} {
+    set kind tie1
+  } else {
+    set kind logic
+    set classes [output_expressions $master_name $outputs]
+  }
+  set cell_table($master_name) [list $kind $function $inputs $outputs $classes]
+  return $cell_table($master_name)
+}
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+
+# Every netlist goes into the same tables under its own tag: master and
+# connections of each cell, driver of each net, and the ports
+proc net_name {text} {
+  set text [string trim $text]
+  if {[regexp {^1'[bh]([01])$} $text -> bit]} {
+    return "<$bit>"
+  }
+  if {[string index $text 0] eq "\\"} {
+    set text [string map {" \[" "\["} [string range $text 1 end]]
+  }
+  return [string trim $text]
+}
+
+proc add_cell {tag inst master_name connections} {
+  global cells masters links drivers
+  lassign [cell_info $master_name] kind function inputs outputs
+  lappend cells($tag) $inst
+  set masters($tag,$inst) $master_name
+  set links($tag,$inst) $connections
+  foreach {pin net} $connections {
+    if {$pin in $outputs} {
+      set drivers($tag,$net) [list $inst $pin]
+    }
+  }
+}
+
+proc read_netlist {tag file} {
+  global ports
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all {\(\*.*?\*\)} $text {} text
+  set ports($tag) {}
+  foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    if {[regexp {^(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> direction msb lsb name]} {
+      set name [net_name $name]
+      if {$msb eq ""} {
+        lappend ports($tag) $name $direction
+      } else {
+        for {set bit $lsb} {$bit <= $msb} {incr bit} {
+          lappend ports($tag) "$name\[$bit\]" $direction
+        }
+      }
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> master_name inst body] ||
+        $master_name in {module wire input output assign}} {
+      continue
+    }
+    set connections {}
+    foreach {-> pin value} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] {
+      set value [string trim $value]
+      if {[string index $value 0] eq "\{"} {
+        set bits [split [string trim $value "{} "] ,]
+        set bit [llength $bits]
+        foreach item $bits {
+          incr bit -1
+          lappend connections "$pin\[$bit\]" [net_name $item]
+        }
+      } elseif {$value ne ""} {
+        lappend connections $pin [net_name $value]
+      }
+    }
+    add_cell $tag [net_name $inst] $master_name $connections
+  }
+}
+
+proc unescape {name} {
+  return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
+}
+
+proc read_block {tag block} {
+  global ports database_cells cells
+  array unset ::masters $tag,*
+  array unset ::links $tag,*
+  array unset ::drivers $tag,*
+  array unset ::values $tag,*
+  array unset ::structures $tag,*
+  set cells($tag) {}
+  foreach inst [$block getInsts] {
+    set name [unescape [$inst getName]]
+    set database_cells($name) $inst
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      lappend connections [[$iterm getMTerm] getName] [$net getName]
+    }
+    add_cell $tag $name [[$inst getMaster] getName] $connections
+  }
+  set ports($tag) {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+    lappend ports($tag) [$bterm getName] $direction
+    set ::port_nets($tag,[$bterm getName]) [$net getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Every net gets its values under 4,096 random patterns, shared by name at
+# registers, macros and ports, and an endpoint whose values differ between
+# the netlists has changed. Half of the patterns set their inputs with a
+# probability of 1/8, 7/8, 1/64 or 63/64, so that wide conjunctions and
+# equality compares are exercised as well. A change that the patterns miss
+# fails the formal check afterwards.
+set simulation_bits 4096
+set simulation_mask [expr {(1 << $simulation_bits) - 1}]
+set simulation_groups {}
+set offset 0
+foreach {kind share} {plain 2048 and3 512 or3 512 and6 512 or6 512} {
+  lappend simulation_groups $kind [expr {((1 << $share) - 1) << $offset}]
+  incr offset $share
+}
+expr {srand(7)}
+
+proc random_word {} {
+  global simulation_bits
+  set value 0
+  for {set word 0} {$word < $simulation_bits / 32} {incr word} {
+    set value [expr {($value << 32) | int(rand() * 4294967296.0)}]
+  }
+  return $value
+}
+
+proc leaf_value {name} {
+  global leaf_values simulation_groups
+  if {![info exists leaf_values($name)]} {
+    set words {}
+    for {set index 0} {$index < 6} {incr index} {
+      lappend words [random_word]
+    }
+    lassign $words w1 w2 w3 w4 w5 w6
+    set value 0
+    foreach {kind mask} $simulation_groups {
+      switch $kind {
+        plain {set bits $w1}
+        and3  {set bits [expr {$w1 & $w2 & $w3}]}
+        or3   {set bits [expr {$w1 | $w2 | $w3}]}
+        and6  {set bits [expr {$w1 & $w2 & $w3 & $w4 & $w5 & $w6}]}
+        or6   {set bits [expr {$w1 | $w2 | $w3 | $w4 | $w5 | $w6}]}
+      }
+      set value [expr {$value | ($bits & $mask)}]
+    }
+    set leaf_values($name) $value
+  }
+  return $leaf_values($name)
+}
+
+proc pin_net {tag inst pin} {
+  global links
+  set index [lsearch -exact $links($tag,$inst) $pin]
+  if {$index < 0 || $index % 2} {
+    return "<open>"
+  }
+  return [lindex $links($tag,$inst) [expr {$index + 1}]]
+}
+
+proc net_value {tag net} {
+  global values drivers masters input_ports simulation_mask
+  if {[info exists values($tag,$net)]} {
+    return $values($tag,$net)
+  }
+  if {$net eq "<0>"} {
+    return 0
+  }
+  if {$net eq "<1>"} {
+    return $simulation_mask
+  }
+  if {$net eq "<open>"} {
+    return [leaf_value "X:$tag"]
+  }
+  if {![info exists drivers($tag,$net)]} {
+    if {[info exists input_ports($tag,$net)]} {
+      set result [leaf_value "P:$input_ports($tag,$net)"]
+    } else {
+      set result [leaf_value "U:$tag:$net"]
+    }
+    set values($tag,$net) $result
+    return $result
+  }
+  lassign $drivers($tag,$net) inst pin
+  lassign [cell_info $masters($tag,$inst)] kind function inputs outputs expressions
+  switch $kind {
+    macro - sequential {
+      set result [leaf_value "L:$inst/$pin"]
+    }
+    buffer {
+      set result [net_value $tag [pin_net $tag $inst [lindex $inputs 0]]]
+    }
+    inverter {
+      set result [expr {~[net_value $tag [pin_net $tag $inst [lindex $inputs 0]]] & $simulation_mask}]
+    }
+    tie0 {
+      set result 0
+    }
+    tie1 {
+      set result $simulation_mask
+    }
+    default {
+      foreach input $inputs {
+        set value($input) [net_value $tag [pin_net $tag $inst $input]]
+      }
+      set result [expr [dict get $expressions $pin]]
+    }
+  }
+  set values($tag,$net) $result
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Every net also gets a number for its gate structure down to registers,
+# macros, ports and constants. Buffers and inverter pairs drop out, and
+# inputs that a cell's function lets be exchanged are sorted, so sizing,
+# repair buffers, clones and pin swaps keep a net's number. Equal numbers
+# prove equal functions.
+set structure_count 0
+
+proc intern {key} {
+  global structure_ids structure_keys structure_count
+  if {![info exists structure_ids($key)]} {
+    set structure_ids($key) [incr structure_count]
+    set structure_keys($structure_count) $key
+  }
+  return $structure_ids($key)
+}
+
+proc invert {number} {
+  global structure_keys
+  if {[regexp {^INV\((\d+)\)$} $structure_keys($number) -> inner]} {
+    return $inner
+  }
+  return [intern "INV($number)"]
+}
+
+proc truth_tables {expressions pins} {
+  set rows [expr {1 << [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    set pattern 0
+    for {set row 0} {$row < $rows} {incr row} {
+      if {($row >> $index) & 1} {
+        set pattern [expr {$pattern | (1 << $row)}]
+      }
+    }
+    set value($pin) $pattern
+    incr index
+  }
+  set tables {}
+  foreach {output expression} $expressions {
+    lappend tables [expr {[expr $expression] & ((1 << $rows) - 1)}]
+  }
+  return $tables
+}
+
+proc symmetric_classes {master_name} {
+  global symmetry
+  if {[info exists symmetry($master_name)]} {
+    return $symmetry($master_name)
+  }
+  lassign [cell_info $master_name] kind function inputs outputs expressions
+  set tables [truth_tables $expressions $inputs]
+  set classes {}
+  foreach pin $inputs {
+    set placed 0
+    for {set index 0} {$index < [llength $classes]} {incr index} {
+      set first [lindex $classes $index 0]
+      set swapped [lmap name $inputs {
+        expr {$name eq $pin ? $first : ($name eq $first ? $pin : $name)}
+      }]
+      if {[truth_tables $expressions $swapped] eq $tables} {
+        lset classes $index end+1 $pin
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend classes [list $pin]
+    }
+  }
+  set symmetry($master_name) $classes
+  return $classes
+}
+
+proc net_structure {tag net} {
+  global structures drivers masters input_ports
+  if {[info exists structures($tag,$net)]} {
+    return $structures($tag,$net)
+  }
+  if {$net eq "<0>" || $net eq "<1>"} {
+    return [intern "C[string index $net 1]"]
+  }
+  if {$net eq "<open>"} {
+    return [intern "X:$tag"]
+  }
+  if {![info exists drivers($tag,$net)]} {
+    if {[info exists input_ports($tag,$net)]} {
+      set number [intern "P:$input_ports($tag,$net)"]
+    } else {
+      set number [intern "U:$tag:$net"]
+    }
+    return [set structures($tag,$net) $number]
+  }
+  lassign $drivers($tag,$net) inst pin
+  lassign [cell_info $masters($tag,$inst)] kind function inputs
+  switch $kind {
+    macro - sequential {
+      set number [intern "L:$inst/$pin"]
+    }
+    buffer {
+      set number [net_structure $tag [pin_net $tag $inst [lindex $inputs 0]]]
+    }
+    inverter {
+      set number [invert [net_structure $tag [pin_net $tag $inst [lindex $inputs 0]]]]
+    }
+    tie0 {
+      set number [intern C0]
+    }
+    tie1 {
+      set number [intern C1]
+    }
+    default {
+      set parts {}
+      foreach class [symmetric_classes $masters($tag,$inst)] {
+        lappend parts [lsort -integer [lmap input $class {net_structure $tag [pin_net $tag $inst $input]}]]
+      }
+      set number [intern "$function.$pin $parts"]
+    }
+  }
+  return [set structures($tag,$net) $number]
+}
+
+# Register and latch data pins, clock-gate enables, macro inputs and output
+# ports, each with the net on it
+proc endpoints {tag} {
+  global cells masters ports port_nets input_ports
+  array unset input_ports $tag,*
+  foreach {name direction} $ports($tag) {
+    set net [expr {[info exists port_nets($tag,$name)] ? $port_nets($tag,$name) : $name}]
+    if {$direction eq "input"} {
+      set input_ports($tag,$net) $name
+    }
+  }
+  set result {}
+  foreach inst $cells($tag) {
+    lassign [cell_info $masters($tag,$inst)] kind function inputs
+    if {$kind eq "sequential"} {
+      set pins [lmap pin $inputs {expr {$pin in {CLK SI SE} ? [continue] : $pin}}]
+    } elseif {$kind eq "macro"} {
+      set pins [lsearch -all -inline -not -exact $inputs clk]
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      set net [pin_net $tag $inst $pin]
+      if {$net ne "<open>"} {
+        dict set result $inst/$pin $net
+      }
+    }
+  }
+  foreach {name direction} $ports($tag) {
+    if {$direction eq "output"} {
+      dict set result port:$name [expr {[info exists port_nets($tag,$name)] ? $port_nets($tag,$name) : $name}]
+    }
+  }
+  return $result
+}
+
+proc endpoint_values {tag} {
+  set result {}
+  dict for {key net} [endpoints $tag] {
+    dict set result $key [net_value $tag $net]
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Changed endpoints
+# ----------------------------------------------------------------------------
+
+set clock_start [clock seconds]
+read_netlist A $netlist_a
+read_netlist B $netlist_b
+read_block D $block
+set values_a [endpoint_values A]
+set values_b [endpoint_values B]
+set values_d [endpoint_values D]
+puts "revb_eco.tcl: netlists and database read in [expr {[clock seconds] - $clock_start}] s"
+
+# Scan outputs are stitched in the layout and tied off in both netlists
+set changed {}
+foreach key [dict keys $values_b] {
+  if {[string match port:scan_out* $key]} {
+    continue
+  }
+  if {![dict exists $values_a $key]} {
+    error "revb_eco.tcl: revision B has the endpoint $key, which revision A lacks"
+  }
+  if {[dict get $values_a $key] != [dict get $values_b $key]} {
+    lappend changed $key
+  }
+}
+foreach key [dict keys $values_a] {
+  if {![dict exists $values_b $key]} {
+    error "revb_eco.tcl: revision B has lost the endpoint $key"
+  }
+}
+set missing [lmap key $changed {expr {[dict exists $values_d $key] ? [continue] : $key}}]
+if {[llength $missing]} {
+  error "revb_eco.tcl: changed endpoints missing from the database: $missing"
+}
+set unlike_a [lmap key $changed {
+  expr {[dict get $values_d $key] == [dict get $values_a $key] ? [continue] : $key}
+}]
+puts "revb_eco.tcl: [llength $changed] of [dict size $values_b] endpoints changed,\
+  [llength $unlike_a] of them unlike revision A in the database"
+
+# Endpoints that already differ from revision A in the database; with the
+# final database of revision A there are none
+set unlike_before {}
+dict for {key value} $values_d {
+  if {[dict exists $values_a $key] && $value != [dict get $values_a $key] &&
+      ![string match port:scan_out* $key]} {
+    lappend unlike_before $key
+  }
+}
+puts "revb_eco.tcl: [llength $unlike_before] endpoints of the database differ from revision A"
+
+# Database nets by structure. A net driven by a gate is taken ahead of a
+# buffered copy.
+dict for {key net} [endpoints D] {
+  net_structure D $net
+}
+foreach name [array names structures D,*] {
+  set net [string range $name 2 end]
+  set number $structures($name)
+  if {![info exists structure_nets($number)] ||
+      ([info exists drivers(D,$net)] &&
+       [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] ne "buffer")} {
+    set structure_nets($number) $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Edit
+# ----------------------------------------------------------------------------
+
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_routing_layers -clock  $clock_min_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+  if {![info exists ::env(REVB_GUIDES)]} {
+    error "revb_eco.tcl: the database has no global routes and REVB_GUIDES is not set"
+  }
+  read_guides $::env(REVB_GUIDES)
+}
+remove_fillers
+global_route -start_incremental
+
+set new_cells {}
+set touched_nets {}
+set cell_number 0
+
+proc new_name {prefix} {
+  global block cell_number
+  while 1 {
+    set name ${prefix}_[incr cell_number]
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
+proc new_cell {master_name} {
+  global block new_cells
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [new_name revb_cell]]
+  lappend new_cells $inst
+  return $inst
+}
+
+proc new_net {} {
+  global block touched_nets
+  set net [odb::dbNet_create $block [new_name revb_net]]
+  dict set touched_nets [$net getName] 1
+  return $net
+}
+
+# A net loses its wires before its pins change
+proc unroute {net} {
+  global touched_nets
+  dict set touched_nets [$net getName] 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Constants get a tie cell for each pin, as the flow's tie repair does
+proc attach {term net_name} {
+  global block touched_nets
+  if {$net_name eq "<0>" || $net_name eq "<1>"} {
+    set tie [new_cell [expr {$net_name eq "<0>" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]]
+    set net [new_net]
+    [$tie findITerm [lindex [cell_info [[$tie getMaster] getName]] 3 0]] connect $net
+  } else {
+    set net [$block findNet $net_name]
+  }
+  unroute $net
+  $term connect $net
+}
+
+# A copy of revision B's gates for a net, down to registers, macros, ports
+# and constants, reusing database nets of identical structure. Nets of
+# equal simulated values are not reused, because the patterns miss rare
+# differences (run 14).
+proc realise {revb_net} {
+  global built_nets drivers masters input_ports database_cells block
+  if {[info exists built_nets($revb_net)]} {
+    return $built_nets($revb_net)
+  }
+  if {$revb_net eq "<0>" || $revb_net eq "<1>"} {
+    return $revb_net
+  }
+  set number [net_structure B $revb_net]
+  if {[info exists ::structure_nets($number)]} {
+    return [set built_nets($revb_net) $::structure_nets($number)]
+  }
+  if {![info exists drivers(B,$revb_net)]} {
+    if {![info exists input_ports(B,$revb_net)]} {
+      error "revb_eco.tcl: revision B's net $revb_net has no driver"
+    }
+    set net [[$block findBTerm $input_ports(B,$revb_net)] getNet]
+    return [set built_nets($revb_net) [$net getName]]
+  }
+  lassign $drivers(B,$revb_net) revb_inst revb_pin
+  lassign [cell_info $masters(B,$revb_inst)] kind function inputs outputs
+  switch $kind {
+    macro - sequential {
+      if {![info exists database_cells($revb_inst)]} {
+        error "revb_eco.tcl: $revb_inst of revision B is not in the database"
+      }
+      set net [[$database_cells($revb_inst) findITerm $revb_pin] getNet]
+      if {$net eq "NULL"} {
+        error "revb_eco.tcl: $revb_inst/$revb_pin drives no net in the database"
+      }
+      return [set built_nets($revb_net) [$net getName]]
+    }
+    buffer {
+      return [set built_nets($revb_net) [realise [pin_net B $revb_inst [lindex $inputs 0]]]]
+    }
+    tie0 {
+      return "<0>"
+    }
+    tie1 {
+      return "<1>"
+    }
+  }
+  set inst [new_cell $masters(B,$revb_inst)]
+  foreach input $inputs {
+    attach [$inst findITerm $input] [realise [pin_net B $revb_inst $input]]
+  }
+  foreach output $outputs {
+    set output_net [pin_net B $revb_inst $output]
+    if {$output_net ne "<open>"} {
+      set net [new_net]
+      [$inst findITerm $output] connect $net
+      set built_nets($output_net) [$net getName]
+    }
+  }
+  return $built_nets($revb_net)
+}
+
+# Nets merged into a buffer tree's root keep being found under their name
+proc resolve {net_name} {
+  global merged_nets
+  while {[info exists merged_nets($net_name)]} {
+    set net_name $merged_nets($net_name)
+  }
+  return $net_name
+}
+
+# Sinks and driver of a net
+proc net_sinks {net} {
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks $bterm
+    }
+  }
+  return $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc term_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return port:[$term getName]
+  }
+  return [unescape [[$term getInst] getName]]/[[$term getMTerm] getName]
+}
+
+proc is_new {inst} {
+  return [string match revb_cell_* [$inst getName]]
+}
+
+proc buffer_input {driver} {
+  if {$driver eq "NULL" || [$driver getNet] eq "NULL" || [[$driver getNet] getSigType] eq "CLOCK"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  lassign [cell_info [[$inst getMaster] getName]] kind function inputs
+  if {$kind ne "buffer" || [is_new $inst]} {
+    return NULL
+  }
+  return [$inst findITerm [lindex $inputs 0]]
+}
+
+# The net behind the repair buffers of a pin
+proc net_root {term} {
+  set net [$term getNet]
+  while {[set input [buffer_input [net_driver $net]]] ne "NULL"} {
+    set net [$input getNet]
+  }
+  return $net
+}
+
+# Sinks below a net through its buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach sink [net_sinks $net] {
+    if {![string match *dbBTerm* $sink]} {
+      set inst [$sink getInst]
+      set output [lindex [cell_info [[$inst getMaster] getName]] 3 0]
+      if {[buffer_input [$inst findITerm $output]] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [[$inst findITerm $output] getNet]]
+        continue
+      }
+    }
+    lappend sinks $sink
+  }
+  return $sinks
+}
+
+# The input of the largest buffer subtree above a pin whose sinks all take
+# the same new function, so that the subtree keeps its buffers
+proc subtree_input {term keys value} {
+  while 1 {
+    set input [buffer_input [net_driver [$term getNet]]]
+    if {$input eq "NULL"} {
+      return $term
+    }
+    foreach sink [tree_sinks [$term getNet]] {
+      if {![string match *dbBTerm* $sink] && [is_new [$sink getInst]]} {
+        return $term
+      }
+      set name [term_name $sink]
+      if {![dict exists $keys $name] || [dict get $keys $name] != $value} {
+        return $term
+      }
+    }
+    set term $input
+  }
+}
+
+proc term_of {key} {
+  global block database_cells
+  if {[string match port:* $key]} {
+    return [$block findBTerm [string range $key 5 end]]
+  }
+  set slash [string last / $key]
+  return [[set database_cells([string range $key 0 [expr {$slash - 1}]])] \
+    findITerm [string range $key [expr {$slash + 1}] end]]
+}
+
+# Revision B's logic for every changed endpoint, built or found first, so
+# that the pins move afterwards
+set endpoints_b [endpoints B]
+set targets {}
+set key_nets {}
+foreach key $changed {
+  set value [dict get $values_b $key]
+  dict set key_nets $key [realise [dict get $endpoints_b $key]]
+  set term [term_of $key]
+  set root [net_root $term]
+  dict set targets [$root getName] $key $value
+}
+
+# Copies of a changed clock gate share its enable net and change with it
+dict for {root keys} $targets {
+  dict for {key value} $keys {
+    if {![string match */ENA $key]} {
+      continue
+    }
+    set old [dict get $values_d $key]
+    foreach sink [tree_sinks [$block findNet $root]] {
+      set name [term_name $sink]
+      set inst_name [string range $name 0 [string last / $name]-1]
+      if {[string match */ENA $name] && ![info exists masters(B,$inst_name)] &&
+          [dict exists $values_d $name] && [dict get $values_d $name] == $old} {
+        dict set targets $root $name $value
+        dict set key_nets $name [dict get $key_nets $key]
+      }
+    }
+  }
+}
+
+set orphan_nets {}
+set orphan_cells {}
+set redriven 0
+set rewired 0
+set redriven_nets {}
+set moved_pins {}
+dict for {root_name keys} $targets {
+  set root [$block findNet $root_name]
+  set new_values [lsort -unique [dict values $keys]]
+  set sinks {}
+  set new_sinks {}
+  foreach sink [tree_sinks $root] {
+    if {![string match *dbBTerm* $sink] && [is_new [$sink getInst]]} {
+      lappend new_sinks $sink
+    } else {
+      lappend sinks [term_name $sink]
+    }
+  }
+  set whole_tree [expr {[llength $new_values] == 1 && [llength [$root getBTerms]] == 0 &&
+    [lsort $sinks] eq [lsort [dict keys $keys]]}]
+
+  # A tree that feeds only pins of one new function keeps its buffers and
+  # gets a new driver. New gates that read the old function move to the
+  # old driver's own net.
+  if {$whole_tree} {
+    set net_name [resolve [dict get $key_nets [lindex [dict keys $keys] 0]]]
+    if {$net_name eq $root_name} {
+      continue
+    }
+    incr redriven
+    lappend redriven_nets $root_name
+    set driver [net_driver $root]
+    unroute $root
+    if {$driver ne "NULL"} {
+      $driver disconnect
+      if {[llength $new_sinks]} {
+        set old_net [new_net]
+        $driver connect $old_net
+        foreach sink $new_sinks {
+          set sink_net [$sink getNet]
+          unroute $sink_net
+          $sink disconnect
+          $sink connect $old_net
+          lappend orphan_nets [$sink_net getName]
+        }
+      } else {
+        lappend orphan_cells [[$driver getInst] getName]
+      }
+    }
+    if {$net_name eq "<0>" || $net_name eq "<1>"} {
+      set tie [new_cell [expr {$net_name eq "<0>" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]]
+      [$tie findITerm [lindex [cell_info [[$tie getMaster] getName]] 3 0]] connect $root
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {[string match revb_net_* $net_name]} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $root
+      }
+      dict unset touched_nets $net_name
+      odb::dbNet_destroy $net
+      set merged_nets($net_name) $root_name
+    } else {
+      set buffer [new_cell BUFx2_ASAP7_75t_R]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $root
+      unroute $net
+    }
+    continue
+  }
+
+  # Otherwise each pin moves on its own, with the buffers that feed it
+  # and no other pin
+  set moved_terms {}
+  dict for {key value} $keys {
+    set term [subtree_input [term_of $key] $keys $value]
+    set net_name [resolve [dict get $key_nets $key]]
+    if {[dict exists $moved_terms [term_name $term]] || [[$term getNet] getName] eq $net_name} {
+      continue
+    }
+    dict set moved_terms [term_name $term] 1
+    lappend moved_pins [term_name $term]
+    incr rewired
+    set old_net [$term getNet]
+    unroute $old_net
+    $term disconnect
+    lappend orphan_nets [$old_net getName]
+    attach $term $net_name
+  }
+}
+puts "revb_eco.tcl: $redriven buffer trees with a new driver, $rewired pins or subtrees moved to new nets"
+
+# ----------------------------------------------------------------------------
+# Sweep
+# ----------------------------------------------------------------------------
+
+# Gates whose outputs drive nothing any more are removed, back through
+# their inputs. Registers, clock gates and macros stay.
+proc cell_dead {inst} {
+  lassign [cell_info [[$inst getMaster] getName]] kind
+  if {$kind ni {logic buffer inverter tie0 tie1} || [is_new $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_sinks [$iterm getNet]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach net_name $orphan_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    lappend orphan_cells [[$driver getInst] getName]
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched_nets $net_name
+    odb::dbNet_destroy $net
+  }
+}
+
+set removed_cells {}
+while {[llength $orphan_cells]} {
+  set orphan_cells [lassign $orphan_cells name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![cell_dead $inst]} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+      unroute $net
+    }
+  }
+  lappend removed_cells $name
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lappend orphan_cells [[$driver getInst] getName]
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched_nets [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the cells that drive its inputs and
+# of those its output drives, new cells counted once they have a place
+proc term_centre {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+  } else {
+    set inst [$term getInst]
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      return {}
+    }
+    set box [$inst getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_cells {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set others [net_sinks $net]
+      } else {
+        set others [concat [net_driver $net] [lmap bterm [$net getBTerms] {
+          expr {[$bterm getIoType] eq "OUTPUT" ? [continue] : $bterm}}]]
+      }
+      foreach other $others {
+        if {$other ne "NULL" && ![string match *dbBTerm* $other] && [$other getInst] eq $inst} {
+          continue
+        }
+        if {$other ne "NULL" && [llength [set point [term_centre $other]]]} {
+          lappend points $point
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / [llength $points] - [$master getWidth] / 2}] \
+      [expr {$y / [llength $points] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+set wanted {}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "revb_eco.tcl: [$inst getName] connects to no placed cell"
+  }
+  dict set wanted [$inst getName] [$inst getLocation]
+}
+
+# Only the new cells move in legalisation
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set legalised [expr {![catch {detailed_placement} message]}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {!$legalised} {
+  error "revb_eco.tcl: legalisation with the old cells locked failed: $message"
+}
+
+set displacement_max 0
+set displacement_sum 0
+foreach inst $new_cells {
+  lassign [dict get $wanted [$inst getName]] x y
+  lassign [$inst getLocation] x_now y_now
+  set distance [expr {abs($x_now - $x) + abs($y_now - $y)}]
+  set displacement_sum [expr {$displacement_sum + $distance}]
+  set displacement_max [expr {max($displacement_max, $distance)}]
+}
+set units [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] &&
+      [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend moved_cells $name
+  }
+}
+
+set reroute {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend reroute $net
+  unroute $net
+}
+
+file mkdir $revb_build/reports
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $revb_build/reports/9_revb_congestion.rpt
+
+write_db $revb_build/9_revb_placed.odb
+write_verilog $revb_build/9_revb_placed.v
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# Every endpoint of the patched database against revision B. Those that
+# differed from revision A before the ECO are counted apart.
+read_block D $block
+set values_after [endpoint_values D]
+set unlike_b {}
+set unlike_b_new {}
+dict for {key value} $values_b {
+  if {[string match port:scan_out* $key]} {
+    continue
+  }
+  if {![dict exists $values_after $key] || [dict get $values_after $key] != $value} {
+    lappend unlike_b $key
+    if {$key ni $unlike_before} {
+      lappend unlike_b_new $key
+    }
+  }
+}
+
+set report [open $revb_build/reports/9_revb_eco.rpt w]
+puts $report "## summary"
+puts $report [format "%-28s %12s" figure value]
+puts $report [format "%-28s %12d" endpoints [dict size $values_b]]
+puts $report [format "%-28s %12d" endpoints_changed [llength $changed]]
+puts $report [format "%-28s %12d" endpoints_unlike_a_before [llength $unlike_before]]
+puts $report [format "%-28s %12d" endpoints_unlike_b_after [llength $unlike_b]]
+puts $report [format "%-28s %12d" endpoints_unlike_b_new [llength $unlike_b_new]]
+puts $report [format "%-28s %12d" cells_added [llength $new_cells]]
+puts $report [format "%-28s %12d" cells_removed [llength $removed_cells]]
+puts $report [format "%-28s %12d" cells_moved [llength $moved_cells]]
+puts $report [format "%-28s %12d" nets_rerouted [llength $reroute]]
+puts $report [format "%-28s %12.2f" displacement_max_um [expr {double($displacement_max) / $units}]]
+puts $report [format "%-28s %12.2f" displacement_mean_um \
+  [expr {[llength $new_cells] ? double($displacement_sum) / $units / [llength $new_cells] : 0.0}]]
+puts $report ""
+puts $report "## changed endpoints"
+foreach key $changed {
+  puts $report $key
+}
+puts $report ""
+puts $report "## nets with a new driver"
+foreach name $redriven_nets {
+  puts $report $name
+}
+puts $report ""
+puts $report "## pins moved to new nets"
+foreach name $moved_pins {
+  puts $report $name
+}
+puts $report ""
+puts $report "## removed cells"
+foreach name $removed_cells {
+  puts $report $name
+}
+puts $report ""
+puts $report "## endpoints unlike revision B after the ECO"
+foreach key $unlike_b {
+  puts $report "$key[expr {$key in $unlike_b_new ? " new" : ""}]"
+}
+close $report
+puts [exec sed -n {1,/^$/p} $revb_build/reports/9_revb_eco.rpt]
+
+if {[llength $unlike_b_new]} {
+  error "revb_eco.tcl: [llength $unlike_b_new] endpoints differ from revision B after the ECO"
+}

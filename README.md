@@ -92,6 +92,8 @@ package `rumur`.
 | `make early` | `signoff run --early` on the placed database |
 | `make flow-check` | Holds the placed design to the floorplan, SLVT and scan targets |
 | `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
+| `make revb-synth` | Synthesises revision B's RTL with revision A's settings, into `build/revb/flow/` |
+| `make revb-eco` | Revision B as an ECO on revision A's final database up to global routing, with its formal proof and cell count |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
 | `make gds` | Clock tree, global and detailed routing, final database and GDS |
