@@ -18,7 +18,7 @@ slack on extracted parasitics (functional mode), and DRC is the router's
 count at the end. From run 10 on, TNS is the final stage's, also
 extracted.
 Run 12 compares run 11's global-route estimate with its extraction and
-builds no layout. Run 13 was stopped after global routing. Run 14 is the
+builds no layout. Run 13 was stopped after global routing. Run 15 is the
 revision B ECO on run 11's database up to global routing, with its cells
 counted without tap cells.
 
@@ -38,5 +38,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 11     10          Sign-off     -44.1       -1.899      -11.7        0           0          60,989    8,137.2
 12     10          Analysis     .           .           .            .           .          .         .
 13     10          Glob. route  -53.0       -1.567      +13.3        0           not run    59,643    8,034.4
-14     10          ECO          not run     not run     not run      not run     not run    61,251    .
+15     10          ECO          not run     not run     not run      not run     not run    61,251    .
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -629,7 +629,7 @@ proc attach {term net_name} {
 # A copy of revision B's gates for a net, down to registers, macros, ports
 # and constants, reusing database nets of identical structure. Nets of
 # equal simulated values are not reused, because the patterns miss rare
-# differences (run 14).
+# differences (run 15).
 proc realise {revb_net} {
   global built_nets drivers masters input_ports database_cells block
   if {[info exists built_nets($revb_net)]} {

@@ -1,12 +1,12 @@
 .. ===========================================================================
-.. run14_revb_eco.rst : revision B ECO trial on run 11's database
+.. run15_revb_eco.rst : revision B ECO trial on run 11's database
 .. ===========================================================================
 
-================================================
-Run 14: revision B ECO trial on run 11's database
-================================================
+=================================================
+Run 15: revision B ECO trial on run 11's database
+=================================================
 
-Run 14 made the revision B change as an ECO on run 11's routed database
+Run 15 made the revision B change as an ECO on run 11's routed database
 after its repair (``run11_9_eco.odb``), up to incremental global routing,
 and was stopped there. Detailed routing, extraction and timing were not
 run. Run 11's pick stage has the RTL of revision A, but its window
@@ -59,7 +59,7 @@ The table compares the trial database before and after the ECO. Cells are
 counted without tap cells and fillers.
 
 ===================================  ============  ============
-Figure                               Run 11        Run 14
+Figure                               Run 11        Run 15
 ===================================  ============  ============
 Cells                                61,140        61,251
 Cells added                          .             292
@@ -74,7 +74,7 @@ trial database against revision A, with the same outputs left out:
 
 .. code-block:: text
 
-   run 14 against revision B    8219 outputs compared (293 clock-gate copies, 2 exclusions)
+   run 15 against revision B    8219 outputs compared (293 clock-gate copies, 2 exclusions)
                                 miter of 9462 inputs and 121117 AND nodes
                                 PASS, the netlists are equivalent
    run 11 against revision A    8219 outputs compared (293 clock-gate copies, 2 exclusions)
