@@ -38,5 +38,6 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 11     10          Sign-off     -44.1       -1.899      -11.7        0           0          60,989    8,137.2
 12     10          Analysis     .           .           .            .           .          .         .
 13     10          Glob. route  -53.0       -1.567      +13.3        0           not run    59,643    8,034.4
+14     10          Sign-off     +2.1        0           +5.3         0           0          59,810    8,049.0
 15     10          ECO          not run     not run     not run      not run     not run    61,251    .
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -11,25 +11,35 @@ virtual bridges are answered inside the block from SEC-DED-protected
 shadow registers. The block is implemented flat in ASAP7 at 1.125 GHz,
 with 13 SRAMs and about 51,000 cells.
 
-<img src="runs/img/run11_route.png" alt="Routed layout, run 11" width="160">
+<img src="runs/img/run14_cells.png" alt="Placed and routed cells, run 14" width="160">
 
-The routed layout of run 11: shadow SRAMs in the trap band (north), window
-SRAMs along both long edges, tag SRAMs and the bus map in the completion
-band (south).
+The routed block of run 14, drawn from its final database before fill:
+shadow SRAMs in the trap band (north), window SRAMs along both long
+edges, tag SRAMs and the bus map in the completion band (south), logic
+cells in blue, flip-flops in orange and clock-tree cells in green.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (doc/plan.rst,
 section 6.2), and every stage from synthesis to GDS runs from `make
-signoff`. The latest full sign-off run (run 11) ended SIGNOFF FAIL with
-timing open: setup -44.1 ps at SS and hold -11.7 ps at FF on the routed
-database, and eight pins 17 ps over the slew limit. The repair on the
-routed database (`make eco`) reaches -10.0 ps and +5.0 ps but its
-detailed routing does not yet finish, so it stands outside the chain.
-`signoff/pending` lists each item with its figure. It also records that
-the locked planned size (100,000 cells) is twice the specification's
-50,000. Figures that depend on the SRAMs' typical-only timing views are
-estimates.
+signoff`, the routed-database repair included. The latest full run is
+run 14, built from commit 9bb820d. Its `make signoff` ended SIGNOFF
+FAIL with setup and hold met in both modes at every corner (setup +2.1 ps
+at SS, hold +5.3 ps at FF, extracted). The slack check failed only on two
+pending rows that nothing failed under any more, and they are removed.
+Three items are open: one net 47 ps over the slew limit at SS, one port
+register 12 ps over the port skew limit, and six register clock pins
+6 ps over the clock slew limit at TT. Each has its cause in
+`signoff/pending`, where the specification's size estimate is no longer
+listed, since the locked cell count is the ceiling of the size check.
+`signoff/pending` lists each open item with its figure. Figures that
+depend on the SRAMs' typical-only timing views are estimates.
+
+Revision B (doc/interface.rst, section 3.4) exists as a patch of the RTL
+with its own testbench runs, and as an ECO script that has so far been
+tried on run 11's database up to global routing (run 15). Its detailed
+routing, sign-off and the hand-off views of both revisions are not yet
+built.
 
 ## Targets and results
 
@@ -39,27 +49,30 @@ testbench figures come from the `make test` run of the landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | -44.1 ps, functional mode, extracted (not met) | run 11 |
-| Hold at FF, 10 ps | slack >= 0 | -11.7 ps, extracted (not met) | run 11 |
-| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the misses | run 11 |
-| Scan shift | 100 MHz | setup +560 ps at SS; hold as in the functional mode | run 11 |
-| Clock insertion and spread (clk, WC) | . | 613.1 to 676.9 ps, spread 63.7 ps; clock-pin slew 48.7 ps (at most 60) | run 11 |
-| Standard cells | about 50,000 | 51,480 synthesised, 60,989 routed with taps, tree and repair | run 11 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +2.1 ps, functional mode, extracted | run 14 |
+| Hold at FF, 10 ps | slack >= 0 | +5.3 ps at FF, +11.4 ps at TT, extracted | run 14 |
+| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the worst paths | run 14 |
+| Scan shift | 100 MHz | setup +523 ps at SS; hold as in the functional mode | run 14 |
+| Clock insertion and spread (clk, WC) | . | 381 to 502 ps, mean 428 ps (run 11: 647 ps); SRAM clock pins 318 to 391 ps | run 14 |
+| Port skew (clk) | at most 5% of the period, 44.45 ps | 56.6 ps at one port register at SS (not met) | run 14 |
+| Clock-pin slew | at most 60 ps | 66.1 ps at 6 pins at TT (not met) | run 14 |
+| Slew | at most 0.32 ns | 0.367 ns at 4 pins of one net at SS (not met) | run 14 |
+| Standard cells | about 50,000 | 50,948 synthesised, 59,810 routed with taps, tree and repair | run 14 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
-| Utilisation | 48% at RTL freeze | 47.95% | run 05 |
-| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um | run 05 |
-| SLVT share | at most 32% of cells | 14.4% | run 11 |
-| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 11 |
+| Utilisation | 48% at RTL freeze | 47.92% | run 14 |
+| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 14 |
+| SLVT share | at most 32% of cells | 18.4% | run 14 |
+| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 14 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
 | Request latency | at most 6 cycles | 6 | testbench workload |
 | Completion latency | at most 5 cycles | 5 | testbench workload |
-| Static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.20% | run 11 |
-| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 11 |
-| Line and branch coverage | 90% | 100% of lines and branches | run 11 |
-| Mutants caught | 85%, 70% in control logic | 93.3%, 90% | run 11 |
-| Power, sustained workload at TT | . | 91.8 mW | run 11 |
+| Static IR drop | at most 3% per rail | VDD 1.87%, VSS 2.22% | run 14 |
+| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 14 |
+| Line and branch coverage | 90% | 100% of lines and branches | run 14 |
+| Mutants caught | 85%, 70% in control logic | 96.7%, 95% | run 14 |
+| Power, sustained workload at TT | . | 88.6 mW, of which clock tree 8.0 mW | run 14 |
 
 ## Repository
 
@@ -96,8 +109,8 @@ package `rumur`.
 | `make revb-eco` | Revision B as an ECO on revision A's final database up to global routing, with its formal proof and cell count |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
-| `make gds` | Clock tree, global and detailed routing, final database and GDS |
-| `make eco` | Setup and hold repair on the routed database, with the changed nets routed again (not yet in the chain to `make gds`) |
+| `make gds` | Clock tree, global and detailed routing, routed repair, final database and GDS |
+| `make eco` | Slew, setup and hold repair on the extracted routed database, with only the changed nets routed again (part of `make gds`) |
 | `make handoff` | Hand-off views in `build/handoff/`: GDS, LEF abstract, netlist, SPEF, SDC of each mode, Liberty at WC and BC, and `doc/pin_order.csv` |
 | `make signoff` | Scan flush, reset check and final-report check of the final netlist, then the full `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
