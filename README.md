@@ -20,9 +20,11 @@ cells in blue, flip-flops in orange and clock-tree cells in green.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (doc/plan.rst,
-section 6.2), and every stage from synthesis to GDS runs from `make
-signoff`, the routed-database repair included. The latest full run is
+The design is **not signed off**. The outline was fixed at RTL freeze
+(doc/plan.rst, section 6.2). One later RTL change, the window write-back
+select, has its reason from run 11's timing in section 4 of the plan.
+Every stage from synthesis to GDS runs from `make signoff`, the
+routed-database repair included. The latest full run is
 run 14, built from commit 9bb820d. Its `make signoff` ended SIGNOFF
 FAIL with setup and hold met in both modes at every corner (setup +2.1 ps
 at SS, hold +5.3 ps at FF, extracted). The slack check failed only on two
@@ -32,8 +34,8 @@ register 12 ps over the port skew limit, and six register clock pins
 6 ps over the clock slew limit at TT. Each has its cause in
 `signoff/pending`, where the specification's size estimate is no longer
 listed, since the locked cell count is the ceiling of the size check.
-`signoff/pending` lists each open item with its figure. Figures that
-depend on the SRAMs' typical-only timing views are estimates.
+Figures that depend on the SRAMs' typical-only timing views are
+estimates.
 
 Revision B (doc/interface.rst, section 3.4) exists as a patch of the RTL
 with its own testbench runs, and as an ECO script that has so far been
