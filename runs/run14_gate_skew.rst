@@ -138,7 +138,17 @@ holds its figures. Setup and hold are met in both modes at every corner.
    fail slew/func/SS: 4 pins over; worst _68242_/B 0.3668 ns (at most 0.32)
    SIGNOFF FAIL ravenna_vhe (not signed off): 25 passed; failed: slack, clocks; open: electrical
 
-The slack check failed only on the two pending rows of run 11. The three
+The slack check failed only on the two pending rows of run 11. With
+those rows removed, a second ``signoff run`` on the same build (without
+--record) ended as below, its record check matching runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 473 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN ravenna_vhe (not signed off): 27 passed; open: clocks, electrical
+
+The three
 classes left open have these causes, read on the final database:
 
 * Slew: one net (_29101_), driven by a BUFx2 in the trap band, reaches

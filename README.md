@@ -28,7 +28,9 @@ routed-database repair included. The latest full run is
 run 14, built from commit 9bb820d. Its `make signoff` ended SIGNOFF
 FAIL with setup and hold met in both modes at every corner (setup +2.1 ps
 at SS, hold +5.3 ps at FF, extracted). The slack check failed only on two
-pending rows that nothing failed under any more, and they are removed.
+pending rows that nothing failed under any more. With those rows
+removed, a second `signoff run` on the same build ended SIGNOFF OPEN
+with 27 checks passed, and every item still failing is pending.
 Three items are open: one net 47 ps over the slew limit at SS, one port
 register 12 ps over the port skew limit, and six register clock pins
 6 ps over the clock slew limit at TT. Each has its cause in
