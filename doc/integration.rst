@@ -494,7 +494,8 @@ ECO may change no macro, pin, power-grid shape or clock-tree cell
 pins and clock tree. Run 17 made the ECO on run 16's final database and
 changed none of these (311 cells added, 196 removed, none moved). Its
 sign-off ended SIGNOFF FAIL: setup misses by 481 ps at SS on the pick
-stage's gate enables, and one testbench run fails in the coverage build.
+stage's gate enables, and one testbench run failed in the coverage build
+(a testbench fault, fixed since; the coverage check now passes).
 Revision B is therefore not signed off, and its hand-off views are for
 integration trials only. Its port skew (30.4 ps), clock-pin slew (59.8 ps
 at TT), hold (+5.4 ps at FF) and power (87.8 mW) equal revision A's

@@ -77,8 +77,11 @@ package vhe_stimulus_pkg;
 
     function logic [127:0] mem_request(bit write, logic [63:0] address);
       logic [127:0] hdr;
-      bit           four_dw = address[63:32] != 0 || chance(25);
+      bit           four_dw = address[63:32] != 0;
 
+      // Drawn only for a 32-bit address: the plain bench build does not
+      // keep a short-circuit with a draw on its right side
+      if (!four_dw) four_dw = chance(25);
       hdr[31:0]  = random_dw0({1'b0, write, four_dw}, TYPE_MEM);
       hdr[63:32] = random32();
       if (four_dw) begin
@@ -223,8 +226,12 @@ package vhe_stimulus_pkg;
       return {16'h0, topo_pref_upper(d), random32()};
     endfunction
 
+    // A case selector with a draw is drawn into a variable first, because
+    // the plain bench build draws it again at each item it compares
     function logic [63:0] any_address();
-      case (pick(0, 3))
+      int choice = pick(0, 3);
+
+      case (choice)
         0: return {random32(), random32()};
         1: return {32'h0, random32()};
         2: return {16'h0, 16'(pick(16'h0010, 16'h0018)), random32()};
@@ -265,8 +272,10 @@ package vhe_stimulus_pkg;
     endfunction
 
     function logic [127:0] random_message(int k);
-      int d = pick(0, NUM_VDSP - 1);
-      case (pick(0, 4))
+      int d      = pick(0, NUM_VDSP - 1);
+      int choice = pick(0, 4);
+
+      case (choice)
         0: return message(ROUTE_BROADCAST, random32(), random32());
         1: return message(ROUTE_ID, {topo_secondary(d) + 8'(pick(0, 5)), 24'(random32())},
                           random32());

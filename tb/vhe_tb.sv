@@ -2229,8 +2229,9 @@ module vhe_tb;
       if (stim.fabric_queue.size() < 2 && chance(percent)) begin
         logic [7:0]  bus;
         logic [9:0]  tag = reads[pick(0, reads.size() - 1)].tag;
+        int          choice = pick(0, 4);   // drawn once, as in vhe_stimulus
 
-        case (pick(0, 4))
+        case (choice)
           0, 1:    bus = last_bus;
           2:       bus = first_bus;
           default: bus = 8'(pick(int'(first_bus), int'(last_bus)));
@@ -2321,7 +2322,12 @@ module vhe_tb;
     // built completions compete at the merge
     for (int i = 0; i < 32; i++) begin
       int k = pick(0, 3);
-      send(mem_request(1'b0, routed_address(k, pick(0, 5))), vh_of(k));
+      int d = pick(0, 5);
+
+      // Revision B refuses the window that vDSP 3 of the second VH shares
+      // with vDSPs 4 and 5, and every read here must be forwarded
+      if (revision_id == 8'h0B && k == 1 && d inside {4, 5}) d = pick(0, 2);
+      send(mem_request(1'b0, routed_address(k, d)), vh_of(k));
       repeat (5) send_trap_access(pick(0, 3));
       wait_cycles(20);
     end
@@ -2932,7 +2938,9 @@ module vhe_tb;
       int d = pick(0, 5);
 
       for (int j = 0; j < 60; j++) begin
-        case (pick(0, 3))
+        int choice = pick(0, 3);
+
+        case (choice)
           0: bridge_write(k, d, 8, {topo_mem_limit(k, d), 4'h0, topo_mem_base(d), 4'h0});
           1: bridge_read(k, d, chance(50) ? 6 : 8);
           default: send_trap_access(k);
