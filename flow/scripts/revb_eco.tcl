@@ -1050,10 +1050,160 @@ foreach inst $new_cells {
   dict set wanted [$inst getName] [$inst getLocation]
 }
 
-# Only the new cells move in legalisation
+# ----------------------------------------------------------------------------
+# Sizing
+# ----------------------------------------------------------------------------
+
+# The copied gates come at the sizes of revision B's synthesis, and they
+# read register outputs and nets that were sized for revision A's loads.
+# In run 17 a pick register's SDFHx1 drove 12.9 fF of new wire (180 ps),
+# and the route stage then split a 24-pin enable net behind a new weak
+# gate with a BUFx2 (142 ps). Here the new gates are buffered from far
+# registers and sized on placement parasitics, while every cell of
+# revision A keeps its size.
+source flow/scripts/report_stage.tcl
+set revb_setup_margin     5
+set register_buffer_cell  BUFx4f_ASAP7_75t_R
+set register_buffer_reach 30
+
+proc new_cell_nets {} {
+  global new_cells
+  set nets {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Worst setup slack at the slow corner over the changed endpoints
+proc changed_slack {} {
+  global changed
+  set worst 1e30
+  foreach key $changed {
+    if {[string match port:* $key]} {
+      set pin [get_ports [string range $key 5 end]]
+    } else {
+      set pin [get_pins $key]
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+read_mode func
+set setup_unsized [changed_slack]
+# Register outputs that drive new gates far away get a buffer of their own
+# beside the register, so that the register sees one small load
+set register_buffers 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_new [$driver getInst]] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  if {[lindex [cell_info [[[$driver getInst] getMaster] getName]] 0] ni {sequential macro}} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set load_iterm NULL
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_new [$iterm getInst]]} {
+      set load_iterm $iterm
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      lappend loads [get_pins [unescape [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] == 0 || $reach < $register_buffer_reach * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set driver_pin [get_pins [unescape [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+  set buffer_name [new_name revb_cell]
+  insert_buffer -buffer_cell $register_buffer_cell -net [get_full_name [get_nets -of_objects $driver_pin]] \
+    -load_pins $loads \
+    -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+    -buffer_name $buffer_name -net_name [new_name revb_net]
+  # The resizer may add a number to the name, so the buffer is found as
+  # the new driver of a load
+  set buffer [[net_driver [$load_iterm getNet]] getInst]
+  if {![string match ${buffer_name}* [$buffer getName]]} {
+    error "revb_eco.tcl: no buffer $buffer_name in front of [term_name $load_iterm]"
+  }
+  lappend new_cells $buffer
+  incr register_buffers
+}
+estimate_parasitics -placement
+set setup_buffered [changed_slack]
+
+# Then the new cells, and the old gates on their nets, are repaired. The
+# resizer stops on a buffer in front of a held cell (RSZ-3006) or a pin
+# swap on a held net (ODB-0372), so every net with a held cell is held
+# too. Registers and clock gates are held, because their clock pins
+# belong to the frozen tree.
+set free_cells {}
+foreach net [new_cell_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_new $inst] || [lindex [cell_info [[$inst getMaster] getName]] 0] ne "sequential"} {
+      dict set free_cells [$inst getName] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
-      ![[$inst getMaster] isBlock]} {
+  $inst setDoNotTouch [expr {![dict exists $free_cells [$inst getName]]}]
+}
+set held_nets 0
+foreach net [$block getNets] {
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      set held 1
+      break
+    }
+  }
+  $net setDoNotTouch $held
+  incr held_nets $held
+}
+repair_design -slew_margin 20 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $revb_setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -max_utilization $max_utilization
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set setup_sized [changed_slack]
+set setup_design [sta::worst_slack -scene WC -max]
+
+# Repair may add buffers and remove new cells, so the new cells are found
+# again by name
+set new_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $placed_before [$inst getName]] ? [continue] : $inst}
+}]
+foreach net [new_cell_nets] {
+  unroute $net
+}
+puts [format "revb_eco.tcl: changed endpoints' setup %.1f ps as copied, %.1f ps with %d register\
+  buffers, %.1f ps sized (design %.1f ps), %d new cells" $setup_unsized $setup_buffered \
+  $register_buffers $setup_sized $setup_design [llength $new_cells]]
+
+# Only the new and resized cells move in legalisation
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      ![[$inst getMaster] isBlock] &&
+      [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -1070,6 +1220,9 @@ if {!$legalised} {
 set displacement_max 0
 set displacement_sum 0
 foreach inst $new_cells {
+  if {![dict exists $wanted [$inst getName]]} {
+    continue
+  }
   lassign [dict get $wanted [$inst getName]] x y
   lassign [$inst getLocation] x_now y_now
   set distance [expr {abs($x_now - $x) + abs($y_now - $y)}]
@@ -1143,9 +1296,12 @@ puts $report [format "%-28s %12d" cells_added [llength $new_cells]]
 puts $report [format "%-28s %12d" cells_removed [llength $removed_cells]]
 puts $report [format "%-28s %12d" cells_moved [llength $moved_cells]]
 puts $report [format "%-28s %12d" nets_rerouted [llength $reroute]]
+puts $report [format "%-28s %12.1f" setup_changed_unsized_ps $setup_unsized]
+puts $report [format "%-28s %12.1f" setup_changed_sized_ps $setup_sized]
+puts $report [format "%-28s %12.1f" setup_design_sized_ps $setup_design]
 puts $report [format "%-28s %12.2f" displacement_max_um [expr {double($displacement_max) / $units}]]
 puts $report [format "%-28s %12.2f" displacement_mean_um \
-  [expr {[llength $new_cells] ? double($displacement_sum) / $units / [llength $new_cells] : 0.0}]]
+  [expr {[dict size $wanted] ? double($displacement_sum) / $units / [dict size $wanted] : 0.0}]]
 puts $report ""
 puts $report "## changed endpoints"
 foreach key $changed {
