@@ -470,7 +470,9 @@ workload         Sustained traffic of every class; prints the five FIGURE lines 
 reset_core       rst_n alone in mid-traffic, a register write racing it, the quiet
                  time, and an access in the first cycle after the sweep
 reset_reg        reg_rst_n alone during register accesses with core traffic running
-backpressure     freq_ready and hcpl_ready held low for 600 cycles, then released
+backpressure     freq_ready and hcpl_ready held low for 600 cycles, then released;
+                 a bus-number write held behind a full trap completion queue and
+                 let in at every cycle of its bus-map rewrite
 ecc              Single and double shadow errors, partial writes over them, repair
 errors           Free-tag completions, every unrouted case, timeout, MSE_COUNT
 ordering         Tags exhausted, posted requests passing, np_credit
@@ -585,6 +587,30 @@ fails on a copy of rtl/ outside the repository with the one line changed.
   value is count_q + 0 with no carry, its own value. The counter, its
   read value and every port stay the same; only the clock activity of its
   16 flip-flops rises.
+
+A later draw on the same command left survivor 27 (vhe_req_path.sv line
+620, bmap_done stuck at 0 in the JOB_WAIT term of job_wait), with 28 of
+30 and 19 of 20 caught. job_wait is read only when a completion enters
+the trap queue, where it sets the entry's wait flag, and bmap_done clears
+every wait flag. A write that starts a bus-map job enters the queue after
+JOB_CHECK only when a full queue has held it in the pick stage. If it
+enters at the edge of bmap_done, the mutant sets its flag at the same
+edge as the clear, and the write's own flag wins. The flag then stays set
+until a later rewrite ends, so the write's completion, which interface
+sections 3.3 and 4.3 owe once its rewrite is done, is held for as long as
+no other rewrite comes. The completions behind it wait, and once the
+queue is full the request path stops.
+
+The held-write case at the end of the backpressure run catches it. Reads
+to bridge 1 of VH 0, then a DW6 write that moves its bus numbers, are
+sent with hcpl_ready low. Four reads fill the completion output and the
+queue, so the write waits in the pick stage while its rewrite runs, and
+hcpl_ready rises 0 to 39 cycles after the write was taken. The case
+counts the reads from two to five so that a change in buffer depth still
+meets the edge. On a copy of rtl/ with the one line changed, the run
+fails at four reads and a hold of 20 cycles with the write's completion
+missing 2,000 cycles later, and hreq stalls after it. With the case in,
+signoff run --only mutants catches 29 of 30 and 19 of 20.
 
 The specification is silent on one point that these cases meet. The
 completion path holds the completions of a bank whose scrub pass is

@@ -1516,6 +1516,42 @@ module vhe_tb;
     hcpl_ready_pct = 100;
     wait_idle();
     check_counters();
+
+    held_rewrite_completion();
+  endtask
+
+  // A bus-number write waits in the pick stage behind a full completion
+  // queue while its bus-map rewrite runs. hcpl_ready rises one cycle later
+  // each round, so that the write enters the queue at every cycle of the
+  // rewrite, including the one that ends it, and its completion must still
+  // come out. The reads ahead of it are counted from two to five because
+  // the depth of the completion output decides how many fill the queue.
+  task automatic held_rewrite_completion();
+    logic [7:0] secondary;
+    int         round = 0;
+
+    for (int reads = 2; reads <= 5; reads++) begin
+      for (int hold = 0; hold < 40; hold++) begin
+        secondary = topo_secondary(0) + ((round % 2 == 0) ? 8'd4 : 8'd0);
+        round++;
+
+        hcpl_ready_pct = 0;
+        wait_cycles(2);
+        repeat (reads) bridge_read(0, 0, 0);
+        bridge_write(0, 0, 6, {8'h00, secondary + 8'd3, secondary, usp_of(0)});
+        wait_sent(400);
+        wait_cycles(hold);
+        hcpl_ready_pct = 100;
+        wait_idle(2000);
+      end
+    end
+
+    // Range back at its first numbers
+    select_window(vh_of(0), 0);
+    reg_check(REG_WIN_BUS);
+    for (int i = 0; i < int'(topo_phys_count(0)); i++) begin
+      check_busmap(int'(topo_phys_base(0, 0)) + i);
+    end
   endtask
 
   // --------------------------------------------------------------------------
