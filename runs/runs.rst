@@ -43,4 +43,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 15     10          ECO          not run     not run     not run      not run     not run    61,251    .
 16     10          Sign-off     +2.3        0           +5.2         0           0          58,516    7,666.3
 17     10          Sign-off B   -481.3      -44.66      +5.4         0           0          58,631    7,677.2
+18     10          Sign-off     +2.3        0           +5.2         0           0          58,516    7,666.3
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -12,7 +12,7 @@ ravenna_vhe,exceptions,9
 ravenna_vhe,hold_slack_ns,0.005236
 ravenna_vhe,max_delays_ns,0.889
 ravenna_vhe,period_ns,0.889
-ravenna_vhe,power_mw,87.8211
+ravenna_vhe,power_mw,87.8221
 ravenna_vhe,setup_slack_ns,0.002284
 ravenna_vhe,synth_cells,50948
 ravenna_vhe,timed_endpoints,34326
