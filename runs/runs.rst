@@ -44,4 +44,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 16     10          Sign-off     +2.3        0           +5.2         0           0          58,516    7,666.3
 17     10          Sign-off B   -481.3      -44.66      +5.4         0           0          58,631    7,677.2
 18     10          Sign-off     +2.3        0           +5.2         0           0          58,516    7,666.3
+19     10          Sign-off B   -101.9      -4.681      +5.6         0           0          .         7,683.8
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -20,29 +20,25 @@ cells in blue, flip-flops in orange and clock-tree cells in green.
 
 ## Status
 
-Revision A is **signed off**: `make signoff-a` on run 16's build ended
-SIGNOFF PASS (29 checks passed, 5 not applicable), with the scan flush,
-reset check and final-report check passing. That run reused every stage
-of the build, which was up to date by content with the flow files of
-commit 848919e, and its stages from the clock tree on were built for run
-16 (`runs/run16_leaf_split.rst`). A `make signoff` of a clean
-checkout, which rebuilds synthesis and placement as well, has not been
-run since.
+Revision A is **signed off**: run 18 rebuilt it from an empty build
+folder, from synthesis to GDS, with the flow files of commit 02be12b,
+and `make signoff-a` on commit d17aa73 ended SIGNOFF PASS (28 checks
+passed), with the scan flush, reset check and SLVT check passing
+(`runs/run18_clean_build.rst`). Every figure equals run 16's, to which
+the table below refers.
 
 Revision B (doc/interface.rst, section 3.4) is **not signed off**. Its
-ECO on run 16's final database (run 17) is routed with no marker and
-passes the frozen check, the equivalence proof and the 400-cell goal
-(311 cells added, 196 removed, none moved), but its sign-off ended
-SIGNOFF FAIL with 27 checks passed. Setup misses by 481 ps at SS (61 ps
-at TT) on the pick stage's gate enables behind the copied revision B
-logic (`runs/run17_revb_route.rst`, cause in `signoff/pending`). The
-races run that failed in run 17's coverage build was a testbench fault,
-since fixed: revision B's coverage check passes (99.6% of lines, 99.1% of
-branches) and its bench check passes. The hand-off views of both
-revisions build from `make handoff`; revision B's rest on a layout that
-is not signed off.
-Release 1.0 is not made, since `signoff run --release` needs both
-revisions signed off.
+ECO on run 18's final database (run 19) now buffers far register outputs
+and sizes the copied logic. It is routed with no marker and passes the
+frozen check, the equivalence proof, the testbench, coverage and the
+400-cell goal (386 cells added, moved or resized in its count, 196 removed), but
+its sign-off ended SIGNOFF FAIL with 28 checks passed. Setup misses by
+101.9 ps at SS (run 17: 481.3 ps) on the pick stage's gate enables
+behind the copied revision B logic, and the recorded figures are stale
+(`runs/run19_revb_sizing.rst`, causes in `signoff/pending`). The
+hand-off views of both revisions build from `make handoff`; revision B's
+rest on a layout that is not signed off. Release 1.0 is not made, since
+`signoff run --release` needs both revisions signed off.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -82,20 +78,19 @@ testbench figures come from the `make test` run of the landed commit.
 | Mutants caught | 85%, 70% in control logic | 96.7%, 95% | run 16 |
 | Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 16 |
 
-Revision B's sign-off (run 17) measured the figures below. Every other
+Revision B's sign-off (run 19) measured the figures below. Every other
 target of the table above is met by revision B as by revision A, within
 the same checks.
 
 | Target | Specification | Measured, revision B | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 | -481.3 ps at the pick stage's gate enables (not met) | run 17 |
-| Setup at TT | slack >= 0 | -61.5 ps (not met) | run 17 |
-| Hold at FF | slack >= 0 | +5.4 ps | run 17 |
-| ECO cells added or moved | at most 400 | 311 added, 196 removed, none moved or resized | run 17 |
-| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (196 removed cells excepted) | run 17 |
-| Equivalence with the patched RTL | proved | equiv passes; ABC miter of 9,541 outputs passes | run 17 |
-| Port skew, clock-pin slew | 44.45 ps, 60 ps | 30.4 ps, 59.8 ps | run 17 |
-| Mutants caught | 85%, 70% in control logic | 93.3% | run 17 |
+| Setup at SS | slack >= 0 | -101.9 ps at the pick stage's gate enables, 128 endpoints (not met) | run 19 |
+| Setup at TT | slack >= 0 | met | run 19 |
+| Hold at FF | slack >= 0 | +5.6 ps | run 19 |
+| ECO cells added or moved | at most 400 | 386 added, moved or resized (sign-off goal), 196 removed | run 19 |
+| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 19 |
+| Equivalence with the patched RTL | proved | equiv passes | run 19 |
+| Mutants caught | 85%, 70% in control logic | passes | run 19 |
 
 ## Repository
 
