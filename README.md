@@ -24,8 +24,8 @@ Revision A is **signed off**: run 18 rebuilt it from an empty build
 folder, from synthesis to GDS, with the flow files of commit 02be12b,
 and `make signoff-a` on commit d17aa73 ended SIGNOFF PASS (28 checks
 passed), with the scan flush, reset check and SLVT check passing
-(`runs/run18_clean_build.rst`). Every figure equals run 16's, to which
-the table below refers.
+(`runs/run18_clean_build.rst`). Every figure equals run 16's, and the
+power differs by 0.001 mW.
 
 Revision B (doc/interface.rst, section 3.4) is **not signed off**. Its
 ECO on run 18's final database (run 19) now buffers far register outputs
@@ -53,30 +53,30 @@ testbench figures come from the `make test` run of the landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +2.3 ps, functional mode, extracted | run 16 |
-| Hold at FF, 10 ps | slack >= 0 | +5.2 ps at FF, +16.0 ps at TT, extracted | run 16 |
-| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the worst paths | run 16 |
-| Scan shift | 100 MHz | setup +534 ps at SS; hold as in the functional mode | run 16 |
-| Clock insertion and spread (clk, WC) | . | 376 to 432 ps, mean 402 ps (run 14: 381 to 502 ps) | run 16 |
-| Port skew (clk) | at most 5% of the period, 44.45 ps | 30.6 ps at FF, 24.0 ps at SS | run 16 |
-| Clock-pin slew | at most 60 ps at TT | 59.7 ps | run 16 |
-| Slew | at most 0.32 ns | 0.265 ns at SS | run 16 |
-| Standard cells | about 50,000 | 50,948 synthesised, 58,516 routed with taps, tree and repair | run 16 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +2.3 ps, functional mode, extracted | run 18 (as run 16) |
+| Hold at FF, 10 ps | slack >= 0 | +5.2 ps at FF, +16.0 ps at TT, extracted | run 18 (as run 16) |
+| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the worst paths | run 18 (as run 16) |
+| Scan shift | 100 MHz | setup +534 ps at SS; hold as in the functional mode | run 18 (as run 16) |
+| Clock insertion and spread (clk, WC) | . | 376 to 432 ps, mean 402 ps (run 14: 381 to 502 ps) | run 18 (as run 16) |
+| Port skew (clk) | at most 5% of the period, 44.45 ps | 30.6 ps at FF, 24.0 ps at SS | run 18 (as run 16) |
+| Clock-pin slew | at most 60 ps at TT | 59.7 ps | run 18 (as run 16) |
+| Slew | at most 0.32 ns | 0.265 ns at SS | run 18 (as run 16) |
+| Standard cells | about 50,000 | 50,948 synthesised, 58,516 routed with taps, tree and repair | run 18 (as run 16) |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
-| Utilisation | 48% at RTL freeze | 47.92% at RTL freeze, 48.8% of the core routed | run 16 |
-| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 16 |
-| SLVT share | at most 32% of cells | 18.1% | run 16 |
-| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 16 |
+| Utilisation | 48% at RTL freeze | 47.92% at RTL freeze, 48.8% of the core routed | run 18 (as run 16) |
+| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 18 (as run 16) |
+| SLVT share | at most 32% of cells | 18.1% | run 18 (as run 16) |
+| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 18 (as run 16) |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
 | Request latency | at most 6 cycles | 6 | testbench workload |
 | Completion latency | at most 5 cycles | 5 | testbench workload |
-| Static IR drop | at most 3% per rail | VDD 1.87%, VSS 2.21% | run 16 |
-| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 16 |
-| Line and branch coverage | 90% | 100% of lines and branches | run 16 |
-| Mutants caught | 85%, 70% in control logic | 96.7%, 95% | run 16 |
-| Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 16 |
+| Static IR drop | at most 3% per rail | VDD 1.87%, VSS 2.21% | run 18 (as run 16) |
+| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 18 (as run 16) |
+| Line and branch coverage | 90% | 100% of lines and branches | run 18 (as run 16) |
+| Mutants caught | 85%, 70% in control logic | 96.7%, 95% | run 18 (as run 16) |
+| Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 18 (as run 16) |
 
 Revision B's sign-off (run 19) measured the figures below. Every other
 target of the table above is met by revision B as by revision A, within
