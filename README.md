@@ -75,7 +75,7 @@ testbench figures come from the `make test` run of the landed commit.
 | Static IR drop | at most 3% per rail | VDD 1.87%, VSS 2.21% | run 18 (as run 16) |
 | Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 18 (as run 16) |
 | Line and branch coverage | 90% | 100% of lines and branches | run 18 (as run 16) |
-| Mutants caught | 85%, 70% in control logic | 96.7%, 95% | run 18 (as run 16) |
+| Mutants caught | 85%, 70% in control logic | 93.3%, 95% (29 of 30, 96.7%, once the mutant 27 case landed, by `signoff run --only mutants`) | run 18 |
 | Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 18 (as run 16) |
 
 Revision B's sign-off (run 19) measured the figures below. Every other
