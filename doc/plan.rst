@@ -434,17 +434,43 @@ rule reaches, is left out to stay within twelve runs.
 ``make revb-gds`` makes the ECO on revision A's final database in three
 stages: the logic change up to global routing (``revb-eco``), repair and
 detailed routing of the changed nets (``revb-route``), and fill, GDS and
-the cell count (``revb-gds``). Revision B's RTL is synthesised with revision A's
-settings, and the endpoints whose logic differs are found by simulating
-both netlists under random patterns. An endpoint is a register or latch
-data pin, a clock-gate enable, an SRAM input or an output port. Their new
-logic is copied from revision B's gates, reusing database nets of
-identical gate structure, and the old gates that no other endpoint uses
-are removed. Only the new cells are legalised, with every other cell
-locked, and the changed nets are routed globally in incremental mode.
-Detailed routing is that of the repair on the routed database, which
-repairs slew and hold there but not setup, because on run 14 setup repair
-of the copied cones changed 108 cells and gained 3 ps.
+the cell count (``revb-gds``). Revision B's RTL is synthesised with
+revision A's settings, and the endpoints whose logic differs are found by
+simulating both netlists under random patterns. An endpoint is a register
+or latch data pin, a clock-gate enable, an SRAM input or an output port.
+
+The patch states the refusal as an override at the stage 3 hand-off
+rather than as a mask on the candidates, because the forward decision is
+the latest signal of the stage and feeds the clock-gate enables of all
+three entries with about 20 ps to spare in revision A. The refusal and
+its two companions (the UR push and the leave permit of a refused
+request) are kept as named nets in revision B's netlist. The ECO copies
+their gates from that netlist, reading the pick registers through a
+buffer beside each register, and then puts one gate on each of revision
+A's nets that carries a signal the refusal changes.
+
+==============  ==========================  ============================
+Signal          Revision B's value          Gate
+==============  ==========================  ============================
+Handoff         fwd_valid and not refused   AND2, or OR2 on the inverse
+Queue push      push or UR push             OR2, or AND2 on the inverse
+UR event        as the queue push           OR2, or AND2 on the inverse
+Drop event      drop or refused posted      OR2, or AND2 on the inverse
+Leave, free     (x or refused) and permit   OA21, or AO21 on the inverse
+==============  ==========================  ============================
+
+These nets are found by their simulated values in the database, in
+either polarity and in every copy that revision A's repair made. Each
+gate takes the old driver's place and the net keeps its sinks and
+buffers. The gates that compute the leave signal keep their old inputs,
+since the leave gate overrides their result anyway. The endpoints that
+still differ (the ID register and a few event and valid registers) get
+copies of revision B's gates, reusing database nets of identical gate
+structure. Old gates that no endpoint uses any more are removed, then the
+new cells are sized on placement parasitics with every other cell held,
+only the new cells are legalised, and the changed nets are routed
+globally in incremental mode. Detailed routing is that of the repair on
+the routed database, which repairs slew and hold there but not setup.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and

@@ -537,19 +537,28 @@ dict for {key value} $values_d {
 puts "revb_eco.tcl: [llength $unlike_before] endpoints of the database differ from revision A"
 
 # Database nets by structure. A net driven by a gate is taken ahead of a
-# buffered copy.
-dict for {key net} [endpoints D] {
-  net_structure D $net
-}
-foreach name [array names structures D,*] {
-  set net [string range $name 2 end]
-  set number $structures($name)
-  if {![info exists structure_nets($number)] ||
-      ([info exists drivers(D,$net)] &&
-       [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] ne "buffer")} {
-    set structure_nets($number) $net
+# buffered copy, and every gate-driven net of a structure is listed too.
+proc map_structures {} {
+  global structures drivers masters structure_nets structure_roots
+  array unset structure_nets
+  array unset structure_roots
+  dict for {key net} [endpoints D] {
+    net_structure D $net
+  }
+  foreach name [array names structures D,*] {
+    set net [string range $name 2 end]
+    set number $structures($name)
+    set gate [expr {[info exists drivers(D,$net)] &&
+      [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] ni {buffer sequential macro}}]
+    if {![info exists structure_nets($number)] || $gate} {
+      set structure_nets($number) $net
+    }
+    if {$gate} {
+      lappend structure_roots($number) $net
+    }
   }
 }
+map_structures
 
 # ----------------------------------------------------------------------------
 # Edit
@@ -796,12 +805,335 @@ proc term_of {key} {
     findITerm [string range $key [expr {$slash + 1}] end]]
 }
 
+# ----------------------------------------------------------------------------
+# Refusal
+# ----------------------------------------------------------------------------
+
+# Copies of revision B's gates behind the refusal would put about ten new
+# gate levels after the forward decision, which arrives last in the pick
+# stage (run 19). Instead the refusal and its companion signals, kept as
+# nets in revision B's netlist, are built from the pick registers, and one
+# gate joins each to revision A's nets that carry the signals it changes:
+# the stage 4 handoff, the completion queue push, the UR push, the drop
+# event, the main entry's leave and free signals. Those nets are found by
+# their values in the database, in either polarity and in every copy, and
+# each keeps its sinks and buffers. The formal check afterwards covers the
+# result, so a net that only the patterns take for one of them fails there.
+set refused_net   [realise u_req_path.u_pick.mem_refused]
+set ur_push_net   [realise u_req_path.u_pick.refused_ur_push]
+set may_leave_net [realise u_req_path.u_pick.refused_may_leave]
+set drop_net      [realise u_req_path.u_pick.refused_drop]
+
+# An inverted signal gets one inverter, made when a gate first needs it
+proc source_net {source} {
+  global inverted_nets
+  if {![string match NOT:* $source]} {
+    return $source
+  }
+  set net_name [string range $source 4 end]
+  if {![info exists inverted_nets($net_name)]} {
+    set inst [new_cell INVx2_ASAP7_75t_R]
+    attach [$inst findITerm A] $net_name
+    set net [new_net]
+    [$inst findITerm Y] connect $net
+    set inverted_nets($net_name) [$net getName]
+  }
+  return $inverted_nets($net_name)
+}
+
+# The gate takes the net's old driver and drives the net in its place.
+# Sinks among the held cells stay with the old driver.
+proc redrive {net_name held master_name pins} {
+  global block
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "revb_eco.tcl: $net_name has no driver"
+  }
+  unroute $net
+  set old_net [new_net]
+  $driver disconnect
+  $driver connect $old_net
+  foreach sink [net_sinks $net] {
+    if {![string match *dbBTerm* $sink] && [dict exists $held [unescape [[$sink getInst] getName]]]} {
+      $sink disconnect
+      $sink connect $old_net
+    }
+  }
+  set inst [new_cell $master_name]
+  foreach {pin source} $pins {
+    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? [$old_net getName] : [source_net $source]}]
+  }
+  [$inst findITerm Y] connect $net
+
+  # In the old driver's place, so that the driver's load stays short
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set ::pinned_cells [$inst getName] 1
+  return $inst
+}
+
+# Values of the database as it is now, for nets that gates have changed
+proc live_value {net} {
+  global live_values simulation_mask
+  set name [$net getName]
+  if {[info exists live_values($name)]} {
+    return $live_values($name)
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    set result [leaf_value "U:D:$name"]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        set result [leaf_value "P:[$bterm getName]"]
+      }
+    }
+    return [set live_values($name) $result]
+  }
+  set inst [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  lassign [cell_info [[$inst getMaster] getName]] kind function inputs outputs expressions
+  switch $kind {
+    macro - sequential {
+      set result [leaf_value "L:[unescape [$inst getName]]/$pin"]
+    }
+    buffer {
+      set result [live_value [[$inst findITerm [lindex $inputs 0]] getNet]]
+    }
+    inverter {
+      set result [expr {~[live_value [[$inst findITerm [lindex $inputs 0]] getNet]] & $simulation_mask}]
+    }
+    tie0 {
+      set result 0
+    }
+    tie1 {
+      set result $simulation_mask
+    }
+    default {
+      foreach input $inputs {
+        set input_net [[$inst findITerm $input] getNet]
+        set value($input) [expr {$input_net eq "NULL" ? [leaf_value "X:D"] : [live_value $input_net]}]
+      }
+      set result [expr [dict get $expressions $pin]]
+    }
+  }
+  return [set live_values($name) $result]
+}
+
+proc net_depth {net} {
+  global net_depths drivers masters
+  if {[info exists net_depths($net)]} {
+    return $net_depths($net)
+  }
+  set depth 0
+  if {[info exists drivers(D,$net)]} {
+    lassign $drivers(D,$net) inst
+    lassign [cell_info $masters(D,$inst)] kind function inputs
+    if {$kind ni {sequential macro}} {
+      foreach input $inputs {
+        set depth [expr {max($depth, [net_depth [pin_net D $inst $input]] + 1)}]
+      }
+    }
+  }
+  return [set net_depths($net) $depth]
+}
+
+set refused   [net_value B u_req_path.u_pick.mem_refused]
+set ur_push   [net_value B u_req_path.u_pick.refused_ur_push]
+set may_leave [net_value B u_req_path.u_pick.refused_may_leave]
+set refused_drop [net_value B u_req_path.u_pick.refused_drop]
+set main_valid [expr {~[net_value A [pin_net A {u_req_path.u_pick.main_valid$_SDFFE_PN0P_} QN]] & $simulation_mask}]
+set out_free  [net_value A u_req_path.u_pick.out_free]
+set fwd_valid [net_value A u_req_path.fwd_valid]
+set push [expr {[net_value A {u_req_path.u_cfg_trap.g_entry[0].u_gate.enable}] |
+                [net_value A {u_req_path.u_cfg_trap.g_entry[1].u_gate.enable}]}]
+set ur_event   [net_value A [pin_net A {u_req_path.u_pick.ev_ur$_SDFF_PN0_} D]]
+set drop_event [net_value A [pin_net A {u_req_path.u_pick.ev_drop$_SDFF_PN0_} D]]
+
+# Revision A's value, revision B's value, and the gate for each polarity
+set signals [list \
+  handoff $fwd_valid [expr {$fwd_valid & ~$refused}] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$refused_net]] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $refused_net]] \
+  push $push [expr {$push | $ur_push}] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $ur_push_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$ur_push_net]] \
+  ur_event $ur_event [expr {$ur_event | $ur_push}] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $ur_push_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$ur_push_net]] \
+  drop_event $drop_event [expr {$drop_event | $refused_drop}] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $drop_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$drop_net]] \
+  leave [expr {$out_free & $main_valid}] [expr {(($out_free & $main_valid) | $refused) & $may_leave}] \
+    [list OA21x2_ASAP7_75t_R [list A1 OLD A2 $refused_net B $may_leave_net]] \
+    [list AO21x1_ASAP7_75t_R [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
+  free $out_free [expr {($out_free | $refused) & $may_leave}] \
+    [list OA21x2_ASAP7_75t_R [list A1 OLD A2 $refused_net B $may_leave_net]] \
+    [list AO21x1_ASAP7_75t_R [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
+
+# Gate-driven nets of the database by value
+set matches {}
+foreach name [array names values D,*] {
+  set net [string range $name 2 end]
+  if {![info exists drivers(D,$net)]} {
+    continue
+  }
+  set kind [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0]
+  if {$kind in {buffer sequential macro tie0 tie1}} {
+    continue
+  }
+  set value $values($name)
+  foreach {signal value_a value_b positive negative} $signals {
+    if {$value == $value_a} {
+      lappend matches [list [net_depth $net] $net $signal 1 $value_a $value_b $positive]
+    } elseif {$value == (~$value_a & $simulation_mask)} {
+      lappend matches [list [net_depth $net] $net $signal 0 $value_a $value_b $negative]
+    }
+  }
+}
+
+# The gates that compute the leave and free signals keep revision A's
+# nets, because the refusal overrides those signals after them anyway and
+# a gate in front of them would lengthen the latest path of the stage
+proc cone_cells {net} {
+  global cone drivers masters
+  if {![info exists drivers(D,$net)]} {
+    return
+  }
+  lassign $drivers(D,$net) inst
+  if {[dict exists $cone $inst]} {
+    return
+  }
+  lassign [cell_info $masters(D,$inst)] kind function inputs
+  if {$kind in {sequential macro}} {
+    return
+  }
+  dict set cone $inst 1
+  foreach input $inputs {
+    cone_cells [pin_net D $inst $input]
+  }
+}
+set cone {}
+foreach match $matches {
+  if {[lindex $match 2] in {leave free}} {
+    cone_cells [lindex $match 1]
+  }
+}
+set leave_cone $cone
+
+# The free signal is the OR of the leave signal and an idle main entry.
+# Its OR2 and the refusal gate merge into one OA31, which saves a gate
+# level on the way to the clock-gate enables, so the leave gate leaves
+# those OR2s alone.
+set free_drivers {}
+foreach match $matches {
+  lassign $match depth net signal polarity
+  if {$signal eq "free" && $polarity} {
+    set inst [lindex $drivers(D,$net) 0]
+    if {[regexp {^OR2x} $masters(D,$inst)]} {
+      dict set free_drivers $inst 1
+    }
+  }
+}
+set absorbed_cells {}
+
+proc absorb_free {net_name} {
+  global block refused_net may_leave_net absorbed_cells pinned_cells
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  set old [$driver getInst]
+  unroute $net
+  set inst [new_cell OA31x2_ASAP7_75t_R]
+  foreach {pin source} [list A1 [[[$old findITerm A] getNet] getName] A2 [[[$old findITerm B] getNet] getName] \
+                             A3 $refused_net B1 $may_leave_net] {
+    attach [$inst findITerm $pin] $source
+  }
+  lassign [$old getLocation] x y
+  foreach iterm [$old getITerms] {
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL" && ![$old_net isSpecial]} {
+      unroute $old_net
+      $iterm disconnect
+    }
+  }
+  [$inst findITerm Y] connect $net
+  lappend absorbed_cells [$old getName]
+  odb::dbInst_destroy $old
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set pinned_cells [$inst getName] 1
+  return $inst
+}
+
+# From the registers outwards, so that a net which already reads changed
+# nets and carries revision B's value gets no gate of its own. The gates
+# of the leave and free signals also set a net that reads changed nets
+# to revision B's value, because the refusal decides their value alone.
+set refusal_gates {}
+set pinned_cells {}
+foreach match [lsort -integer -index 0 $matches] {
+  lassign $match depth net signal polarity value_a value_b gate
+  if {!$polarity} {
+    set value_a [expr {~$value_a & $simulation_mask}]
+    set value_b [expr {~$value_b & $simulation_mask}]
+  }
+  array unset live_values
+  set value [live_value [$block findNet $net]]
+  if {$value == $value_b} {
+    continue
+  }
+  if {$signal eq "free" && [dict exists $free_drivers [lindex $drivers(D,$net) 0]]} {
+    lappend refusal_gates [absorb_free $net]
+    puts "revb_eco.tcl: free gate merged into the OR2 of $net"
+    continue
+  }
+  set held [expr {$signal eq "leave" ? $free_drivers : ($signal eq "free" ? {} : $leave_cone)}]
+  set movable [lmap sink [net_sinks [$block findNet $net]] {
+    expr {![string match *dbBTerm* $sink] && [dict exists $held [unescape [[$sink getInst] getName]]] ? [continue] : $sink}
+  }]
+  if {[llength $movable] == 0} {
+    continue
+  }
+  lappend refusal_gates [redrive $net $held {*}$gate]
+  puts "revb_eco.tcl: $signal gate on $net ([expr {$polarity ? "true" : "complement"}], depth $depth,\
+    [expr {$value == $value_a ? "revision A's value" : "already reading changed nets"}])"
+}
+# The old drivers now drive one more pin, and in run 20 an OR3x1 on the
+# latest path of the stage lost 13 ps to it, so each x1 driver takes x2
+set resized_drivers 0
+foreach gate $refusal_gates {
+  set old_net [[$gate findITerm A[expr {[$gate findITerm A] eq "NULL" ? 1 : ""}]] getNet]
+  set driver [net_driver $old_net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set larger [[ord::get_db] findMaster [regsub {x1_ASAP7} [[$inst getMaster] getName] {x2_ASAP7}]]
+  if {[lindex [cell_info [[$inst getMaster] getName]] 0] in {logic inverter} &&
+      $larger ne "NULL" && [$larger getName] ne [[$inst getMaster] getName]} {
+    $inst swapMaster $larger
+    incr resized_drivers
+  }
+}
+puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets,\
+  $resized_drivers old drivers sized up"
+
+# The endpoints that still differ from revision B get copies of its gates
+read_block D $block
+set values_d [endpoint_values D]
+map_structures
+set changed_left [lmap key $changed {
+  expr {[dict get $values_d $key] == [dict get $values_b $key] ? [continue] : $key}
+}]
+puts "revb_eco.tcl: [llength $changed_left] of [llength $changed] changed endpoints left for copies: $changed_left"
+
 # Revision B's logic for every changed endpoint, built or found first, so
 # that the pins move afterwards
 set endpoints_b [endpoints B]
 set targets {}
 set key_nets {}
-foreach key $changed {
+foreach key $changed_left {
   set value [dict get $values_b $key]
   dict set key_nets $key [realise [dict get $endpoints_b $key]]
   set term [term_of $key]
@@ -955,7 +1287,7 @@ foreach net_name $orphan_nets {
   }
 }
 
-set removed_cells {}
+set removed_cells $absorbed_cells
 while {[llength $orphan_cells]} {
   set orphan_cells [lassign $orphan_cells name]
   set inst [$block findInst $name]
@@ -1006,6 +1338,9 @@ proc term_centre {term} {
 
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $pinned_cells [$inst getName]]} {
+      continue
+    }
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -1058,13 +1393,13 @@ foreach inst $new_cells {
 # read register outputs and nets that were sized for revision A's loads.
 # In run 17 a pick register's SDFHx1 drove 12.9 fF of new wire (180 ps),
 # and the route stage then split a 24-pin enable net behind a new weak
-# gate with a BUFx2 (142 ps). Here the new gates are buffered from far
+# gate with a BUFx2 (142 ps). Here the new gates are buffered from the
 # registers and sized on placement parasitics, while every cell of
 # revision A keeps its size.
 source flow/scripts/report_stage.tcl
-set revb_setup_margin     5
+set revb_setup_margin     25
 set register_buffer_cell  BUFx4f_ASAP7_75t_R
-set register_buffer_reach 30
+set register_buffer_reach 0
 
 proc new_cell_nets {} {
   global new_cells
@@ -1101,8 +1436,10 @@ proc changed_slack {} {
 estimate_parasitics -placement
 read_mode func
 set setup_unsized [changed_slack]
-# Register outputs that drive new gates far away get a buffer of their own
-# beside the register, so that the register sees one small load
+# Register outputs that drive new gates get a buffer of their own beside
+# the register, so that the register's old paths see one small load. The
+# reach is zero since run 20, where the mem bit of the main entry drove
+# the refusal gates unbuffered and lost 40 ps on its revision A path.
 set register_buffers 0
 foreach net [$block getNets] {
   set driver [net_driver $net]
