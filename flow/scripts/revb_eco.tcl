@@ -569,6 +569,28 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Revision A's setup slack at every register output, on placement
+# parasitics, for the register buffers below
+source flow/scripts/report_stage.tcl
+estimate_parasitics -placement
+read_mode func
+set register_slack {}
+foreach inst [$block getInsts] {
+  lassign [cell_info [[$inst getMaster] getName]] kind function inputs outputs
+  if {$kind ne "sequential"} {
+    continue
+  }
+  foreach output $outputs {
+    set pin [get_pins -quiet [unescape [$inst getName]]/$output]
+    if {[llength $pin]} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne ""} {
+        dict set register_slack [$inst getName]/$output $slack
+      }
+    }
+  }
+}
+
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_routing_layers -clock  $clock_min_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
@@ -1038,6 +1060,53 @@ foreach match $matches {
 }
 set absorbed_cells {}
 
+# Other ORs that read the leave signal (the spare entry's gate enable)
+# take it as OA21(leave, refused | rest, may_leave | rest), which holds
+# because a refused request is always valid, and keeps their gate level
+proc absorb_or {or_name leave_name} {
+  global block refused_net may_leave_net absorbed_cells pinned_cells
+  set old [$block findInst $or_name]
+  set rest {}
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$iterm isOutputSignal] && [$net getName] ne $leave_name} {
+      lappend rest [$net getName]
+    }
+  }
+  set size [expr {[llength $rest] + 1}]
+  set any_refused [new_cell OR${size}x2_ASAP7_75t_R]
+  set any_leave [new_cell OR${size}x2_ASAP7_75t_R]
+  foreach gate [list $any_refused $any_leave] source [list $refused_net $may_leave_net] {
+    set pins [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $pins net_name [concat $source $rest] {
+      attach $iterm $net_name
+    }
+    set net [new_net]
+    [$gate findITerm Y] connect $net
+  }
+  set output [[$old findITerm Y] getNet]
+  unroute $output
+  set inst [new_cell OA21x2_ASAP7_75t_R]
+  attach [$inst findITerm A1] $leave_name
+  attach [$inst findITerm A2] [[[$any_refused findITerm Y] getNet] getName]
+  attach [$inst findITerm B] [[[$any_leave findITerm Y] getNet] getName]
+  lassign [$old getLocation] x y
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      unroute $net
+      $iterm disconnect
+    }
+  }
+  [$inst findITerm Y] connect $output
+  lappend absorbed_cells [$old getName]
+  odb::dbInst_destroy $old
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set pinned_cells [$inst getName] 1
+  return $inst
+}
+
 proc absorb_free {net_name} {
   global block refused_net may_leave_net absorbed_cells pinned_cells
   set net [$block findNet $net_name]
@@ -1089,6 +1158,21 @@ foreach match [lsort -integer -index 0 $matches] {
     continue
   }
   set held [expr {$signal eq "leave" ? $free_drivers : ($signal eq "free" ? {} : $leave_cone)}]
+  if {$signal eq "leave" && $polarity} {
+    foreach sink [net_sinks [$block findNet $net]] {
+      if {[string match *dbBTerm* $sink]} {
+        continue
+      }
+      set sink_name [$sink getInst]
+      set name [unescape [$sink_name getName]]
+      if {![dict exists $held $name] && [regexp {^OR[2-4]x} [[$sink_name getMaster] getName]]} {
+        set merged [absorb_or [$sink_name getName] $net]
+        lappend refusal_gates $merged
+        dict set held [$merged getName] 1
+        puts "revb_eco.tcl: leave gate merged into the OR of $name"
+      }
+    }
+  }
   set movable [lmap sink [net_sinks [$block findNet $net]] {
     expr {![string match *dbBTerm* $sink] && [dict exists $held [unescape [[$sink getInst] getName]]] ? [continue] : $sink}
   }]
@@ -1397,9 +1481,10 @@ foreach inst $new_cells {
 # registers and sized on placement parasitics, while every cell of
 # revision A keeps its size.
 source flow/scripts/report_stage.tcl
-set revb_setup_margin     25
+set revb_setup_margin     50
 set register_buffer_cell  BUFx4f_ASAP7_75t_R
-set register_buffer_reach 0
+set register_buffer_reach 30
+set register_buffer_slack 60
 
 proc new_cell_nets {} {
   global new_cells
@@ -1436,10 +1521,12 @@ proc changed_slack {} {
 estimate_parasitics -placement
 read_mode func
 set setup_unsized [changed_slack]
-# Register outputs that drive new gates get a buffer of their own beside
-# the register, so that the register's old paths see one small load. The
-# reach is zero since run 20, where the mem bit of the main entry drove
-# the refusal gates unbuffered and lost 40 ps on its revision A path.
+# Register outputs that drive new gates far away, or whose revision A
+# paths are short of slack, get a buffer of their own beside the register,
+# so that the register's old paths see one small load. In run 20 the mem
+# bit of the main entry drove the refusal gates unbuffered and lost 40 ps
+# on its revision A path, while a buffer on every register cost the mse
+# bits' new paths 65 ps each.
 set register_buffers 0
 foreach net [$block getNets] {
   set driver [net_driver $net]
@@ -1461,7 +1548,10 @@ foreach net [$block getNets] {
       lappend loads [get_pins [unescape [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
     }
   }
-  if {[llength $loads] == 0 || $reach < $register_buffer_reach * [$block getDbUnitsPerMicron]} {
+  set output_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  if {[llength $loads] == 0 || ($reach < $register_buffer_reach * [$block getDbUnitsPerMicron] &&
+      [dict exists $register_slack $output_name] &&
+      [dict get $register_slack $output_name] > $register_buffer_slack)} {
     continue
   }
   set driver_pin [get_pins [unescape [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
