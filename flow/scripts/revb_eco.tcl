@@ -536,25 +536,20 @@ dict for {key value} $values_d {
 }
 puts "revb_eco.tcl: [llength $unlike_before] endpoints of the database differ from revision A"
 
-# Database nets by structure. A net driven by a gate is taken ahead of a
-# buffered copy, and every gate-driven net of a structure is listed too.
+# Database nets by structure. A net driven by a gate or a register is
+# taken ahead of a buffered copy.
 proc map_structures {} {
-  global structures drivers masters structure_nets structure_roots
+  global structures drivers masters structure_nets
   array unset structure_nets
-  array unset structure_roots
   dict for {key net} [endpoints D] {
     net_structure D $net
   }
   foreach name [array names structures D,*] {
     set net [string range $name 2 end]
     set number $structures($name)
-    set gate [expr {[info exists drivers(D,$net)] &&
-      [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] ni {buffer sequential macro}}]
-    if {![info exists structure_nets($number)] || $gate} {
+    set kind [expr {[info exists drivers(D,$net)] ? [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] : ""}]
+    if {![info exists structure_nets($number)] || ($kind ne "" && $kind ne "buffer")} {
       set structure_nets($number) $net
-    }
-    if {$gate} {
-      lappend structure_roots($number) $net
     }
   }
 }
@@ -581,7 +576,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach output $outputs {
-    set pin [get_pins -quiet [unescape [$inst getName]]/$output]
+    set pin [get_pins -quiet [$inst getName]/$output]
     if {[llength $pin]} {
       set slack [get_property $pin slack_max]
       if {$slack ne ""} {
@@ -1484,7 +1479,7 @@ source flow/scripts/report_stage.tcl
 set revb_setup_margin     50
 set register_buffer_cell  BUFx4f_ASAP7_75t_R
 set register_buffer_reach 30
-set register_buffer_slack 60
+set register_buffer_slack 150
 
 proc new_cell_nets {} {
   global new_cells
@@ -1525,8 +1520,9 @@ set setup_unsized [changed_slack]
 # paths are short of slack, get a buffer of their own beside the register,
 # so that the register's old paths see one small load. In run 20 the mem
 # bit of the main entry drove the refusal gates unbuffered and lost 40 ps
-# on its revision A path, while a buffer on every register cost the mse
-# bits' new paths 65 ps each.
+# on its revision A path (99 ps of slack at placement parasitics), while a
+# buffer on every register cost the mse bits' new paths 65 ps (over 450 ps
+# of slack).
 set register_buffers 0
 foreach net [$block getNets] {
   set driver [net_driver $net]
