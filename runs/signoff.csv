@@ -22,17 +22,17 @@ ravenna_vhe_revb,bench_cpl_latency_cycles,5
 ravenna_vhe_revb,bench_cpl_per_cycle,1
 ravenna_vhe_revb,bench_req_latency_cycles,6
 ravenna_vhe_revb,bench_req_per_cycle,1
-ravenna_vhe_revb,cell_area_um2,7677.2
+ravenna_vhe_revb,cell_area_um2,7688.3
 ravenna_vhe_revb,core_area_um2,59409.4
 ravenna_vhe_revb,die_area_um2,61857
-ravenna_vhe_revb,eco_cells_changed,311
+ravenna_vhe_revb,eco_cells_changed,252
 ravenna_vhe_revb,excepted_endpoints,336
 ravenna_vhe_revb,exceptions,9
-ravenna_vhe_revb,hold_slack_ns,0.005379
+ravenna_vhe_revb,hold_slack_ns,0.005367
 ravenna_vhe_revb,max_delays_ns,0.889
 ravenna_vhe_revb,period_ns,0.889
-ravenna_vhe_revb,power_mw,87.8322
-ravenna_vhe_revb,setup_slack_ns,-0.481251
-ravenna_vhe_revb,synth_cells,51017
-ravenna_vhe_revb,timed_endpoints,34324
-ravenna_vhe_revb,wire_length_um,650368
+ravenna_vhe_revb,power_mw,87.8283
+ravenna_vhe_revb,setup_slack_ns,-0.017075
+ravenna_vhe_revb,synth_cells,50777
+ravenna_vhe_revb,timed_endpoints,34326
+ravenna_vhe_revb,wire_length_um,649396

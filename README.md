@@ -25,20 +25,22 @@ folder, from synthesis to GDS, with the flow files of commit 02be12b,
 and `make signoff-a` on commit d17aa73 ended SIGNOFF PASS (28 checks
 passed), with the scan flush, reset check and SLVT check passing
 (`runs/run18_clean_build.rst`). Every figure equals run 16's, and the
-power differs by 0.001 mW.
+power differs by 0.001 mW. `make signoff-a SIGNOFF_FLAGS=--release` on
+commit df3048b (revision A's files as in 02be12b, build of run 18) ended
+SIGNOFF PASS ravenna_vhe with the release bars applied (29 checks
+passed).
 
-Revision B (doc/interface.rst, section 3.4) is **not signed off**. Its
-ECO on run 18's final database (run 19) now buffers far register outputs
-and sizes the copied logic. It is routed with no marker and passes the
-frozen check, the equivalence proof, the testbench, coverage and the
-400-cell goal (386 cells added, moved or resized in its count, 196 removed), but
-its sign-off ended SIGNOFF FAIL with 28 checks passed. Setup misses by
-101.9 ps at SS (run 17: 481.3 ps) on the pick stage's gate enables
-behind the copied revision B logic, and the recorded figures are stale
-(`runs/run19_revb_sizing.rst`, causes in `signoff/pending`). The
-hand-off views of both revisions build from `make handoff`; revision B's
-rest on a layout that is not signed off. Release 1.0 is not made, since
-`signoff run --release` needs both revisions signed off.
+Revision B (doc/interface.rst, section 3.4) is **not signed off**.
+Its ECO (run 20, `runs/run20_revb_refusal.rst`) now joins the refusal to
+revision A's hand-off nets with one gate each instead of copying the
+pick logic. On run 18's final database it adds 223 cells, moves or
+resizes 26 and removes 20, routes with 0 markers and is proved equivalent
+to the patched RTL. Setup at SS misses by 17.1 ps on the spare0 entry's
+gate enables (run 19: 101.9 ps), where the sizing step put two buffers in
+front of the new gate; every other changed endpoint now meets setup.
+`make signoff-b SIGNOFF_FLAGS=--record` on commit d64add1 ended SIGNOFF FAIL with 27 checks passed: setup open at -17.1 ps (6 endpoints, 0.058 ns in all), the record check failing on its stale pending row (since removed), and the design check stopped because a concurrent `make handoff` rewrote build/revb/rtl while it read it; `signoff run --only design` passed right after (14 of 14 items). Scan flush, reset check, SLVT, frozen, equivalence, bench, goals and hold passed. The hand-off views of both revisions build from
+`make handoff`; revision B's rest on a layout that is not signed off. Release 1.0 is not made, since it needs both
+revisions signed off in one `make signoff`.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -78,19 +80,18 @@ testbench figures come from the `make test` run of the landed commit.
 | Mutants caught | 85%, 70% in control logic | 93.3%, 95% (29 of 30, 96.7%, once the mutant 27 case landed, by `signoff run --only mutants`) | run 18 |
 | Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 18 (as run 16) |
 
-Revision B's sign-off (run 19) measured the figures below. Every other
+Revision B's sign-off (run 20) measured the figures below. Every other
 target of the table above is met by revision B as by revision A, within
 the same checks.
 
 | Target | Specification | Measured, revision B | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 | -101.9 ps at the pick stage's gate enables, 128 endpoints (not met) | run 19 |
-| Setup at TT | slack >= 0 | met | run 19 |
-| Hold at FF | slack >= 0 | +5.6 ps | run 19 |
-| ECO cells added or moved | at most 400 | 386 added, moved or resized (sign-off goal), 196 removed | run 19 |
-| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 19 |
-| Equivalence with the patched RTL | proved | equiv passes | run 19 |
-| Mutants caught | 85%, 70% in control logic | passes | run 19 |
+| Setup at SS | slack >= 0 | -17.1 ps at the spare0 gate enables, 6 endpoints (not met) | run 20 |
+| Hold at FF | slack >= 0 | +5.4 ps | run 20 |
+| ECO cells added or moved | at most 400 | 223 added, 26 moved or resized, 20 removed (project count); 252 in the sign-off goal | run 20 |
+| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 20 |
+| Equivalence with the patched RTL | proved | equiv passes | run 20 |
+| ECO size | about 50 to 100 gates and 4 flip-flops | 57 refusal cells (9 on revision A's nets), 42 register buffers, copies for 4 endpoints; no flip-flop, since the refusal needs none | run 20 |
 
 ## Repository
 
