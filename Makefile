@@ -94,10 +94,12 @@ revb-route: revb-eco
 	  --out $(REVB_FLOW)/9_eco.odb $(REVB_FLOW)/reports/9_eco.rpt \
 	  -- $(MAKE) --no-print-directory revb-run-route
 
+# Setup repair on the extracted parasitics takes the last few picoseconds
+# that placement parasitics hide (run 21 read -0.8 ps without it)
 revb-run-route:
 	EXTRACT_ODB=$(REVB_FLOW)/9_revb_placed.odb EXTRACT_SPEF=$(REVB_FLOW)/9_revb_placed.spef \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_extract.log flow/scripts/extract.tcl
-	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=0 \
+	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=1 \
 	ECO_SPEF=$(REVB_FLOW)/9_revb_placed.spef ECO_GUIDES=$(REVB_FLOW)/9_revb_placed.guide \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/eco.tcl
 

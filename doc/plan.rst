@@ -467,10 +467,13 @@ since the leave gate overrides their result anyway. The endpoints that
 still differ (the ID register and a few event and valid registers) get
 copies of revision B's gates, reusing database nets of identical gate
 structure. Old gates that no endpoint uses any more are removed, then the
-new cells are sized on placement parasitics with every other cell held,
-only the new cells are legalised, and the changed nets are routed
-globally in incremental mode. Detailed routing is that of the repair on
-the routed database, which repairs slew and hold there but not setup.
+new cells are sized on placement parasitics with every other cell held.
+Repair buffers that this step puts between revision A's logic and a
+hand-off gate are removed again, because placement parasitics hide their
+delay there. Only the new cells are legalised, and the changed nets are
+routed globally in incremental mode. Detailed routing is that of the
+repair on the routed database, which repairs slew, setup and hold on the
+extracted parasitics.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and

@@ -22,7 +22,7 @@ builds no layout. Run 13 was stopped after global routing. Run 15 is the
 revision B ECO on run 11's database up to global routing, with its cells
 counted without tap cells. Run 17 is the revision B ECO on run 16's final
 database, signed off as ravenna_vhe_revb. Run 20 is its third routed trial on run 18's
-final database.
+final database, and run 21 the last of three trials on a rebuild of run 18.
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -47,4 +47,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 18     10          Sign-off     +2.3        0           +5.2         0           0          58,516    7,666.3
 19     10          Sign-off B   -101.9      -4.681      +5.6         0           0          .         7,683.8
 20     10          Sign-off B   -17.1       -0.058      +5.4         0           0          58,719    7,688.3
+21     10          Sign-off B   +1.2        0           +5.4         0           0          58,717    .
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

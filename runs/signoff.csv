@@ -28,11 +28,11 @@ ravenna_vhe_revb,die_area_um2,61857
 ravenna_vhe_revb,eco_cells_changed,252
 ravenna_vhe_revb,excepted_endpoints,336
 ravenna_vhe_revb,exceptions,9
-ravenna_vhe_revb,hold_slack_ns,0.005367
+ravenna_vhe_revb,hold_slack_ns,0.005407
 ravenna_vhe_revb,max_delays_ns,0.889
 ravenna_vhe_revb,period_ns,0.889
 ravenna_vhe_revb,power_mw,87.8283
-ravenna_vhe_revb,setup_slack_ns,-0.017075
+ravenna_vhe_revb,setup_slack_ns,0.001244
 ravenna_vhe_revb,synth_cells,50777
 ravenna_vhe_revb,timed_endpoints,34326
 ravenna_vhe_revb,wire_length_um,649396

@@ -1195,6 +1195,7 @@ foreach gate $refusal_gates {
     incr resized_drivers
   }
 }
+set refusal_gate_names [lmap gate $refusal_gates {$gate getName}]
 puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets,\
   $resized_drivers old drivers sized up"
 
@@ -1606,6 +1607,53 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+
+# Repair buffers in front of a refusal gate are taken out again. On
+# placement parasitics repair put two BUFx3 in front of the spare0 enable
+# gate, which cost 33 ps once extracted (run 20), and without buffering
+# the refusal cone's loads slowed revision A's enable paths by 57 ps (run 21).
+set refusal_buffers {}
+foreach name $refusal_gate_names {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "revb_eco.tcl: refusal gate $name is gone after repair"
+  }
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [net_driver $net]
+    set chain {}
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[dict exists $placed_before [$inst getName]] || [is_new $inst] ||
+          [lindex [cell_info [[$inst getMaster] getName]] 0] ne "buffer"} {
+        break
+      }
+      lappend chain [$inst getName]
+      set driver [net_driver [[$inst findITerm A] getNet]]
+    }
+
+    # Only on the input from revision A's logic, since the refusal nets
+    # fan out to several gates and need their buffers
+    if {$driver ne "NULL" && [dict exists $placed_before [[$driver getInst] getName]] &&
+        ![is_new [$driver getInst]]} {
+      foreach buffer $chain {
+        dict set refusal_buffers $buffer 1
+      }
+    }
+  }
+}
+set refusal_buffers [dict keys $refusal_buffers]
+if {[llength $refusal_buffers]} {
+  # remove_buffers strips every buffer when a name does not match
+  if {[llength [get_cells $refusal_buffers]] != [llength $refusal_buffers]} {
+    error "revb_eco.tcl: repair buffers $refusal_buffers not all found"
+  }
+  remove_buffers {*}$refusal_buffers
+}
+puts "revb_eco.tcl: [llength $refusal_buffers] repair buffers removed in front of refusal gates: $refusal_buffers"
 set setup_sized [changed_slack]
 set setup_design [sta::worst_slack -scene WC -max]
 
