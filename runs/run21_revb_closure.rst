@@ -89,3 +89,25 @@ The route stage's stamp does not cover the Makefile's recipe, so the
 change of ``ECO_SETUP_REPAIR`` alone did not rerun the stage, and its
 stamp and the final stamp were removed by hand for trial 3. A build from
 an empty folder runs every stage.
+
+Release sign-off
+----------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` on commit a284e74, with the
+build of this run, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ravenna_vhe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... power_mw=87.822 setup_slack_ns=0.002284 hold_slack_ns=0.005236
+   SIGNOFF PASS ravenna_vhe_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=7688.2 power_mw=87.829 setup_slack_ns=0.001244
+            hold_slack_ns=0.005407 eco_cells_changed=254
+
+The scan flush, reset check, final-report check and SLVT check passed
+on both final netlists, and the ECO count passed with its bad input
+(a moved SRAM) failing as intended.
+
+``make handoff`` then built the views of both revisions from these final
+databases (exit status 0), and revision B's pin order equalled
+``doc/pin_order.csv``.

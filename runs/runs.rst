@@ -47,5 +47,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 18     10          Sign-off     +2.3        0           +5.2         0           0          58,516    7,666.3
 19     10          Sign-off B   -101.9      -4.681      +5.6         0           0          .         7,683.8
 20     10          Sign-off B   -17.1       -0.058      +5.4         0           0          58,719    7,688.3
-21     10          Sign-off B   +1.2        0           +5.4         0           0          58,717    .
+21     10          Sign-off B   +1.2        0           +5.4         0           0          58,717    7,688.2
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

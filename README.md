@@ -20,27 +20,39 @@ cells in blue, flip-flops in orange and clock-tree cells in green.
 
 ## Status
 
-Revision A is **signed off**: run 18 rebuilt it from an empty build
-folder, from synthesis to GDS, with the flow files of commit 02be12b,
-and `make signoff-a` on commit d17aa73 ended SIGNOFF PASS (28 checks
-passed), with the scan flush, reset check and SLVT check passing
-(`runs/run18_clean_build.rst`). Every figure equals run 16's, and the
-power differs by 0.001 mW. `make signoff-a SIGNOFF_FLAGS=--release` on
-commit df3048b (revision A's files as in 02be12b, build of run 18) ended
-SIGNOFF PASS ravenna_vhe with the release bars applied (29 checks
-passed).
+Both revisions are **signed off**, and release 1.0 is made. Run 21
+rebuilt revision A from an empty build folder on commit a284e74, from
+synthesis to GDS, with every figure equal to run 18's, and made the
+revision B ECO on that database (`runs/run21_revb_closure.rst`). One
+`make signoff SIGNOFF_FLAGS=--release` on commit a284e74 ended
 
-Revision B (doc/interface.rst, section 3.4) is **not signed off**.
-Its ECO (run 20, `runs/run20_revb_refusal.rst`) now joins the refusal to
-revision A's hand-off nets with one gate each instead of copying the
-pick logic. On run 18's final database it adds 223 cells, moves or
-resizes 26 and removes 20, routes with 0 markers and is proved equivalent
-to the patched RTL. Setup at SS misses by 17.1 ps on the spare0 entry's
-gate enables (run 19: 101.9 ps), where the sizing step put two buffers in
-front of the new gate; every other changed endpoint now meets setup.
-`make signoff-b SIGNOFF_FLAGS=--record` on commit d64add1 ended SIGNOFF FAIL with 27 checks passed: setup open at -17.1 ps (6 endpoints, 0.058 ns in all), the record check failing on its stale pending row (since removed), and the design check stopped because a concurrent `make handoff` rewrote build/revb/rtl while it read it; `signoff run --only design` passed right after (14 of 14 items). Scan flush, reset check, SLVT, frozen, equivalence, bench, goals and hold passed. The hand-off views of both revisions build from
-`make handoff`; revision B's rest on a layout that is not signed off. Release 1.0 is not made, since it needs both
-revisions signed off in one `make signoff`.
+| Configuration | Verdict | Checks passed |
+|---|---|---|
+| ravenna_vhe (revision A) | SIGNOFF PASS with the release bars | 29 |
+| ravenna_vhe_revb (revision B) | SIGNOFF PASS with the release bars | 30 |
+
+with the scan flush, reset check, final-report check and SLVT check of
+both final netlists passing. Revision B (doc/interface.rst, section 3.4)
+joins the refusal to revision A's hand-off nets with one gate each. Its
+sizing step no longer leaves repair buffers between revision A's logic
+and those gates, and its route stage repairs setup on the extracted
+parasitics, which took revision B from -17.1 ps (run 20) to +1.2 ps at
+SS. The hand-off views of both revisions are built by `make handoff`
+(run 21, after the release sign-off: GDS, LEF, netlist, SPEF, SDC of
+both modes and Liberty at WC and BC for each revision, and revision B's
+pin order equal to `doc/pin_order.csv`).
+
+Known weaknesses, none of which the sign-off measures:
+
+- Revision B adds no flip-flop, where the specification estimates four,
+  because the refusal is decided from registers that revision A already
+  has.
+- The comment on revision B's setup repair in `flow/scripts/eco.tcl`
+  still describes run 14. It was left, since editing the script reruns
+  revision A's routed stages.
+- The stamp of `make revb-route` does not cover the Makefile's recipe,
+  so a changed `ECO_SETUP_REPAIR` alone does not rerun the stage. A build
+  from an empty folder runs every stage.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -52,6 +64,9 @@ typical-only timing views are estimates.
 The table gives each target of the specification against the latest
 measured result and the run that produced it (records in `runs/`). The
 testbench figures come from the `make test` run of the landed commit.
+Run 21's rebuild of revision A read the same cell count, setup, hold,
+clock insertion, SLVT share and power (87.82 mW) as run 18, in its final
+report and its release sign-off; the other rows are run 18's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,18 +95,18 @@ testbench figures come from the `make test` run of the landed commit.
 | Mutants caught | 85%, 70% in control logic | 93.3%, 95% (29 of 30, 96.7%, once the mutant 27 case landed, by `signoff run --only mutants`) | run 18 |
 | Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 18 (as run 16) |
 
-Revision B's sign-off (run 20) measured the figures below. Every other
+Revision B's release sign-off (run 21) measured the figures below. Every other
 target of the table above is met by revision B as by revision A, within
 the same checks.
 
 | Target | Specification | Measured, revision B | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 | -17.1 ps at the spare0 gate enables, 6 endpoints (not met) | run 20 |
-| Hold at FF | slack >= 0 | +5.4 ps | run 20 |
-| ECO cells added or moved | at most 400 | 223 added, 26 moved or resized, 20 removed (project count); 252 in the sign-off goal | run 20 |
-| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 20 |
-| Equivalence with the patched RTL | proved | equiv passes | run 20 |
-| ECO size | about 50 to 100 gates and 4 flip-flops | 57 refusal cells (9 on revision A's nets), 42 register buffers, copies for 4 endpoints; no flip-flop, since the refusal needs none | run 20 |
+| Setup at SS | slack >= 0 | +1.2 ps (run 20: -17.1 ps) | run 21 |
+| Hold at FF | slack >= 0 | +5.4 ps | run 21 |
+| ECO cells added or moved | at most 400 | 220 added, 26 moved or resized, 20 removed (project count); 254 in the sign-off goal | run 21 |
+| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 21 |
+| Equivalence with the patched RTL | proved | equiv passes | run 21 |
+| ECO size | about 50 to 100 gates and 4 flip-flops | 57 refusal cells (9 on revision A's nets), 42 register buffers, copies for 4 endpoints; no flip-flop, since the refusal needs none | run 21 |
 
 ## Repository
 
