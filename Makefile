@@ -133,6 +133,7 @@ check-cases: place
 	bash tests/cases/rotated_macro.sh
 	bash tests/cases/slvt_share.sh
 	bash tests/cases/scan_shift_cut_chain.sh
+	bash tests/cases/stamp_setting_change.sh
 
 # Full sign-off of both revisions' final layouts, with the checks that
 # the command does not make. Revision B is signed off even when revision
@@ -148,14 +149,14 @@ signoff:
 	exit $$status
 
 signoff-a: gds
-	scripts/scan_shift.sh build/flow/10_final.odb build/flow/scan_chains.txt
+	scripts/scan_shift.sh build/flow/10_final.odb build/flow/scan_chains_spare.txt
 	scripts/reset_xcheck.sh build/flow/10_final.v
 	python3 scripts/check_final_report.py build/flow/reports/10_final.rpt
 	bash tests/cases/final_report_slvt.sh
 	signoff run $(CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
 
 signoff-b: revb-gds
-	scripts/scan_shift.sh $(REVB_FLOW)/10_final.odb build/flow/scan_chains.txt
+	scripts/scan_shift.sh $(REVB_FLOW)/10_final.odb build/flow/scan_chains_spare.txt
 	scripts/reset_xcheck.sh $(REVB_FLOW)/10_final.v
 	python3 scripts/check_final_report.py $(REVB_FLOW)/reports/10_final.rpt
 	bash tests/cases/eco_count_moved_macro.sh $(REVB_START)

@@ -103,9 +103,9 @@ global_route -start_incremental
 read_mode func
 repair_design -slew_margin $eco_slew_margin -max_utilization $max_utilization
 
-# The revision B ECO leaves setup alone: on run 14 setup repair of its
-# copied cones changed 108 cells and gained 3 ps, and the ECO may change
-# at most 400 cells in all
+# Setup repair on the extracted parasitics is on by default. A caller
+# whose cell changes count against a limit can turn it off with
+# ECO_SETUP_REPAIR=0 (revision A and release 1.0's revision B ran it).
 if {$eco_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -max_utilization $max_utilization

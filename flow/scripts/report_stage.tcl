@@ -92,8 +92,10 @@ proc write_stage_report {report_file stage extra} {
   }
 
   # Counted as in placement: the cells without taps, the area with them,
-  # and fill in neither
+  # and fill in neither. Spare cells are counted apart, and the SLVT share
+  # is taken over the design's own cells.
   set cells 0
+  set spare_cells 0
   set slvt_cells 0
   set cell_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -102,7 +104,9 @@ proc write_stage_report {report_file stage extra} {
       continue
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
-    if {[$master getType] ne "CORE_WELLTAP"} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_cells
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
       incr cells
       if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt_cells
@@ -110,6 +114,7 @@ proc write_stage_report {report_file stage extra} {
     }
   }
   puts $report [format "%-28s %12d"   cells $cells]
+  puts $report [format "%-28s %12d"   spare_cells $spare_cells]
   puts $report [format "%-28s %12.1f" std_cell_area_um2 $cell_area]
   puts $report [format "%-28s %12.1f" slvt_cells_pct [expr {100.0 * $slvt_cells / $cells}]]
 

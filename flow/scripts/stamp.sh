@@ -42,9 +42,20 @@ for file in "${inputs[@]}"; do
     exit 1
   fi
 done
+# A make command is also stamped by its recipe as make would expand it,
+# so that a changed recipe line or variable reruns the stage
+recipe=""
+if [[ $(basename "$1") == make ]]; then
+  if ! recipe=$("$@" --dry-run); then
+    echo "stamp.sh: the recipe of '$*' cannot be read" >&2
+    exit 1
+  fi
+fi
+
 digest=$(
   {
     printf '%s\n' "$*"
+    printf '%s\n' "$recipe"
     printf '%s\n' "${inputs[@]}" | LC_ALL=C sort | while read -r file; do
       printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
     done
