@@ -69,8 +69,8 @@ revb-run-synth:
 	    flow/scripts/synth.sh > $(REVB_FLOW)/synth.sh
 	bash $(REVB_FLOW)/synth.sh $(THREADS)
 
-# Revision B logic on revision A's final database, up to global routing,
-# proved against revision B's netlist
+# Revision B logic on the spare cells of revision A's final database, up
+# to global routing, proved against revision B's netlist
 REVB_START ?= build/flow/10_final.odb
 
 revb-eco: revb-synth final
@@ -78,6 +78,7 @@ revb-eco: revb-synth final
 	  --in $(REVB_STAMPS)/synth.sha256 $(FLOW_STAMPS)/final.sha256 $(FLOW_LATE) \
 	       flow/scripts/revb_eco.tcl scripts/revb_equiv.py \
 	  --out $(REVB_FLOW)/9_revb_placed.odb $(REVB_FLOW)/9_revb_placed.guide $(REVB_FLOW)/reports/9_revb_eco.rpt \
+	       $(REVB_FLOW)/revb_goal.toml \
 	  -- $(MAKE) --no-print-directory revb-run-eco
 
 revb-run-eco:
@@ -86,36 +87,30 @@ revb-run-eco:
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_revb_eco.log flow/scripts/revb_eco.tcl
 	python3 scripts/revb_equiv.py $(REVB_FLOW)/1_synth.v $(REVB_FLOW)/9_revb_placed.v $(REVB)/equiv
 
-# Repair on extracted parasitics and detailed routing of the changed nets,
-# by the stage that repairs revision A's routed database
+# Detailed routing of the changed nets, with no repair
 revb-route: revb-eco
 	@$(FLOW_STAMP) $(REVB_STAMPS)/route.sha256 \
-	  --in $(REVB_STAMPS)/eco.sha256 $(FLOW_LATE) flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  --in $(REVB_STAMPS)/eco.sha256 $(FLOW_LATE) flow/scripts/revb_route.tcl \
 	  --out $(REVB_FLOW)/9_eco.odb $(REVB_FLOW)/reports/9_eco.rpt \
 	  -- $(MAKE) --no-print-directory revb-run-route
 
-# Setup repair on the extracted parasitics takes the last few picoseconds
-# that placement parasitics hide (run 21 read -0.8 ps without it)
 revb-run-route:
-	EXTRACT_ODB=$(REVB_FLOW)/9_revb_placed.odb EXTRACT_SPEF=$(REVB_FLOW)/9_revb_placed.spef \
-	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_extract.log flow/scripts/extract.tcl
-	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=1 \
-	ECO_SPEF=$(REVB_FLOW)/9_revb_placed.spef ECO_GUIDES=$(REVB_FLOW)/9_revb_placed.guide \
-	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/eco.tcl
+	$(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/revb_route.tcl
 
-# Fill, final database and GDS, then the cell count against revision A
+# Final database and GDS with revision A's fill, then the cell count,
+# which allows no cell added, removed, moved or resized
 revb-gds: revb-route
 	@$(FLOW_STAMP) $(REVB_STAMPS)/final.sha256 \
 	  --in $(REVB_STAMPS)/route.sha256 $(FLOW_LATE) flow/scripts/final.tcl flow/scripts/gds.sh \
 	       scripts/eco_count.tcl \
 	  --out $(REVB_FLOW)/10_final.odb $(REVB_FLOW)/10_final.v $(REVB_FLOW)/10_final.gds \
-	       $(REVB_FLOW)/reports/10_final.rpt $(REVB_FLOW)/logs/10_eco_count.log $(REVB_FLOW)/frozen_except.toml \
+	       $(REVB_FLOW)/reports/10_final.rpt $(REVB_FLOW)/logs/10_eco_count.log \
 	  -- $(MAKE) --no-print-directory revb-run-gds
 
 revb-run-gds:
 	FINAL_BUILD=$(REVB_FLOW) $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/10_final.log flow/scripts/final.tcl
 	flow/scripts/gds.sh $(REVB_FLOW)/10_final.def $(REVB_FLOW)/10_final.gds
-	ECO_START=$(REVB_START) ECO_RESULT=$(REVB_FLOW)/10_final.odb ECO_EXCEPT=$(REVB_FLOW)/frozen_except.toml \
+	ECO_START=$(REVB_START) ECO_RESULT=$(REVB_FLOW)/10_final.odb ECO_LIMIT=0 \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/10_eco_count.log scripts/eco_count.tcl
 
 # No control output may be unknown after reset, in four-state simulation

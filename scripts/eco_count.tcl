@@ -200,6 +200,9 @@ set changed_count [expr {[llength $added] + [llength $moved]}]
 if {$changed_count > $cell_limit} {
   lappend failures "$changed_count cells added, moved or resized, more than $cell_limit"
 }
+if {$cell_limit == 0 && [llength $removed]} {
+  lappend failures "[llength $removed] cells removed from a metal-only change: [lrange $removed 0 9]"
+}
 if {[llength $macros_changed]} {
   lappend failures "macros changed: [lrange $macros_changed 0 9]"
 }

@@ -86,6 +86,10 @@ def cut(text, extra_outputs):
         if not (SEQUENTIAL.match(master) or MACRO.match(master)):
             body.append(statement)
             continue
+        # A spare flip-flop has its data input tied and feeds only a scan
+        # input, which the proof leaves out, so it is dropped
+        if inst.startswith("spare_"):
+            continue
         for pin, value in connections:
             for bit, net in pin_bits(pin, value):
                 kind = cut_pins(master, bit)

@@ -66,7 +66,18 @@ close $boxes
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $fill_cells
+# Fill is placed once. Revision B's metal-only change starts from revision
+# A's filled database and keeps its fill as it is.
+set filled 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    set filled 1
+    break
+  }
+}
+if {!$filled} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# revb_eco.tcl : revision B logic patched into revision A's routed database
+# revb_eco.tcl : revision B as a metal-only change on spare cells
 # ============================================================================
 
 source flow/scripts/setup.tcl
@@ -597,8 +597,67 @@ if {![grt::have_routes]} {
   }
   read_guides $::env(REVB_GUIDES)
 }
-remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Spare masters
+# ----------------------------------------------------------------------------
+
+# Revision A's spare cells, free while their output drives no net. Spare
+# ties keep driving the inputs of the spares that stay free.
+set spare_pool {}
+set spare_ties {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  lassign [cell_info $master_name] kind function inputs outputs
+  if {$kind eq "tie0"} {
+    lappend spare_ties $inst
+  } elseif {$kind ne "sequential" && [[$inst findITerm [lindex $outputs 0]] getNet] eq "NULL"} {
+    dict lappend spare_pool $master_name $inst
+  }
+}
+set spare_masters [dict keys $spare_pool]
+puts "revb_eco.tcl: [llength [concat {*}[dict values $spare_pool]]] free spares of\
+  [llength $spare_masters] masters, [llength $spare_ties] spare ties"
+
+# The nearest cell of a list, with its distance
+proc nearest {insts x y} {
+  set best NULL
+  set best_distance 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# A spare pin leaves its tie. Spares and their tie nets are dont_touch,
+# which the database enforces on every connection, so the flag is lifted
+# for the change: the used spare keeps it off, the tie net gets it back.
+proc take_spare_pin {iterm} {
+  set inst [$iterm getInst]
+  $inst setDoNotTouch 0
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    unroute $net
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+  }
+}
+
+proc spare_count {master_name} {
+  global spare_pool
+  return [expr {[dict exists $spare_pool $master_name] ? [llength [dict get $spare_pool $master_name]] : 0}]
+}
 
 set new_cells {}
 set touched_nets {}
@@ -849,7 +908,7 @@ proc source_net {source} {
   }
   set net_name [string range $source 4 end]
   if {![info exists inverted_nets($net_name)]} {
-    set inst [new_cell INVx2_ASAP7_75t_R]
+    set inst [new_cell INVx2_ASAP7_75t_SL]
     attach [$inst findITerm A] $net_name
     set net [new_net]
     [$inst findITerm Y] connect $net
@@ -968,26 +1027,49 @@ set push [expr {[net_value A {u_req_path.u_cfg_trap.g_entry[0].u_gate.enable}] |
 set ur_event   [net_value A [pin_net A {u_req_path.u_pick.ev_ur$_SDFF_PN0_} D]]
 set drop_event [net_value A [pin_net A {u_req_path.u_pick.ev_drop$_SDFF_PN0_} D]]
 
+# The event registers reset synchronously, and synthesis folds the reset
+# into their data nets. Their gates therefore take the refusal signal
+# qualified by the core reset (test_mode ? rst_n : third stage), found in
+# the database by its value.
+set third_stage [expr {~[net_value A [pin_net A {u_core_reset.third_stage$_DFF_P_} QN]] & $simulation_mask}]
+set test_mode [leaf_value P:test_mode]
+set core_reset [expr {($test_mode & [leaf_value P:rst_n]) | (~$test_mode & $third_stage & $simulation_mask)}]
+set core_reset_net ""
+foreach name [lsort [array names values D,*]] {
+  if {$values($name) == $core_reset} {
+    set net [string range $name 2 end]
+    if {[info exists drivers(D,$net)] &&
+        [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] ni {buffer sequential macro}} {
+      set core_reset_net $net
+      break
+    }
+  }
+}
+if {$core_reset_net eq ""} {
+  error "revb_eco.tcl: no database net carries the core reset"
+}
+puts "revb_eco.tcl: core reset found on $core_reset_net"
+
 # Revision A's value, revision B's value, and the gate for each polarity
 set signals [list \
   handoff $fwd_valid [expr {$fwd_valid & ~$refused}] \
-    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$refused_net]] \
-    [list OR2x2_ASAP7_75t_R  [list A OLD B $refused_net]] \
+    [list AND2x2_ASAP7_75t_SL [list A OLD B NOT:$refused_net]] \
+    [list OR2x2_ASAP7_75t_SL  [list A OLD B $refused_net]] \
   push $push [expr {$push | $ur_push}] \
-    [list OR2x2_ASAP7_75t_R  [list A OLD B $ur_push_net]] \
-    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$ur_push_net]] \
-  ur_event $ur_event [expr {$ur_event | $ur_push}] \
-    [list OR2x2_ASAP7_75t_R  [list A OLD B $ur_push_net]] \
-    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$ur_push_net]] \
-  drop_event $drop_event [expr {$drop_event | $refused_drop}] \
-    [list OR2x2_ASAP7_75t_R  [list A OLD B $drop_net]] \
-    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$drop_net]] \
+    [list OR2x2_ASAP7_75t_SL  [list A OLD B $ur_push_net]] \
+    [list AND2x2_ASAP7_75t_SL [list A OLD B NOT:$ur_push_net]] \
+  ur_event $ur_event [expr {$ur_event | ($ur_push & $core_reset)}] \
+    [list AO21x1_ASAP7_75t_SL [list A1 $ur_push_net A2 $core_reset_net B OLD]] \
+    [list OA21x2_ASAP7_75t_SL [list A1 NOT:$ur_push_net A2 NOT:$core_reset_net B OLD]] \
+  drop_event $drop_event [expr {$drop_event | ($refused_drop & $core_reset)}] \
+    [list AO21x1_ASAP7_75t_SL [list A1 $drop_net A2 $core_reset_net B OLD]] \
+    [list OA21x2_ASAP7_75t_SL [list A1 NOT:$drop_net A2 NOT:$core_reset_net B OLD]] \
   leave [expr {$out_free & $main_valid}] [expr {(($out_free & $main_valid) | $refused) & $may_leave}] \
-    [list OA21x2_ASAP7_75t_R [list A1 OLD A2 $refused_net B $may_leave_net]] \
-    [list AO21x1_ASAP7_75t_R [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
+    [list OA21x2_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
+    [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
   free $out_free [expr {($out_free | $refused) & $may_leave}] \
-    [list OA21x2_ASAP7_75t_R [list A1 OLD A2 $refused_net B $may_leave_net]] \
-    [list AO21x1_ASAP7_75t_R [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
+    [list OA21x2_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
+    [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
 
 # Gate-driven nets of the database by value
 set matches {}
@@ -1042,7 +1124,8 @@ set leave_cone $cone
 # The free signal is the OR of the leave signal and an idle main entry.
 # Its OR2 and the refusal gate merge into one OA31, which saves a gate
 # level on the way to the clock-gate enables, so the leave gate leaves
-# those OR2s alone.
+# those OR2s alone. A merged gate of revision A stays in its place with
+# its output open, because a metal-only change removes no cell.
 set free_drivers {}
 foreach match $matches {
   lassign $match depth net signal polarity
@@ -1069,8 +1152,8 @@ proc absorb_or {or_name leave_name} {
     }
   }
   set size [expr {[llength $rest] + 1}]
-  set any_refused [new_cell OR${size}x2_ASAP7_75t_R]
-  set any_leave [new_cell OR${size}x2_ASAP7_75t_R]
+  set any_refused [new_cell OR${size}x2_ASAP7_75t_SL]
+  set any_leave [new_cell OR${size}x2_ASAP7_75t_SL]
   foreach gate [list $any_refused $any_leave] source [list $refused_net $may_leave_net] {
     set pins [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     foreach iterm $pins net_name [concat $source $rest] {
@@ -1081,21 +1164,14 @@ proc absorb_or {or_name leave_name} {
   }
   set output [[$old findITerm Y] getNet]
   unroute $output
-  set inst [new_cell OA21x2_ASAP7_75t_R]
+  set inst [new_cell OA21x2_ASAP7_75t_SL]
   attach [$inst findITerm A1] $leave_name
   attach [$inst findITerm A2] [[[$any_refused findITerm Y] getNet] getName]
   attach [$inst findITerm B] [[[$any_leave findITerm Y] getNet] getName]
   lassign [$old getLocation] x y
-  foreach iterm [$old getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      unroute $net
-      $iterm disconnect
-    }
-  }
+  [$old findITerm Y] disconnect
   [$inst findITerm Y] connect $output
   lappend absorbed_cells [$old getName]
-  odb::dbInst_destroy $old
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set pinned_cells [$inst getName] 1
@@ -1108,22 +1184,15 @@ proc absorb_free {net_name} {
   set driver [net_driver $net]
   set old [$driver getInst]
   unroute $net
-  set inst [new_cell OA31x2_ASAP7_75t_R]
+  set inst [new_cell OA31x2_ASAP7_75t_SL]
   foreach {pin source} [list A1 [[[$old findITerm A] getNet] getName] A2 [[[$old findITerm B] getNet] getName] \
                              A3 $refused_net B1 $may_leave_net] {
     attach [$inst findITerm $pin] $source
   }
   lassign [$old getLocation] x y
-  foreach iterm [$old getITerms] {
-    set old_net [$iterm getNet]
-    if {$old_net ne "NULL" && ![$old_net isSpecial]} {
-      unroute $old_net
-      $iterm disconnect
-    }
-  }
+  [$old findITerm Y] disconnect
   [$inst findITerm Y] connect $net
   lappend absorbed_cells [$old getName]
-  odb::dbInst_destroy $old
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set pinned_cells [$inst getName] 1
@@ -1160,7 +1229,8 @@ foreach match [lsort -integer -index 0 $matches] {
       }
       set sink_name [$sink getInst]
       set name [unescape [$sink_name getName]]
-      if {![dict exists $held $name] && [regexp {^OR[2-4]x} [[$sink_name getMaster] getName]]} {
+      if {![dict exists $held $name] && [regexp {^OR([2-4])x} [[$sink_name getMaster] getName] -> size] &&
+          [spare_count OR${size}x2_ASAP7_75t_SL] >= 2} {
         set merged [absorb_or [$sink_name getName] $net]
         lappend refusal_gates $merged
         dict set held [$merged getName] 1
@@ -1178,26 +1248,8 @@ foreach match [lsort -integer -index 0 $matches] {
   puts "revb_eco.tcl: $signal gate on $net ([expr {$polarity ? "true" : "complement"}], depth $depth,\
     [expr {$value == $value_a ? "revision A's value" : "already reading changed nets"}])"
 }
-# The old drivers now drive one more pin, and in run 20 an OR3x1 on the
-# latest path of the stage lost 13 ps to it, so each x1 driver takes x2
-set resized_drivers 0
-foreach gate $refusal_gates {
-  set old_net [[$gate findITerm A[expr {[$gate findITerm A] eq "NULL" ? 1 : ""}]] getNet]
-  set driver [net_driver $old_net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set larger [[ord::get_db] findMaster [regsub {x1_ASAP7} [[$inst getMaster] getName] {x2_ASAP7}]]
-  if {[lindex [cell_info [[$inst getMaster] getName]] 0] in {logic inverter} &&
-      $larger ne "NULL" && [$larger getName] ne [[$inst getMaster] getName]} {
-    $inst swapMaster $larger
-    incr resized_drivers
-  }
-}
 set refusal_gate_names [lmap gate $refusal_gates {$gate getName}]
-puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets,\
-  $resized_drivers old drivers sized up"
+puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets"
 
 # The endpoints that still differ from revision B get copies of its gates
 read_block D $block
@@ -1337,21 +1389,8 @@ puts "revb_eco.tcl: $redriven buffer trees with a new driver, $rewired pins or s
 # Sweep
 # ----------------------------------------------------------------------------
 
-# Gates whose outputs drive nothing any more are removed, back through
-# their inputs. Registers, clock gates and macros stay.
-proc cell_dead {inst} {
-  lassign [cell_info [[$inst getMaster] getName]] kind
-  if {$kind ni {logic buffer inverter tie0 tie1} || [is_new $inst]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_sinks [$iterm getNet]]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
+# Gates of revision A whose outputs drive nothing any more stay in place,
+# since a metal-only change removes no cell. Nets left without pins go.
 foreach net_name $orphan_nets {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -1366,36 +1405,273 @@ foreach net_name $orphan_nets {
     odb::dbNet_destroy $net
   }
 }
-
-set removed_cells $absorbed_cells
-while {[llength $orphan_cells]} {
-  set orphan_cells [lassign $orphan_cells name]
+set unloaded_cells $absorbed_cells
+foreach name $orphan_cells {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![cell_dead $inst]} {
-    continue
-  }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-      unroute $net
+  if {$inst ne "NULL" && ![is_new $inst]} {
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_sinks [$iterm getNet]]]} {
+        set loaded 1
+      }
     }
-  }
-  lappend removed_cells $name
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    set driver [net_driver $net]
-    if {$driver ne "NULL"} {
-      lappend orphan_cells [[$driver getInst] getName]
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      dict unset touched_nets [$net getName]
-      odb::dbNet_destroy $net
+    if {!$loaded} {
+      lappend unloaded_cells $name
     }
   }
 }
-global_connect
+set unloaded_cells [lsort -unique $unloaded_cells]
+
+# ----------------------------------------------------------------------------
+# Mapping to the spare masters
+# ----------------------------------------------------------------------------
+
+# The copied gates of revision B are mapped again by ABC onto the spare
+# masters alone, as one module between the database nets they read and
+# those they drive. The hand-off gates keep their masters, which have
+# spares at revision A's drivers.
+proc input_nets {cells} {
+  set inside {}
+  foreach inst $cells {
+    dict set inside $inst 1
+  }
+  set inputs {}
+  set outputs {}
+  set internal {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set outside [llength [$net getBTerms]]
+        foreach sink [net_sinks $net] {
+          if {[string match *dbBTerm* $sink] || ![dict exists $inside [$sink getInst]]} {
+            set outside 1
+          }
+        }
+        dict set [expr {$outside ? "outputs" : "internal"}] [$net getName] $net
+      } else {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![dict exists $inside [$driver getInst]]} {
+          dict set inputs [$net getName] $net
+        }
+      }
+    }
+  }
+  return [list $inputs $outputs $internal]
+}
+
+set remap_cells {}
+foreach inst $new_cells {
+  set master_name [[$inst getMaster] getName]
+  if {[lindex [cell_info $master_name] 0] ni {tie0 tie1} && ![dict exists $pinned_cells [$inst getName]]} {
+    lappend remap_cells $inst
+  }
+}
+set remap_before [llength $remap_cells]
+set remap_after 0
+if {[llength $remap_cells]} {
+  lassign [input_nets $remap_cells] remap_inputs remap_outputs remap_internal
+  set work $revb_build/remap
+  file mkdir $work
+
+  # Verilog names for the database nets
+  set verilog_names {}
+  set index 0
+  foreach group [list $remap_inputs $remap_outputs $remap_internal] {
+    dict for {name net} $group {
+      dict set verilog_names $name n[incr index]
+    }
+  }
+  set file [open $work/patch.v w]
+  puts $file "module revb_patch ([join [lmap name [concat [dict keys $remap_inputs] [dict keys $remap_outputs]] {dict get $verilog_names $name}] {, }]);"
+  dict for {name net} $remap_inputs {
+    puts $file "  input [dict get $verilog_names $name];"
+  }
+  dict for {name net} $remap_outputs {
+    puts $file "  output [dict get $verilog_names $name];"
+  }
+  dict for {name net} $remap_internal {
+    puts $file "  wire [dict get $verilog_names $name];"
+  }
+  set cell_index 0
+  foreach inst $remap_cells {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins ".[[$iterm getMTerm] getName]([dict get $verilog_names [$net getName]])"
+      }
+    }
+    puts $file "  [[$inst getMaster] getName] g[incr cell_index] ([join $pins {, }]);"
+  }
+  puts $file "endmodule"
+  close $file
+
+  # ABC may use the SLVT spare masters of which at least remap_spares_min
+  # are free, so that a gate of a master placed only at the hand-off
+  # drivers does not travel across the core. The RVT spares of the general
+  # group are left for later fixes elsewhere.
+  set remap_spares_min 20
+  set libraries [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_SLVT_SS_nldm_*.lib.gz]
+  set dont_use {}
+  foreach library $libraries {
+    foreach line [split [exec zcat $library | grep -E {^\s*cell\s*\(}] \n] {
+      if {[regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name] && [spare_count $name] < $remap_spares_min} {
+        lappend dont_use -dont_use $name
+      }
+    }
+  }
+  # The copied gates come in every threshold flavour, so all are read as
+  # models, while ABC maps to the spare masters
+  set script [open $work/remap.ys w]
+  foreach library [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_*_SS_nldm_*.lib.gz] {
+    puts $script "read_liberty -ignore_miss_func $library"
+  }
+  puts $script "read_verilog $work/patch.v"
+  puts $script "hierarchy -top revb_patch"
+  puts $script "flatten"
+  puts $script "opt -full"
+  puts $script "techmap"
+  puts $script "opt -full"
+  puts $script "abc [join [lmap library $libraries {list -liberty $library}]] [join $dont_use]"
+  puts $script "opt_clean -purge"
+  puts $script "stat"
+  puts $script "write_json $work/patch.json"
+  close $script
+  exec yosys -q -l $work/remap.log -s $work/remap.ys
+
+  package require json
+  set json [open $work/patch.json r]
+  set design [json::json2dict [read $json]]
+  close $json
+  set module [dict get $design modules revb_patch]
+
+  # Port bits name the database nets; other bits get new nets
+  set bit_nets {}
+  dict for {port_name port} [dict get $module ports] {
+    set net_name [lindex [dict keys [dict filter $verilog_names value $port_name]] 0]
+    set bit [lindex [dict get $port bits] 0]
+    if {[dict get $port direction] eq "input"} {
+      dict set bit_nets $bit $net_name
+    }
+  }
+  set aliases {}
+  dict for {port_name port} [dict get $module ports] {
+    set net_name [lindex [dict keys [dict filter $verilog_names value $port_name]] 0]
+    set bit [lindex [dict get $port bits] 0]
+    if {[dict get $port direction] ne "output"} {
+      continue
+    }
+    if {[dict exists $bit_nets $bit] || $bit in {0 1}} {
+      lappend aliases $net_name $bit
+    } else {
+      dict set bit_nets $bit $net_name
+    }
+  }
+
+  # The old gates and their inner nets go before the mapped gates come
+  foreach inst $remap_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  set new_cells [lmap inst $new_cells {expr {$inst in $remap_cells ? [continue] : $inst}}]
+  dict for {name net} $remap_internal {
+    dict unset touched_nets $name
+    odb::dbNet_destroy $net
+  }
+
+  proc bit_net {bit} {
+    global bit_nets
+    if {$bit in {0 1}} {
+      return [expr {$bit ? "<1>" : "<0>"}]
+    }
+    if {![dict exists $bit_nets $bit]} {
+      dict set bit_nets $bit [[new_net] getName]
+    }
+    return [dict get $bit_nets $bit]
+  }
+  set remap_after 0
+  dict for {cell_name cell} [dict get $module cells] {
+    set inst [new_cell [dict get $cell type]]
+    incr remap_after
+    dict for {pin bits} [dict get $cell connections] {
+      set net_name [bit_net [lindex $bits 0]]
+      set iterm [$inst findITerm $pin]
+      if {[$iterm isOutputSignal]} {
+        $iterm connect [$block findNet $net_name]
+      } else {
+        attach $iterm $net_name
+      }
+    }
+  }
+
+  # An output that ABC found equal to an input or a constant hands its
+  # sinks over
+  foreach {net_name bit} $aliases {
+    set net [$block findNet $net_name]
+    set target [bit_net $bit]
+    foreach sink [net_sinks $net] {
+      unroute $net
+      if {[string match *dbBTerm* $sink]} {
+        error "revb_eco.tcl: output port on the remapped net $net_name"
+      }
+      $sink disconnect
+      attach $sink $target
+    }
+  }
+  puts "revb_eco.tcl: $remap_before gates of other masters mapped to $remap_after spare-master gates"
+}
+
+
+# A register output that new gates read gets the free strong buffer beside
+# the register, which takes the new loads, so that the register's own
+# paths see one small pin more
+set register_buffer_cell  BUFx4f_ASAP7_75t_SL
+set register_buffer_reach 10.0
+set register_buffers {}
+set reach [expr {round($register_buffer_reach * [$block getDbUnitsPerMicron])}]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_new [$driver getInst]] ||
+      [lindex [cell_info [[[$driver getInst] getMaster] getName]] 0] ne "sequential"} {
+    continue
+  }
+  set new_sinks [lmap sink [net_sinks $net] {
+    expr {![string match *dbBTerm* $sink] && [is_new [$sink getInst]] ? $sink : [continue]}
+  }]
+  if {[llength $new_sinks] == 0} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lassign [nearest [expr {[dict exists $spare_pool $register_buffer_cell] ? [dict get $spare_pool $register_buffer_cell] : {}}] $x $y] buffer distance
+  if {$buffer eq "NULL" || $distance > $reach} {
+    continue
+  }
+  dict set spare_pool $register_buffer_cell [lsearch -all -inline -not -exact [dict get $spare_pool $register_buffer_cell] $buffer]
+  set input [$buffer findITerm A]
+  take_spare_pin $input
+  unroute $net
+  $input connect $net
+  set buffered [new_net]
+  [$buffer findITerm Y] connect $buffered
+  foreach sink $new_sinks {
+    $sink disconnect
+    $sink connect $buffered
+  }
+  lappend register_buffers [$buffer getName]
+}
+puts "revb_eco.tcl: [llength $register_buffers] register outputs buffered by their spare buffers"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -1466,252 +1742,120 @@ foreach inst $new_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Sizing
+# Constants
 # ----------------------------------------------------------------------------
 
-# The copied gates come at the sizes of revision B's synthesis, and they
-# read register outputs and nets that were sized for revision A's loads.
-# In run 17 a pick register's SDFHx1 drove 12.9 fF of new wire (180 ps),
-# and the route stage then split a 24-pin enable net behind a new weak
-# gate with a BUFx2 (142 ps). Here the new gates are buffered from the
-# registers and sized on placement parasitics, while every cell of
-# revision A keeps its size.
-source flow/scripts/report_stage.tcl
-set revb_setup_margin     50
-set register_buffer_cell  BUFx4f_ASAP7_75t_R
-set register_buffer_reach 30
-set register_buffer_slack 150
-
-proc new_cell_nets {} {
-  global new_cells
-  set nets {}
-  foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $net 1
-      }
-    }
+# Constants come from the nearest spare tie, since the spares bring no
+# tie-high. A tie-low of the copies hands its pins over.
+set tie_pins 0
+set kept_cells {}
+foreach inst $new_cells {
+  lassign [cell_info [[$inst getMaster] getName]] kind function inputs outputs
+  if {$kind eq "tie1"} {
+    error "revb_eco.tcl: a constant one is needed and no spare ties high"
   }
-  return [dict keys $nets]
-}
-
-# Worst setup slack at the slow corner over the changed endpoints
-proc changed_slack {} {
-  global changed
-  set worst 1e30
-  foreach key $changed {
-    if {[string match port:* $key]} {
-      set pin [get_ports [string range $key 5 end]]
-    } else {
-      set pin [get_pins $key]
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-estimate_parasitics -placement
-read_mode func
-set setup_unsized [changed_slack]
-# Register outputs that drive new gates far away, or whose revision A
-# paths are short of slack, get a buffer of their own beside the register,
-# so that the register's old paths see one small load. In run 20 the mem
-# bit of the main entry drove the refusal gates unbuffered and lost 40 ps
-# on its revision A path (99 ps of slack at placement parasitics), while a
-# buffer on every register cost the mse bits' new paths 65 ps (over 450 ps
-# of slack).
-set register_buffers 0
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || [is_new [$driver getInst]] || [$net getSigType] eq "CLOCK"} {
+  if {$kind ne "tie0"} {
+    lappend kept_cells $inst
     continue
   }
-  if {[lindex [cell_info [[[$driver getInst] getMaster] getName]] 0] ni {sequential macro}} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set loads {}
-  set load_iterm NULL
-  set reach 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [is_new [$iterm getInst]]} {
-      set load_iterm $iterm
-      lassign [$iterm getAvgXY] found x y
-      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-      lappend loads [get_pins [unescape [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  set net [[$inst findITerm [lindex $outputs 0]] getNet]
+  foreach sink [net_sinks $net] {
+    if {[string match *dbBTerm* $sink]} {
+      error "revb_eco.tcl: a tie cell drives a port"
     }
+    set sink_inst [$sink getInst]
+    lassign [$sink_inst getLocation] x y
+    lassign [nearest $spare_ties $x $y] tie
+    set tie_net [[$tie findITerm L] getNet]
+    unroute $tie_net
+    $sink disconnect
+    $tie_net setDoNotTouch 0
+    $sink connect $tie_net
+    $tie_net setDoNotTouch 1
+    incr tie_pins
   }
-  set output_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-  if {[llength $loads] == 0 || ($reach < $register_buffer_reach * [$block getDbUnitsPerMicron] &&
-      [dict exists $register_slack $output_name] &&
-      [dict get $register_slack $output_name] > $register_buffer_slack)} {
-    continue
-  }
-  set driver_pin [get_pins [unescape [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
-  set buffer_name [new_name revb_cell]
-  insert_buffer -buffer_cell $register_buffer_cell -net [get_full_name [get_nets -of_objects $driver_pin]] \
-    -load_pins $loads \
-    -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
-    -buffer_name $buffer_name -net_name [new_name revb_net]
-  # The resizer may add a number to the name, so the buffer is found as
-  # the new driver of a load
-  set buffer [[net_driver [$load_iterm getNet]] getInst]
-  if {![string match ${buffer_name}* [$buffer getName]]} {
-    error "revb_eco.tcl: no buffer $buffer_name in front of [term_name $load_iterm]"
-  }
-  lappend new_cells $buffer
-  incr register_buffers
+  [$inst findITerm [lindex $outputs 0]] disconnect
+  dict unset touched_nets [$net getName]
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $inst
 }
-estimate_parasitics -placement
-set setup_buffered [changed_slack]
+set new_cells $kept_cells
+puts "revb_eco.tcl: $tie_pins constant pins on spare ties"
 
-# Then the new cells, and the old gates on their nets, are repaired. The
-# resizer stops on a buffer in front of a held cell (RSZ-3006) or a pin
-# swap on a held net (ODB-0372), so every net with a held cell is held
-# too. Registers and clock gates are held, because their clock pins
-# belong to the frozen tree.
-set free_cells {}
-foreach net [new_cell_nets] {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[is_new $inst] || [lindex [cell_info [[$inst getMaster] getName]] 0] ne "sequential"} {
-      dict set free_cells [$inst getName] 1
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch [expr {![dict exists $free_cells [$inst getName]]}]
-}
-set held_nets 0
-foreach net [$block getNets] {
-  set held 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      set held 1
-      break
-    }
-  }
-  $net setDoNotTouch $held
-  incr held_nets $held
-}
-repair_design -slew_margin 20 -max_utilization $max_utilization
-repair_timing -setup -setup_margin $revb_setup_margin -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -max_utilization $max_utilization
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
 
-# Repair buffers in front of a refusal gate are taken out again. On
-# placement parasitics repair put two BUFx3 in front of the spare0 enable
-# gate, which cost 33 ps once extracted (run 20), and without buffering
-# the refusal cone's loads slowed revision A's enable paths by 57 ps (run 21).
-set refusal_buffers {}
-foreach name $refusal_gate_names {
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} {
-    error "revb_eco.tcl: refusal gate $name is gone after repair"
+# Each new gate hands its pins to the nearest free spare of its master and
+# goes. The hand-off gates, placed at revision A's drivers, choose first.
+set assigned {}
+set distances {}
+set ordered [concat \
+  [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? $inst : [continue]}}] \
+  [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? [continue] : $inst}}]]
+foreach inst $ordered {
+  set master_name [[$inst getMaster] getName]
+  set pool [expr {[dict exists $spare_pool $master_name] ? [dict get $spare_pool $master_name] : {}}]
+  lassign [$inst getLocation] x y
+  lassign [nearest $pool $x $y] spare distance
+  if {$spare eq "NULL"} {
+    error "revb_eco.tcl: no free spare $master_name for [$inst getName]"
   }
-  foreach iterm [$gate getITerms] {
+  dict set spare_pool $master_name [lsearch -all -inline -not -exact $pool $spare]
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set driver [net_driver $net]
-    set chain {}
-    while {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      if {[dict exists $placed_before [$inst getName]] || [is_new $inst] ||
-          [lindex [cell_info [[$inst getMaster] getName]] 0] ne "buffer"} {
-        break
-      }
-      lappend chain [$inst getName]
-      set driver [net_driver [[$inst findITerm A] getNet]]
-    }
-
-    # Only on the input from revision A's logic, since the refusal nets
-    # fan out to several gates and need their buffers
-    if {$driver ne "NULL" && [dict exists $placed_before [[$driver getInst] getName]] &&
-        ![is_new [$driver getInst]]} {
-      foreach buffer $chain {
-        dict set refusal_buffers $buffer 1
-      }
-    }
+    set spare_term [$spare findITerm [[$iterm getMTerm] getName]]
+    take_spare_pin $spare_term
+    $iterm disconnect
+    unroute $net
+    $spare_term connect $net
   }
+  odb::dbInst_destroy $inst
+  lappend assigned [$spare getName]
+  lappend distances $distance
 }
-set refusal_buffers [dict keys $refusal_buffers]
-if {[llength $refusal_buffers]} {
-  # remove_buffers strips every buffer when a name does not match
-  if {[llength [get_cells $refusal_buffers]] != [llength $refusal_buffers]} {
-    error "revb_eco.tcl: repair buffers $refusal_buffers not all found"
-  }
-  remove_buffers {*}$refusal_buffers
-}
-puts "revb_eco.tcl: [llength $refusal_buffers] repair buffers removed in front of refusal gates: $refusal_buffers"
-set setup_sized [changed_slack]
-set setup_design [sta::worst_slack -scene WC -max]
-
-# Repair may add buffers and remove new cells, so the new cells are found
-# again by name
-set new_cells [lmap inst [$block getInsts] {
-  expr {[dict exists $placed_before [$inst getName]] ? [continue] : $inst}
-}]
-foreach net [new_cell_nets] {
-  unroute $net
-}
-puts [format "revb_eco.tcl: changed endpoints' setup %.1f ps as copied, %.1f ps with %d register\
-  buffers, %.1f ps sized (design %.1f ps), %d new cells" $setup_unsized $setup_buffered \
-  $register_buffers $setup_sized $setup_design [llength $new_cells]]
-
-# Only the new and resized cells move in legalisation
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      ![[$inst getMaster] isBlock] &&
-      [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set legalised [expr {![catch {detailed_placement} message]}]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-if {!$legalised} {
-  error "revb_eco.tcl: legalisation with the old cells locked failed: $message"
-}
-
-set displacement_max 0
-set displacement_sum 0
-foreach inst $new_cells {
-  if {![dict exists $wanted [$inst getName]]} {
-    continue
-  }
-  lassign [dict get $wanted [$inst getName]] x y
-  lassign [$inst getLocation] x_now y_now
-  set distance [expr {abs($x_now - $x) + abs($y_now - $y)}]
-  set displacement_sum [expr {$displacement_sum + $distance}]
-  set displacement_max [expr {max($displacement_max, $distance)}]
-}
+set new_cells {}
 set units [$block getDbUnitsPerMicron]
+set displacement_max [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0}]
+set displacement_sum [expr {[llength $distances] ? [tcl::mathop::+ {*}$distances] : 0}]
+puts [format "revb_eco.tcl: %d spares used, %d of them register buffers, mean distance %.2f um, largest %.2f um" \
+  [expr {[llength $assigned] + [llength $register_buffers]}] [llength $register_buffers] \
+  [expr {[llength $distances] ? $displacement_sum / double($units) / [llength $distances] : 0.0}] \
+  [expr {$displacement_max / double($units)}]]
+
+# Every spare input that lost its tie must be on a net now
+foreach name [concat $assigned $register_buffers] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "revb_eco.tcl: $name/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
+# A metal-only change adds, removes, moves and resizes no cell
 set moved_cells {}
+set added_cells {}
+set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed_before $name] &&
-      [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  dict set present $name 1
+  if {![dict exists $placed_before $name]} {
+    lappend added_cells $name
+  } elseif {[dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     lappend moved_cells $name
+  }
+}
+set removed_cells [lmap name [dict keys $placed_before] {expr {[dict exists $present $name] ? [continue] : $name}}]
+foreach {what names} [list added $added_cells moved $moved_cells removed $removed_cells] {
+  if {[llength $names]} {
+    error "revb_eco.tcl: [llength $names] cells $what, such as [lrange $names 0 4]"
   }
 }
 
@@ -1730,6 +1874,15 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $revb_build/reports/9_revb_congestion.rpt
 
 write_db $revb_build/9_revb_placed.odb
+
+# The sign-off bounds the nets that routing changes by those touched here
+set goal [open $revb_build/revb_goal.toml w]
+puts $goal "# Written by flow/scripts/revb_eco.tcl: nets whose pins the change touched"
+puts $goal "\[\[goal\]\]"
+puts $goal "figure = \"eco_nets_rerouted\""
+puts $goal "value  = \"nets_rerouted\""
+puts $goal "max    = [llength $reroute]"
+close $goal
 write_guides $revb_build/9_revb_placed.guide
 write_verilog $revb_build/9_revb_placed.v
 
@@ -1763,16 +1916,17 @@ puts $report [format "%-28s %12d" endpoints_changed [llength $changed]]
 puts $report [format "%-28s %12d" endpoints_unlike_a_before [llength $unlike_before]]
 puts $report [format "%-28s %12d" endpoints_unlike_b_after [llength $unlike_b]]
 puts $report [format "%-28s %12d" endpoints_unlike_b_new [llength $unlike_b_new]]
-puts $report [format "%-28s %12d" cells_added [llength $new_cells]]
+puts $report [format "%-28s %12d" cells_added [llength $added_cells]]
 puts $report [format "%-28s %12d" cells_removed [llength $removed_cells]]
+puts $report [format "%-28s %12d" spares_used [expr {[llength $assigned] + [llength $register_buffers]}]]
+puts $report [format "%-28s %12d" spare_register_buffers [llength $register_buffers]]
+puts $report [format "%-28s %12d" gates_remapped_from $remap_before]
+puts $report [format "%-28s %12d" cells_left_unloaded [llength $unloaded_cells]]
 puts $report [format "%-28s %12d" cells_moved [llength $moved_cells]]
 puts $report [format "%-28s %12d" nets_rerouted [llength $reroute]]
-puts $report [format "%-28s %12.1f" setup_changed_unsized_ps $setup_unsized]
-puts $report [format "%-28s %12.1f" setup_changed_sized_ps $setup_sized]
-puts $report [format "%-28s %12.1f" setup_design_sized_ps $setup_design]
-puts $report [format "%-28s %12.2f" displacement_max_um [expr {double($displacement_max) / $units}]]
-puts $report [format "%-28s %12.2f" displacement_mean_um \
-  [expr {[dict size $wanted] ? double($displacement_sum) / $units / [dict size $wanted] : 0.0}]]
+puts $report [format "%-28s %12.2f" spare_distance_max_um [expr {double($displacement_max) / $units}]]
+puts $report [format "%-28s %12.2f" spare_distance_mean_um \
+  [expr {[llength $distances] ? double($displacement_sum) / $units / [llength $distances] : 0.0}]]
 puts $report ""
 puts $report "## changed endpoints"
 foreach key $changed {
@@ -1789,8 +1943,13 @@ foreach name $moved_pins {
   puts $report $name
 }
 puts $report ""
-puts $report "## removed cells"
-foreach name $removed_cells {
+puts $report "## spares used"
+foreach name [concat $assigned $register_buffers] {
+  puts $report $name
+}
+puts $report ""
+puts $report "## cells of revision A left without load"
+foreach name $unloaded_cells {
   puts $report $name
 }
 puts $report ""

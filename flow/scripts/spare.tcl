@@ -12,12 +12,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # the window macros where the pick logic lies, and targeted spares beside
 # the hand-off drivers and the pick registers that revision B reads
 set spare_pitch       30.0
-set spare_pick_pitch  15.0
-set spare_general     {INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 XOR2x2 BUFx6f SDFHx1}
-set spare_pick        {INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AND2x2 OR2x2}
+set spare_pick_pitch  12.0
+set spare_general     {INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AND2x2 OR2x2 AO22x1 XOR2x2 BUFx6f SDFHx1}
+set spare_pick        {INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1}
 set spare_handoff     {INVx2 AND2x2 OR2x2 OA21x2 AO21x1 OA31x2}
 set spare_register    BUFx4f
 set spare_tie         TIELOx1
+
+# The pick, hand-off and register spares are SLVT, since a metal-only
+# change cannot alter a threshold and revision B's refusal has less than
+# a clock period from the pick registers to the hand-off. The general
+# group is RVT.
+set spare_flavour     {general R pick SL handoff SL register SL}
 set spare_tie_reach   12.0
 set spare_keepout     4.0
 
@@ -195,7 +201,7 @@ foreach site $sites {
   set net [tie_net $x $y]
   set offset 0
   foreach master_name $masters {
-    set master [$db findMaster ${master_name}_ASAP7_75t_R]
+    set master [$db findMaster ${master_name}_ASAP7_75t_[dict get $spare_flavour $kind]]
     if {$master eq "NULL"} {
       error "spare.tcl: no master $master_name"
     }
