@@ -156,5 +156,8 @@ signoff-b: revb-gds
 	python3 scripts/check_final_report.py $(REVB_FLOW)/reports/10_final.rpt
 	bash tests/cases/eco_count_moved_macro.sh $(REVB_START)
 	signoff run signoff/ravenna_vhe_revb.toml -j 8 --out build/signoff/revb $(SIGNOFF_FLAGS)
+	scripts/clock_compare.sh build/flow/10_final.odb build/flow/10_final.spef \
+	  $(REVB_FLOW)/10_final.odb $(REVB_FLOW)/10_final.spef build/revb/clock_compare
+	bash tests/cases/clock_compare_resized.sh
 
 ci: test place revb-check xcheck early flow-check

@@ -74,3 +74,44 @@ R6    A partial write over a word with a double-bit  high      A partial write o
       error stores the wrong byte with valid check             nothing, changes no window and completes with CA;
       bits                                                     a full write repairs the word.
 ====  =============================================  ========  ==================================================  ============================================
+
+2. Release 1.1 review
+=====================
+
+The job that puts spare cells into revision A and remakes revision B as a
+metal-only change was reviewed against release 1.0 as landed, together
+with findings on release 1.0 itself (F1 to F6). The table below lists
+each with its cover.
+
+====  =============================================  ========  ==================================================  ============================================
+No.   Failing case                                   Severity  Fix                                                 Cover
+====  =============================================  ========  ==================================================  ============================================
+M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Run 22: revision B sign-off (frozen and
+      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    goals checks); scripts/clock_compare.sh,
+      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        which fails on
+                                                               register clock arrivals of both revisions are       tests/cases/clock_compare_resized.sh
+                                                               compared
+M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Run 22: spare report and revision B timing
+      plain sprinkle                                           hand-off masters at each hand-off driver, a
+                                                               buffer beside each pick register, a dense SLVT
+                                                               group in the pick logic
+M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Run 22 (attempt 1); signoff/pending and the
+      base layers of its own                                   release 1.0 stays the released pair                 README
+M4    A spare flop connected later breaks the        medium    Every spare flop is clocked from the core clock     Run 22: clock tree, clock-pin slew,
+      clock-pin slew and frozen tree, and its scan             and stitched into a chain now, and left free at     shift-mode hold and scan flush of the final
+      link has no hold cell                                    the tree step                                       netlist with scan_chains_spare.txt
+M5    A used spare's input on no net passes          medium    The sign-off's structure check fails on it (run     Run 22, structure trial on a placed database
+                                                               22), so the cell count adds no check of its own     with one spare input cut
+F1    A changed recipe setting does not rerun its    medium    Each stage's stamp includes its recipe as make      tests/cases/stamp_setting_change.sh (fails
+      stage                                                    expands it                                          with the old stamp script)
+F2    eco.tcl's comment on revision B's setup        low       Comment corrected                                   Reading of flow/scripts/eco.tcl
+      repair describes run 14
+F3    runs/signoff.csv and the README carry figures  medium    The release figures, mutants and ECO counts are     Release sign-off record (runs/)
+      from runs other than the release sign-off                taken from the release sign-off itself
+F4    The antenna check is not applicable in every   low       The README lists each check reported as not         README
+      sign-off and the README does not say so                  applicable, with its reason
+F5    Setup and clock-pin slew margins are small     medium    Reported before and after the spare stage and       Run 22 record
+                                                               after the metal-only change
+F6    Bus-aware global routing for the SRAM read     low       Judged and not used, with the reason                doc/plan.rst section 6.4
+      buses is not judged
+====  =============================================  ========  ==================================================  ============================================

@@ -488,19 +488,45 @@ Offset  Register    Revision A                                     Revision B
                     clear
 ======  ==========  =============================================  ===========
 
-Revision B is made as an ECO on the final database of revision A, and the
-ECO may change no macro, pin, power-grid shape or clock-tree cell
-(implementation plan, section 8), so both revisions share the footprint,
-pins and clock tree. Run 17 made the ECO on run 16's final database and
-changed none of these (311 cells added, 196 removed, none moved). Its
-sign-off ended SIGNOFF FAIL: setup misses by 481 ps at SS on the pick
-stage's gate enables, and one testbench run failed in the coverage build
-(a testbench fault, fixed since; the coverage check now passes).
-Revision B is therefore not signed off, and its hand-off views are for
-integration trials only. Its port skew (30.4 ps), clock-pin slew (59.8 ps
-at TT), hold (+5.4 ps at FF) and power (87.8 mW) equal revision A's
-within 1 ps or 0.1 mW. The other figures in these notes were measured on
-revision A.
+Revision B is made on the final database of revision A from release 1.1
+on as a change of metal and via layers only (implementation plan,
+section 8). Both revisions then share every cell, its place and the fill,
+so one set of base layers serves both, and they share footprint, pins and
+clock tree. Revision B changes M1 to M7 and the vias between them (V1 to
+V6) on the nets that the change touches, and nothing on M8, M9 or the
+supply grid. Release 1.0's revision B (commit a284e74) was made by adding
+and moving cells and needs base layers of its own. The status of each
+revision's sign-off is in the README.
+
+7.1 Spare cells
+---------------
+
+Revision A carries 948 spare cells (run 22), named spare_*, placed in the
+groups of the implementation plan, section 6.5. They are listed with
+master and place in build/flow/spare_cells.txt, and counted apart from
+the design's cells in every report.
+
+=========  =====  ==========================================================
+Group      Sites  Masters at each site
+=========  =====  ==========================================================
+General    26     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
+                  AO22x1, XOR2x2, BUFx6f, SDFHx1 (RVT), one TIELOx1
+Pick       53     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
+                  AO21x1, OA21x2, AO22x1 (SLVT), one TIELOx1
+Hand-off   8      INVx2, AND2x2, OR2x2, OA21x2, AO21x1, OA31x2 (SLVT)
+Register   31     BUFx4f (SLVT), beside each pick register of the refusal
+=========  =====  ==========================================================
+
+A later metal-only change uses them as revision B does: the new logic is
+mapped onto the spare masters, each gate takes a free spare of its master
+near its loads, the used spare's inputs leave their tie and join the new
+nets, and only the touched nets are routed again. A spare gate whose
+output drives no net is free, and its tie keeps its inputs at 0. The 26
+spare flip-flops are clocked from the core clock, have D tied low and sit
+in the scan chains (build/flow/scan_chains_spare.txt), so a change that
+needs a register connects D and Q and leaves clock and scan as they are.
+About 220 spares are used by revision B, which leaves over 700 for later
+fixes.
 
 8. Estimates and open items
 ===========================

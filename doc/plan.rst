@@ -379,6 +379,8 @@ floorplan       Outline, SRAM placement with 2 um halos, pins by interface
 pdn             Rails, straps and the M8/M9 mesh
 place           Global placement, scan stitching by location, repair and
                 legalisation
+spare           Spare cells for metal-only changes (section 6.5), spare
+                flip-flops stitched into the core chains
 cts             Clock gate split, clock trees, SRAM lead, leaf balance, setup
                 repair in the functional mode and hold repair with scan_en free
 route           Tie cells per load, global routing with repair, detailed routing
@@ -387,12 +389,80 @@ eco             Slew, setup and hold repair on extracted parasitics of the
                 over the slew limit, and only the changed nets routed again
 final           Fillers, final database, DEF, netlist and extracted timing
 gds             GDS through KLayout
-revb            Revision B's logic on the final database, repaired and routed
-                by the eco stage, then filled, with its GDS and cell count
+revb            Revision B's logic on the spare cells of the final database,
+                its changed nets routed, with revision A's fill, its GDS and
+                cell count (section 8)
 handoff         For each revision: GDS, LEF abstract, netlist, SPEF, SDC of
                 each mode, Liberty of each corner (one session per corner),
                 and doc/pin_order.csv
 ==============  ====================================================================
+
+A stage is run again when the content of its scripts, settings or
+constraints changes, or when its recipe changes as make expands it with
+its variables (tests/cases/stamp_setting_change.sh).
+
+Bus-aware global routing, which keeps each wide bus on one route, was
+judged for the SRAM read buses and not used. Global routing had no
+overflow in any run (runs 07 to 22), and the setup misses at the window
+macros in run 11 ended at their write-data pins, not on the read buses
+(section 4), so no report pointed to the bus routes.
+
+6.5 Spare cells
+---------------
+
+Revision A carries spare cells so that a later change, revision B first,
+needs new metal and via layers only. The spare stage runs after
+placement and before the clock tree, on the placed database. Every spare
+is named spare_*, is counted apart from the design's cells in every
+report, and its gates and ties are dont_touch, so that no repair or
+resizing step changes them.
+
+The spares are placed in three groups, listed in the table below.
+
+==========  ================================  ==============  ==========================
+Group       Masters                           Flavour         Places
+==========  ================================  ==============  ==========================
+General     INVx2, NAND2x1, NOR2x1, AOI21x1,  RVT             30 um lattice over the
+            OAI21x1, AND2x2, OR2x2, AO22x1,                   core, outside the SRAMs
+            XOR2x2, BUFx6f, SDFHx1                            (4 um keep-out) and the
+                                                              pick logic
+Pick        INVx2, NAND2x1, NOR2x1, AOI21x1,  SLVT            12 um lattice over the
+            OAI21x1, AND2x2, OR2x2, AO21x1,                   pick logic (5th to 95th
+            OA21x2, AO22x1                                    percentile of its cells)
+Hand-off    INVx2, AND2x2, OR2x2, OA21x2,     SLVT            beside each driver of the
+            AO21x1, OA31x2                                    stage 4 hand-off, the event
+                                                              registers and the pick and
+                                                              trap-queue gate enables
+Register    BUFx4f                            SLVT            beside each pick register
+                                                              that the refusal reads
+==========  ================================  ==============  ==========================
+
+The hand-off and register groups follow the known change. Release 1.0's
+revision B needed a gate of each hand-off master at each hand-off driver
+and a buffer beside each pick register that feeds the refusal, because
+the hand-off decision has about 20 ps to spare at the three clock-gate
+enables (sections 5.1 and 8). The pick group is denser than the general
+group because the refusal and the copies of revision B's logic lie
+between the window macros, and it is SLVT because a metal-only change
+cannot alter a threshold and the refusal has less than a clock period
+from the pick registers to the hand-off. The general group serves
+unknown fixes elsewhere.
+
+Each site gets one TIELOx1 shared by the spares within 12 um, which ties
+every input of a spare gate. Outputs are left open. Each spare flip-flop
+is clocked from the ungated core clock, so that the tree step buffers it
+like any other sink, its D input is tied, and it follows the nearest flop
+of a core chain, sharing that flop's scan enable. The spare flip-flops
+are not dont_touch, because the tree builder stops at a dont_touch sink.
+The chain list with the spares is build/flow/scan_chains_spare.txt, and
+the scan flush of the final netlist runs on it. Every chain stays under
+1,000 flip-flops.
+
+Run 22 placed 948 spares on 53,222 placed design cells (1.8%; 1.6% of
+the final cells): 26 sites of the general group, 53 of the pick group, 8
+hand-off sites and 31 register buffers, with 53 ties and 26 flip-flops.
+About 220 of them are used by revision B (section 8), which leaves over
+700 for later changes.
 
 7. Timing budgets
 =================
@@ -431,56 +501,73 @@ revb-bench`` patches a copy of the RTL and runs mem_routing, the workload
 and ten of the other runs with +revision=B. reset_reg, which no routing
 rule reaches, is left out to stay within twelve runs.
 
-``make revb-gds`` makes the ECO on revision A's final database in three
-stages: the logic change up to global routing (``revb-eco``), repair and
-detailed routing of the changed nets (``revb-route``), and fill, GDS and
-the cell count (``revb-gds``). Revision B's RTL is synthesised with
-revision A's settings, and the endpoints whose logic differs are found by
-simulating both netlists under random patterns. An endpoint is a register
-or latch data pin, a clock-gate enable, an SRAM input or an output port.
+``make revb-gds`` makes revision B on revision A's final database as a
+change of metal and via layers only, in three stages: the logic change
+on spare cells up to global routing (``revb-eco``), detailed routing of
+the changed nets (``revb-route``), and the final database, GDS and cell
+count (``revb-gds``). Revision B's RTL is synthesised with revision A's
+settings, and the endpoints whose logic differs are found by simulating
+both netlists under random patterns. An endpoint is a register or latch
+data pin, a clock-gate enable, an SRAM input or an output port.
 
 The patch states the refusal as an override at the stage 3 hand-off
 rather than as a mask on the candidates, because the forward decision is
 the latest signal of the stage and feeds the clock-gate enables of all
 three entries with about 20 ps to spare in revision A. The refusal and
 its two companions (the UR push and the leave permit of a refused
-request) are kept as named nets in revision B's netlist. The ECO copies
-their gates from that netlist, reading the pick registers through a
-buffer beside each register, and then puts one gate on each of revision
-A's nets that carries a signal the refusal changes.
+request) are kept as named nets in revision B's netlist. The change
+copies their gates from that netlist and then puts one gate on each of
+revision A's nets that carries a signal the refusal changes.
 
-==============  ==========================  ============================
-Signal          Revision B's value          Gate
-==============  ==========================  ============================
-Handoff         fwd_valid and not refused   AND2, or OR2 on the inverse
-Queue push      push or UR push             OR2, or AND2 on the inverse
-UR event        as the queue push           OR2, or AND2 on the inverse
-Drop event      drop or refused posted      OR2, or AND2 on the inverse
-Leave, free     (x or refused) and permit   OA21, or AO21 on the inverse
-==============  ==========================  ============================
+==============  ==============================  ============================
+Signal          Revision B's value              Gate
+==============  ==============================  ============================
+Handoff         fwd_valid and not refused       AND2, or OR2 on the inverse
+Queue push      push or UR push                 OR2, or AND2 on the inverse
+UR event        event or (UR push and reset)    AO21, or OA21 on the inverse
+Drop event      event or (refused posted and    AO21, or OA21 on the inverse
+                reset)
+Leave, free     (x or refused) and permit       OA21, or AO21 on the inverse
+==============  ==============================  ============================
 
 These nets are found by their simulated values in the database, in
 either polarity and in every copy that revision A's repair made. Each
 gate takes the old driver's place and the net keeps its sinks and
-buffers. The gates that compute the leave signal keep their old inputs,
-since the leave gate overrides their result anyway. The endpoints that
-still differ (the ID register and a few event and valid registers) get
-copies of revision B's gates, reusing database nets of identical gate
-structure. Old gates that no endpoint uses any more are removed, then the
-new cells are sized on placement parasitics with every other cell held.
-Repair buffers that this step puts between revision A's logic and a
-hand-off gate are removed again, because placement parasitics hide their
-delay there. Only the new cells are legalised, and the changed nets are
-routed globally in incremental mode. Detailed routing is that of the
-repair on the routed database, which repairs slew, setup and hold on the
-extracted parasitics.
+buffers. The event registers reset synchronously and synthesis folds the
+core reset into their data nets, so their gates take the refusal signal
+qualified by the core reset, whose net is also found by its value. The
+free signal's OR2 and an OR that reads the leave signal are merged with
+their refusal gate into one OA31 or OA21 where spares of the needed
+masters exist, and the replaced gate of revision A stays in place with
+its output open. The endpoints that still differ (the ID register's
+revision bit and stage 4's valid register) get copies of revision B's
+gates, reusing database nets of identical gate structure.
+
+All copied gates are then mapped again by ABC onto the SLVT spare
+masters of which at least 20 are free, as one module between the
+database nets that they read and drive. Each pick register that the new
+gates read hands its new loads to the spare buffer beside it. Every new
+gate is then placed at the mean of the cells that it connects, and hands
+its pins to the nearest free spare of its master, the hand-off gates
+first. A used spare's pins leave its tie, and the tie keeps driving the
+free spares of its site. No cell is added, removed, moved or resized,
+and the fill of revision A is kept as it is. The touched nets lose their
+wires, are routed globally in incremental mode and then by the detailed
+router, with no repair. The change writes the number of touched nets as
+the sign-off goal that bounds the rerouted nets.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and
-an undecided proof fails. The ECO may add, move or resize at most 400
-cells in all, and no macro, pin, power-grid shape or clock-tree cell may
-change. The cell count writes the names of the removed and displaced
-cells for the frozen placement of the sign-off configuration.
+an undecided proof fails. Spare flip-flops, whose D inputs are tied and
+which feed only scan inputs, are left out of the miter. The cell count
+fails on any cell added, moved, resized or removed, and on any macro,
+pin, power-grid shape or clock-tree cell changed. The sign-off keeps the
+base layers, the clock tree, pins and outline of revision A with no
+exception, and scripts/clock_compare.sh lists every register and SRAM
+clock pin whose arrival differs between the two revisions.
+
+Release 1.0's revision B (commit a284e74) was made by adding 220 cells
+and moving or resizing 26, so it needs base layers of its own.
 
 9. Verification
 ===============
