@@ -23,6 +23,10 @@ revision B ECO on run 11's database up to global routing, with its cells
 counted without tap cells. Run 17 is the revision B ECO on run 16's final
 database, signed off as ravenna_vhe_revb. Run 20 is its third routed trial on run 18's
 final database, and run 21 the last of three trials on a rebuild of run 18.
+Run 22 rebuilds revision A with spare cells (row 22; cells without the 948
+spares, area with them) and makes revision B on it as a metal-only change
+up to global routing (row 22 B, timed on placement parasitics with the
+built tree; no cell added).
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -48,4 +52,6 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 19     10          Sign-off B   -101.9      -4.681      +5.6         0           0          .         7,683.8
 20     10          Sign-off B   -17.1       -0.058      +5.4         0           0          58,719    7,688.3
 21     10          Sign-off B   +1.2        0           +5.4         0           0          58,717    7,688.2
+22     10          Sign-off     -0.8        -0.001      +7.8         0           0          57,307    7,911.7
+22 B   10          ECO          -424.5      -50.5       not run      not run     not run    57,307    7,911.7
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

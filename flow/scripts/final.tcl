@@ -78,7 +78,20 @@ foreach inst [$block getInsts] {
 if {!$filled} {
   filler_placement $fill_cells
 }
+
+# global_connect passes over dont_touch cells, which left the supply pins
+# of run 22's spare gates and ties on no net, so the flag is lifted for it
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # ----------------------------------------------------------------------------

@@ -20,39 +20,71 @@ cells in blue, flip-flops in orange and clock-tree cells in green.
 
 ## Status
 
-Both revisions are **signed off**, and release 1.0 is made. Run 21
-rebuilt revision A from an empty build folder on commit a284e74, from
-synthesis to GDS, with every figure equal to run 18's, and made the
-revision B ECO on that database (`runs/run21_revb_closure.rst`). One
-`make signoff SIGNOFF_FLAGS=--release` on commit a284e74 ended
+**Release 1.0 is the released design.** Both of its revisions signed off
+with the release bars in one `make signoff SIGNOFF_FLAGS=--release` on
+commit a284e74 (run 21, `runs/run21_revb_closure.rst`):
 
 | Configuration | Verdict | Checks passed |
 |---|---|---|
 | ravenna_vhe (revision A) | SIGNOFF PASS with the release bars | 29 |
 | ravenna_vhe_revb (revision B) | SIGNOFF PASS with the release bars | 30 |
 
-with the scan flush, reset check, final-report check and SLVT check of
-both final netlists passing. Revision B (doc/interface.rst, section 3.4)
-joins the refusal to revision A's hand-off nets with one gate each. Its
-sizing step no longer leaves repair buffers between revision A's logic
-and those gates, and its route stage repairs setup on the extracted
-parasitics, which took revision B from -17.1 ps (run 20) to +1.2 ps at
-SS. The hand-off views of both revisions are built by `make handoff`
-(run 21, after the release sign-off: GDS, LEF, netlist, SPEF, SDC of
-both modes and Liberty at WC and BC for each revision, and revision B's
-pin order equal to `doc/pin_order.csv`).
+To rebuild release 1.0, check out commit a284e74 and run `make signoff`
+from an empty `build/` (about four hours: revision A to GDS, revision B's
+ECO, both sign-offs). Its revision B was made by adding 220 cells and
+moving or resizing 26, so each revision of release 1.0 has base layers of
+its own.
+
+**Release 1.1 is in work and not released.** It puts 948 spare cells into
+revision A (doc/plan.rst, section 6.5) and remakes revision B as a change
+of metal and via layers only on them (section 8), so that both revisions
+share one set of base layers. Run 22 (`runs/run22_spares_metal_only.rst`)
+is the first attempt:
+
+- Revision A 1.1 was rebuilt from an empty build folder with the spare
+  stage. Its sign-off (`make signoff-a SIGNOFF_FLAGS=--record`, run 22)
+  passed 27 checks and failed slack: one window clock-gate enable misses
+  setup by 0.8 ps at SS (release 1.0: +2.3 ps). Hold is +7.8 ps, the
+  clock-pin slew 59.1 ps (at a spare flip-flop, limit 60 ps), power
+  87.39 mW and static IR 1.86% (VDD) and 2.20% (VSS). The scan flush of
+  all 16 chains with the 26 spare flip-flops, the reset check, the
+  final-report check and the SLVT check (17.8%) passed.
+- Revision B 1.1, attempt 1: the metal-only change maps revision B onto
+  222 spares with no cell added, removed, moved or resized, and its
+  netlist is proved equivalent to revision B's. Before detailed routing
+  it reads -424.5 ps at SS on the refusal's paths (placement parasitics
+  with the built tree), so it was not routed or signed off. Two more
+  attempts remain before release 1.0 stays the released pair for good
+  (doc/design_review.rst, M3).
+- Both misses stand in `signoff/pending` with their figures and causes.
+
+`runs/signoff.csv` holds revision A's figures from run 22's sign-off on
+the commit that landed run 22, and revision B's from release 1.0's run 21
+(`signoff run --only timing --record` after the release sign-off).
+
+Checks that the sign-off reports as not applicable:
+
+| Check | Reason reported |
+|---|---|
+| antenna | the kit's technology LEF has no antenna rules (since run 07) |
+| frozen | revision A's configuration freezes nothing (revision B's does) |
+| rebuilt | no committed view is listed for comparison |
+| levels | no macro is a hardened block of this project |
+| faults | no planted fault is listed |
+| record | with `--record` the figures are written to `runs/signoff.csv`, not compared |
 
 Known weaknesses, none of which the sign-off measures:
 
 - Revision B adds no flip-flop, where the specification estimates four,
   because the refusal is decided from registers that revision A already
   has.
-- The comment on revision B's setup repair in `flow/scripts/eco.tcl`
-  still describes run 14. It was left, since editing the script reruns
-  revision A's routed stages.
-- The stamp of `make revb-route` does not cover the Makefile's recipe,
-  so a changed `ECO_SETUP_REPAIR` alone does not rerun the stage. A build
-  from an empty folder runs every stage.
+- The metal-only revision B maps its copied gates with ABC, which sees
+  every database net that they read as arriving at time zero, and places
+  them by nearest free spare; neither step is timing-driven (run 22).
+- Revision B 1.1 has been neither routed nor signed off, so the
+  sign-off's frozen (base layers and clock tree), goal, slack and
+  layout checks and the clock-arrival comparison have not run on it.
+- `make handoff` has not been run on the 1.1 databases.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -119,7 +151,7 @@ the same checks.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `eco/` | Revision B as a patch of `rtl/` and its testbench runs (`make revb-src`, `make revb-bench`) |
 | `runs/` | Run table, run records and layout pictures |
-| `scripts/` | Testbench runner and the project's own checks (floorplan, scan flush, reset, final report, revision B registers) |
+| `scripts/` | Testbench runner and the project's own checks (floorplan, scan flush, reset, final report, revision B registers, ECO cell count, clock arrivals of both revisions) |
 
 ## Tools
 
@@ -140,14 +172,15 @@ package `rumur`.
 | `make flow-check` | Holds the placed design to the floorplan, SLVT and scan targets |
 | `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
 | `make revb-synth` | Synthesises revision B's RTL with revision A's settings, into `build/revb/flow/` |
-| `make revb-eco` | Revision B as an ECO on revision A's final database up to global routing, with its formal proof |
-| `make revb-gds` | Revision B's repair and detailed routing of the changed nets, fill, GDS and cell count, into `build/revb/flow/` |
+| `make spare` | Spare cells on the placed database (part of `make gds`), with `build/flow/spare_cells.txt` and the chain list with spare flip-flops |
+| `make revb-eco` | Revision B as a metal-only change on the spare cells of revision A's final database, up to global routing, with its formal proof |
+| `make revb-gds` | Revision B's detailed routing of the changed nets, final database with revision A's fill, GDS and cell count, into `build/revb/flow/` |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
-| `make gds` | Clock tree, global and detailed routing, routed repair, final database and GDS |
+| `make gds` | Spare cells, clock tree, global and detailed routing, routed repair, final database and GDS |
 | `make eco` | Slew, setup and hold repair on the extracted routed database, a buffer halfway along each long net still over the slew limit, and only the changed nets routed again (part of `make gds`) |
 | `make handoff` | Hand-off views of both revisions in `build/handoff/ravenna_vhe/` and `build/handoff/ravenna_vhe_revb/` (GDS, LEF abstract, netlist, SPEF, SDC of each mode, Liberty at WC and BC), and `doc/pin_order.csv`, which revision B's pins must match |
-| `make signoff` | `make signoff-a` and `make signoff-b`: for each revision the scan flush, reset check and final-report check of the final netlist, then the full `signoff run` of `signoff/ravenna_vhe.toml` or `signoff/ravenna_vhe_revb.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | `make signoff-a` and `make signoff-b`: for each revision the scan flush, reset check and final-report check of the final netlist, then the full `signoff run` of `signoff/ravenna_vhe.toml` or `signoff/ravenna_vhe_revb.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), and for revision B the comparison of every register and SRAM clock arrival with revision A's |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
 | `make model` | The two Murphi models (outside CI) |
 | `.ci/run` | Everything that CI runs |
