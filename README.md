@@ -93,8 +93,10 @@ typical-only timing views are estimates.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured result and the run that produced it (records in `runs/`). The
+The table gives each target of the specification against the result of
+release 1.0, the released design, and the run that produced it (records
+in `runs/`). Revision A 1.1's figures are in the status above and in run
+22's record. The
 testbench figures come from the `make test` run of the landed commit.
 Run 21's rebuild of revision A read the same cell count, setup, hold,
 clock insertion, SLVT share and power (87.82 mW) as run 18, in its final
