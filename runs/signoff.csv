@@ -13,7 +13,7 @@ ravenna_vhe,hold_slack_ns,0.007807
 ravenna_vhe,max_delays_ns,0.889
 ravenna_vhe,period_ns,0.889
 ravenna_vhe,power_mw,87.3899
-ravenna_vhe,setup_slack_ns,-0.00081
+ravenna_vhe,setup_slack_ns,0.001166
 ravenna_vhe,synth_cells,50948
 ravenna_vhe,timed_endpoints,34378
 ravenna_vhe,wire_length_um,648696
