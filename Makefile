@@ -83,7 +83,7 @@ revb-eco: revb-synth final
 
 revb-run-eco:
 	mkdir -p $(REVB_FLOW)/logs
-	REVB_START_ODB=$(REVB_START) REVB_GUIDES=$(FLOW_BUILD)/9_eco.guide \
+	REVB_START_ODB=$(REVB_START) REVB_START_SPEF=$(REVB_START:.odb=.spef) REVB_GUIDES=$(FLOW_BUILD)/9_eco.guide \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_revb_eco.log flow/scripts/revb_eco.tcl
 	python3 scripts/revb_equiv.py $(REVB_FLOW)/1_synth.v $(REVB_FLOW)/9_revb_placed.v $(REVB)/equiv
 

@@ -91,12 +91,12 @@ M1    Fill removed and placed again, or neighbour    high      Sign-off keeps ba
       pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        which fails on
                                                                register clock arrivals of both revisions are       tests/cases/clock_compare_resized.sh
                                                                compared
-M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Run 22: spare report and revision B timing
-      plain sprinkle                                           hand-off masters at each hand-off driver, a
+M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Runs 22 and 23: spare report and revision B
+      plain sprinkle                                           hand-off masters at each hand-off driver, a         timing (attempts 1 and 2 miss; not closed)
                                                                buffer beside each pick register, a dense SLVT
                                                                group in the pick logic
-M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Run 22 (attempt 1); signoff/pending and the
-      base layers of its own                                   release 1.0 stays the released pair                 README
+M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22 and 23 (attempts 1 and 2);
+      base layers of its own                                   release 1.0 stays the released pair                 signoff/pending and the README
 M4    A spare flop connected later breaks the        medium    Every spare flop is clocked from the core clock     Run 22: clock tree, clock-pin slew,
       clock-pin slew and frozen tree, and its scan             and stitched into a chain now, and left free at     shift-mode hold and scan flush of the final
       link has no hold cell                                    the tree step                                       netlist with scan_chains_spare.txt

@@ -386,7 +386,9 @@ cts             Clock gate split, clock trees, SRAM lead, leaf balance, setup
 route           Tie cells per load, global routing with repair, detailed routing
 eco             Slew, setup and hold repair on extracted parasitics of the
                 routed database, a buffer halfway along each long net still
-                over the slew limit, and only the changed nets routed again
+                over the slew limit, and only the changed nets routed again,
+                in two rounds: the second repairs on the extraction of the
+                first round's routing (run 23)
 final           Fillers, final database, DEF, netlist and extracted timing
 gds             GDS through KLayout
 revb            Revision B's logic on the spare cells of the final database,
@@ -516,8 +518,9 @@ the latest signal of the stage and feeds the clock-gate enables of all
 three entries with about 20 ps to spare in revision A. The refusal and
 its two companions (the UR push and the leave permit of a refused
 request) are kept as named nets in revision B's netlist. The change
-copies their gates from that netlist and then puts one gate on each of
-revision A's nets that carries a signal the refusal changes.
+copies their gates from that netlist, reading only registers, and then
+joins them to each of revision A's nets that carries a signal the
+refusal changes.
 
 ==============  ==============================  ============================
 Signal          Revision B's value              Gate
@@ -532,8 +535,12 @@ Leave, free     (x or refused) and permit       OA21, or AO21 on the inverse
 
 These nets are found by their simulated values in the database, in
 either polarity and in every copy that revision A's repair made. Each
-gate takes the old driver's place and the net keeps its sinks and
-buffers. The event registers reset synchronously and synthesis folds the
+buffer or inverter of up to x6 drive on such a net is replaced by the
+gate, or for an inverter by the gate's complement (NAND2, NOR2, AOI21 or
+OAI21), which drives the old cell's output net from its place, so that
+the change adds no gate level to the latest path of the stage. The old
+cell keeps its input on the net and its output open. Where other sinks
+remain, the gate takes the old driver's place in front of them (run 23). The event registers reset synchronously and synthesis folds the
 core reset into their data nets, so their gates take the refusal signal
 qualified by the core reset, whose net is also found by its value. The
 free signal's OR2 and an OR that reads the leave signal are merged with
@@ -541,15 +548,21 @@ their refusal gate into one OA31 or OA21 where spares of the needed
 masters exist, and the replaced gate of revision A stays in place with
 its output open. The endpoints that still differ (the ID register's
 revision bit and stage 4's valid register) get copies of revision B's
-gates, reusing database nets of identical gate structure.
+gates, reusing database nets of identical gate structure. The refusal
+reuses only register outputs, because revision A's gates lie on its own
+late paths.
 
 All copied gates are then mapped again by ABC onto the SLVT spare
 masters of which at least 20 are free, as one module between the
-database nets that they read and drive. Each pick register that the new
-gates read hands its new loads to the spare buffer beside it. Every new
-gate is then placed at the mean of the cells that it connects, and hands
-its pins to the nearest free spare of its master, the hand-off gates
-first. A used spare's pins leave its tie, and the tie keeps driving the
+database nets that they read and drive. ABC first balances the logic as
+sums of products, which takes the chain of the window count from 12
+levels to 10, and then maps for the least delay. Each pick register that
+the new gates read hands its new loads to the spare buffer beside it.
+Every new gate is then placed at the mean of the cells that it connects
+and takes the nearest free spare of its master, the hand-off gates
+first. The other gates then choose again three times from the places of
+their neighbours' spares, which took the mean distance from 21 um to
+14 um (run 23). A used spare's pins leave its tie, and the tie keeps driving the
 free spares of its site. No cell is added, removed, moved or resized,
 and the fill of revision A is kept as it is. The touched nets lose their
 wires, are routed globally in incremental mode and then by the detailed

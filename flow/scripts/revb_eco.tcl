@@ -564,27 +564,14 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Revision A's setup slack at every register output, on placement
-# parasitics, for the register buffers below
+# Revision A's setup timing, on its extracted parasitics where they are
+# given, for the refusal's pins below
 source flow/scripts/report_stage.tcl
 estimate_parasitics -placement
-read_mode func
-set register_slack {}
-foreach inst [$block getInsts] {
-  lassign [cell_info [[$inst getMaster] getName]] kind function inputs outputs
-  if {$kind ne "sequential"} {
-    continue
-  }
-  foreach output $outputs {
-    set pin [get_pins -quiet [$inst getName]/$output]
-    if {[llength $pin]} {
-      set slack [get_property $pin slack_max]
-      if {$slack ne ""} {
-        dict set register_slack [$inst getName]/$output $slack
-      }
-    }
-  }
+if {[info exists ::env(REVB_START_SPEF)]} {
+  read_spef -corner WC $::env(REVB_START_SPEF)
 }
+read_mode func
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_routing_layers -clock  $clock_min_layer-$max_signal_layer
@@ -725,7 +712,12 @@ proc realise {revb_net} {
   }
   set number [net_structure B $revb_net]
   if {[info exists ::structure_nets($number)]} {
-    return [set built_nets($revb_net) $::structure_nets($number)]
+    set net_name $::structure_nets($number)
+    if {![info exists drivers(D,$net_name)] ||
+        [lindex [cell_info $masters(D,[lindex $drivers(D,$net_name) 0])] 0] in {sequential macro} ||
+        $::reuse_logic_nets} {
+      return [set built_nets($revb_net) $net_name]
+    }
   }
   if {![info exists drivers(B,$revb_net)]} {
     if {![info exists input_ports(B,$revb_net)]} {
@@ -895,10 +887,17 @@ proc term_of {key} {
 # their values in the database, in either polarity and in every copy, and
 # each keeps its sinks and buffers. The formal check afterwards covers the
 # result, so a net that only the patterns take for one of them fails there.
+
+# The refusal reads registers only. Revision A's gates of the same
+# structure lie on its own late paths and drive large loads (run 23: a
+# reused AND2 of revision A took 118 ps in the refusal). The later copies
+# reuse them, because copies from the registers outgrow the spares.
+set reuse_logic_nets 0
 set refused_net   [realise u_req_path.u_pick.mem_refused]
 set ur_push_net   [realise u_req_path.u_pick.refused_ur_push]
 set may_leave_net [realise u_req_path.u_pick.refused_may_leave]
 set drop_net      [realise u_req_path.u_pick.refused_drop]
+set reuse_logic_nets 1
 
 # An inverted signal gets one inverter, made when a gate first needs it
 proc source_net {source} {
@@ -1070,6 +1069,45 @@ set signals [list \
   free $out_free [expr {($out_free | $refused) & $may_leave}] \
     [list OA21x2_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
     [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
+
+# The gate that takes an inverter's place on a net of that signal and
+# polarity computes the complement of the gate above
+set inverted_gates [list \
+  handoff,1    [list NAND2x1_ASAP7_75t_SL [list A OLD B NOT:$refused_net]] \
+  handoff,0    [list NOR2x1_ASAP7_75t_SL  [list A OLD B $refused_net]] \
+  push,1       [list NOR2x1_ASAP7_75t_SL  [list A OLD B $ur_push_net]] \
+  push,0       [list NAND2x1_ASAP7_75t_SL [list A OLD B NOT:$ur_push_net]] \
+  ur_event,1   [list AOI21x1_ASAP7_75t_SL [list A1 $ur_push_net A2 $core_reset_net B OLD]] \
+  ur_event,0   [list OAI21x1_ASAP7_75t_SL [list A1 NOT:$ur_push_net A2 NOT:$core_reset_net B OLD]] \
+  drop_event,1 [list AOI21x1_ASAP7_75t_SL [list A1 $drop_net A2 $core_reset_net B OLD]] \
+  drop_event,0 [list OAI21x1_ASAP7_75t_SL [list A1 NOT:$drop_net A2 NOT:$core_reset_net B OLD]] \
+  leave,1      [list OAI21x1_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
+  leave,0      [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
+  free,1       [list OAI21x1_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
+  free,0       [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
+set replace_drive_max 6
+
+# A gate of the change takes the place of a buffer or inverter of revision
+# A, whose output it drives. The old cell stays with its input on the net
+# and its output open.
+proc replace_driver {old input_net spec} {
+  global pinned_cells
+  lassign $spec master_name pins
+  set output_pin [lindex [cell_info [[$old getMaster] getName]] 3 0]
+  set output [[$old findITerm $output_pin] getNet]
+  unroute $output
+  [$old findITerm $output_pin] disconnect
+  set inst [new_cell $master_name]
+  foreach {pin source} $pins {
+    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? $input_net : [source_net $source]}]
+  }
+  [$inst findITerm Y] connect $output
+  lassign [$old getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set pinned_cells [$inst getName] 1
+  return $inst
+}
 
 # Gate-driven nets of the database by value
 set matches {}
@@ -1244,11 +1282,39 @@ foreach match [lsort -integer -index 0 $matches] {
   if {[llength $movable] == 0} {
     continue
   }
+
+  # Buffers and inverters on the net take the gate's function in their
+  # own place, so that the gate adds no level to the latest path of the
+  # stage. Strong buffers keep their drive, and the gate goes in front.
+  set rest {}
+  foreach sink $movable {
+    if {[string match *dbBTerm* $sink]} {
+      lappend rest $sink
+      continue
+    }
+    set sink_inst [$sink getInst]
+    set sink_master [[$sink_inst getMaster] getName]
+    lassign [cell_info $sink_master] kind function inputs outputs
+    set output_net [[$sink_inst findITerm [lindex $outputs 0]] getNet]
+    if {$kind ni {buffer inverter} || [is_new $sink_inst] || $output_net eq "NULL" ||
+        [$output_net getSigType] eq "CLOCK" ||
+        ([regexp {x([0-9]+)} $sink_master -> drive] && $drive > $replace_drive_max)} {
+      lappend rest $sink
+      continue
+    }
+    set spec [expr {$kind eq "buffer" ? $gate : [dict get $inverted_gates $signal,$polarity]}]
+    lappend refusal_gates [replace_driver $sink_inst $net $spec]
+    dict set held [unescape [$sink_inst getName]] 1
+    lappend absorbed_cells [$sink_inst getName]
+    puts "revb_eco.tcl: $signal gate in place of $kind [$sink_inst getName] on $net"
+  }
+  if {[llength $rest] == 0} {
+    continue
+  }
   lappend refusal_gates [redrive $net $held {*}$gate]
   puts "revb_eco.tcl: $signal gate on $net ([expr {$polarity ? "true" : "complement"}], depth $depth,\
     [expr {$value == $value_a ? "revision A's value" : "already reading changed nets"}])"
 }
-set refusal_gate_names [lmap gate $refusal_gates {$gate getName}]
 puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets"
 
 # The endpoints that still differ from revision B get copies of its gates
@@ -1515,6 +1581,13 @@ if {[llength $remap_cells]} {
   # drivers does not travel across the core. The RVT spares of the general
   # group are left for later fixes elsewhere.
   set remap_spares_min 20
+
+  # ABC's stock script keeps the chains of the copied gates (12 levels in
+  # run 23). SOP balancing takes them to 10, and a delay
+  # target below any reachable one maps for the least delay.
+  set abc_script [open $work/remap.abc w]
+  puts $abc_script "strash\n&get -n\n&st\n&if -g -K 6\n&syn2\n&if -g -K 6\n&synch2\n&nf -D 1\n&put"
+  close $abc_script
   set libraries [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_SLVT_SS_nldm_*.lib.gz]
   set dont_use {}
   foreach library $libraries {
@@ -1536,7 +1609,7 @@ if {[llength $remap_cells]} {
   puts $script "opt -full"
   puts $script "techmap"
   puts $script "opt -full"
-  puts $script "abc [join [lmap library $libraries {list -liberty $library}]] [join $dont_use]"
+  puts $script "abc -script $work/remap.abc [join [lmap library $libraries {list -liberty $library}]] [join $dont_use]"
   puts $script "opt_clean -purge"
   puts $script "stat"
   puts $script "write_json $work/patch.json"
@@ -1630,7 +1703,6 @@ if {[llength $remap_cells]} {
   puts "revb_eco.tcl: $remap_before gates of other masters mapped to $remap_after spare-master gates"
 }
 
-
 # A register output that new gates read gets the free strong buffer beside
 # the register, which takes the new loads, so that the register's own
 # paths see one small pin more
@@ -1692,53 +1764,58 @@ proc term_centre {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc neighbour_centre {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set others [net_sinks $net]
+    } else {
+      set others [concat [net_driver $net] [lmap bterm [$net getBTerms] {
+        expr {[$bterm getIoType] eq "OUTPUT" ? [continue] : $bterm}}]]
+    }
+    foreach other $others {
+      if {$other ne "NULL" && ![string match *dbBTerm* $other] && [$other getInst] eq $inst} {
+        continue
+      }
+      if {$other ne "NULL" && [llength [set point [term_centre $other]]]} {
+        lappend points $point
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    return {}
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set master [$inst getMaster]
+  return [list [expr {$x / [llength $points] - [$master getWidth] / 2}] \
+               [expr {$y / [llength $points] - [$master getHeight] / 2}]]
+}
+
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
     if {[dict exists $pinned_cells [$inst getName]]} {
       continue
     }
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        set others [net_sinks $net]
-      } else {
-        set others [concat [net_driver $net] [lmap bterm [$net getBTerms] {
-          expr {[$bterm getIoType] eq "OUTPUT" ? [continue] : $bterm}}]]
-      }
-      foreach other $others {
-        if {$other ne "NULL" && ![string match *dbBTerm* $other] && [$other getInst] eq $inst} {
-          continue
-        }
-        if {$other ne "NULL" && [llength [set point [term_centre $other]]]} {
-          lappend points $point
-        }
-      }
+    set centre [neighbour_centre $inst]
+    if {[llength $centre]} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
     }
-    if {[llength $points] == 0} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach point $points {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x / [llength $points] - [$master getWidth] / 2}] \
-      [expr {$y / [llength $points] - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
   }
 }
-set wanted {}
 foreach inst $new_cells {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "revb_eco.tcl: [$inst getName] connects to no placed cell"
   }
-  dict set wanted [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -1786,22 +1863,47 @@ puts "revb_eco.tcl: $tie_pins constant pins on spare ties"
 # Spares
 # ----------------------------------------------------------------------------
 
-# Each new gate hands its pins to the nearest free spare of its master and
-# goes. The hand-off gates, placed at revision A's drivers, choose first.
-set assigned {}
-set distances {}
-set ordered [concat \
-  [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? $inst : [continue]}}] \
-  [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? [continue] : $inst}}]]
-foreach inst $ordered {
+# Each new gate takes the nearest free spare of its master. The injection
+# gates, placed at the pins that they drive, choose first. The other gates
+# then choose again, three times, from the mean place of their neighbours
+# as they now stand, so that a chain of gates draws together rather than
+# keeping the places of its first choice.
+proc take_nearest {inst x y} {
+  global spare_pool spare_of
   set master_name [[$inst getMaster] getName]
   set pool [expr {[dict exists $spare_pool $master_name] ? [dict get $spare_pool $master_name] : {}}]
-  lassign [$inst getLocation] x y
   lassign [nearest $pool $x $y] spare distance
   if {$spare eq "NULL"} {
     error "revb_eco.tcl: no free spare $master_name for [$inst getName]"
   }
   dict set spare_pool $master_name [lsearch -all -inline -not -exact $pool $spare]
+  dict set spare_of $inst [list $spare $distance]
+  $inst setLocation {*}[$spare getLocation]
+}
+
+set spare_of {}
+set pinned_new [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? $inst : [continue]}}]
+set free_new   [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? [continue] : $inst}}]
+foreach inst [concat $pinned_new $free_new] {
+  take_nearest $inst {*}[$inst getLocation]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $free_new {
+    lassign [dict get $spare_of $inst] spare
+    dict lappend spare_pool [[$spare getMaster] getName] $spare
+    set centre [neighbour_centre $inst]
+    if {[llength $centre] == 0} {
+      set centre [$spare getLocation]
+    }
+    take_nearest $inst {*}$centre
+  }
+}
+
+# The gates hand their pins over and go
+set assigned {}
+set distances {}
+foreach inst [concat $pinned_new $free_new] {
+  lassign [dict get $spare_of $inst] spare distance
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {

@@ -38,29 +38,32 @@ its own.
 **Release 1.1 is in work and not released.** It puts 948 spare cells into
 revision A (doc/plan.rst, section 6.5) and remakes revision B as a change
 of metal and via layers only on them (section 8), so that both revisions
-share one set of base layers. Run 22 (`runs/run22_spares_metal_only.rst`)
-is the first attempt:
+share one set of base layers. Runs 22 and 23 (`runs/run22_spares_metal_only.rst`,
+`runs/run23_repair_rounds.rst`) are its first two attempts:
 
-- Revision A 1.1 was rebuilt from an empty build folder with the spare
-  stage. Its sign-off (`make signoff-a SIGNOFF_FLAGS=--record`, run 22)
-  passed 27 checks and failed slack: one window clock-gate enable misses
-  setup by 0.8 ps at SS (release 1.0: +2.3 ps). Hold is +7.8 ps, the
-  clock-pin slew 59.1 ps (at a spare flip-flop, limit 60 ps), power
-  87.39 mW and static IR 1.86% (VDD) and 2.20% (VSS). The scan flush of
-  all 16 chains with the 26 spare flip-flops, the reset check, the
-  final-report check and the SLVT check (17.8%) passed.
-- Revision B 1.1, attempt 1: the metal-only change maps revision B onto
-  222 spares with no cell added, removed, moved or resized, and its
-  netlist is proved equivalent to revision B's. Before detailed routing
-  it reads -424.5 ps at SS on the refusal's paths (placement parasitics
-  with the built tree), so it was not routed or signed off. Two more
-  attempts remain before release 1.0 stays the released pair for good
-  (doc/design_review.rst, M3).
-- Both misses stand in `signoff/pending` with their figures and causes.
+- Revision A 1.1 signs off. It was rebuilt from an empty build folder
+  with the spare stage in run 22, and the routed repair now runs in two
+  rounds, the second on the extraction of the first round's routing (run
+  23). `make signoff-a SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
+  ravenna_vhe with 28 checks passed: setup +1.2 ps at SS (release 1.0:
+  +2.3 ps), hold +7.8 ps, clock-pin slew 59.1 ps (at a spare flip-flop,
+  limit 60 ps), power 87.39 mW, static IR 1.86% (VDD) and 2.20% (VSS),
+  mutants 29 of 30 and 19 of 20. The scan flush of all 16 chains with the
+  26 spare flip-flops, the reset check, the final-report check and the
+  SLVT check (17.8%) passed. This is a sign-off of the flow's stages, not
+  yet of one `make signoff` from a clean checkout.
+- Revision B 1.1 misses. Attempt 2 maps revision B onto 239 spares with
+  no cell added, removed, moved or resized, and its netlist is proved
+  equivalent to revision B's. Before detailed routing it reads -169.4 ps
+  at SS (attempt 1: -424.5 ps; placement parasitics with the built tree,
+  where revision A reads +52.7 ps on the same endpoints), so it was not
+  routed or signed off. One attempt remains before release 1.0 stays the
+  released pair for good (doc/design_review.rst, M3). The miss stands in
+  `signoff/pending` with its figure and cause.
 
-`runs/signoff.csv` holds revision A's figures from run 22's sign-off on
-the commit that landed run 22, and revision B's from release 1.0's run 21
-(`signoff run --only timing --record` after the release sign-off).
+`runs/signoff.csv` holds revision A's figures from run 23's sign-off, and
+revision B's from release 1.0's run 21 (`signoff run --only timing
+--record` after the release sign-off).
 
 Checks that the sign-off reports as not applicable:
 
@@ -79,8 +82,9 @@ Known weaknesses, none of which the sign-off measures:
   because the refusal is decided from registers that revision A already
   has.
 - The metal-only revision B maps its copied gates with ABC, which sees
-  every database net that they read as arriving at time zero, and places
-  them by nearest free spare; neither step is timing-driven (run 22).
+  every database net that they read as arriving at time zero, onto the
+  2-input masters of the pick spares; the refusal takes 10 gate levels
+  (run 23).
 - Revision B 1.1 has been neither routed nor signed off, so the
   sign-off's frozen (base layers and clock tree), goal, slack and
   layout checks and the clock-arrival comparison have not run on it.
@@ -96,7 +100,7 @@ typical-only timing views are estimates.
 The table gives each target of the specification against the result of
 release 1.0, the released design, and the run that produced it (records
 in `runs/`). Revision A 1.1's figures are in the status above and in run
-22's record. The
+23's record. The
 testbench figures come from the `make test` run of the landed commit.
 Run 21's rebuild of revision A read the same cell count, setup, hold,
 clock insertion, SLVT share and power (87.82 mW) as run 18, in its final
