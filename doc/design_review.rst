@@ -86,11 +86,11 @@ each with its cover.
 ====  =============================================  ========  ==================================================  ============================================
 No.   Failing case                                   Severity  Fix                                                 Cover
 ====  =============================================  ========  ==================================================  ============================================
-M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Run 22: revision B sign-off (frozen and
-      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    goals checks); scripts/clock_compare.sh,
-      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        which fails on
-                                                               register clock arrivals of both revisions are       tests/cases/clock_compare_resized.sh
-                                                               compared
+M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Run 23: revision B sign-off (frozen passes,
+      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    the goal fails at 444 of 433 nets);
+      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        scripts/clock_compare.sh (fails, about 6 ps
+                                                               register clock arrivals of both revisions are       from the clock root), which fails on
+                                                               compared                                            tests/cases/clock_compare_resized.sh
 M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Runs 22 and 23: spare report and revision B
       plain sprinkle                                           hand-off masters at each hand-off driver, a         timing (attempts 1 and 2 miss; not closed)
                                                                buffer beside each pick register, a dense SLVT

@@ -152,9 +152,61 @@ broadcast_sent                     +159.5 ps     -50.6 ps
 =================================  ============  ============
 
 TNS on this estimate is -16.8 ns, against -0.83 ns for revision A, whose
-misses there lie on SRAM read paths that the extraction clears. Detailed
-routing was not started, because the miss is far beyond what routing
-recovers.
+misses there lie on SRAM read paths that the extraction clears.
+
+Attempt 2 routed and signed off
+-------------------------------
+
+Attempt 2 was routed and signed off (``make signoff-b``), so that the
+metal-only checks of the release 1.1 job ran on a real database. The
+detailed router routed the 432 nets without wires in 1,053 s with 0
+markers, and the cell count passed (no cell added, removed, moved or
+resized). The sign-off read:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 35 pins over; worst spare_pick_413_AND2x2/B 0.5771 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.28242 ns, pick_main[150]$_DFF_P_/QN to u_spare0_gate.u_icg/ENA; 500 of 16861 endpoints miss
+   FAIL  goals        7 of 8 items passed
+         fail eco_nets_rerouted: 444 (at most 433)
+   FAIL  record       18 of 21 items passed
+   SIGNOFF FAIL ravenna_vhe_revb (not signed off): 26 passed; failed: electrical, goals, record; open: slack
+
+Hold is +7.4 ps, power 87.42 mW. Setup reads 113 ps worse than on the
+placement estimate, because the spares of the refusal lie up to 108 um
+apart with no buffer between them, which also puts 35 spare inputs over
+the slew limit. The base layers and the clock tree passed the frozen
+check (review finding M1). The router rerouted 11 nets beyond the 433
+that the change touched, so the goal fails. The record check compares
+with release 1.0's revision B, whose figures runs/signoff.csv keeps. The
+scan flush of 16 chains, the reset check and the final-report check
+passed on revision B's final netlist.
+
+scripts/clock_compare.sh then compared the register and SRAM clock
+arrivals of both revisions (M1) and failed:
+
+.. code-block:: text
+
+   DIFF u_req_path.u_pick.pick_main[150]$_DFF_P_/CLK late +12.83 early +7.82 ps, net u_req_path.u_pick.u_main_gate.u_icg_split40_gclk
+   DIFF spare_general_12_SDFHx1/CLK late +6.20 early +4.38 ps, net clknet_leaf_218_clk
+   CLOCK 7436 pins compared, largest difference 12.83 ps, 7345 over 0.05 ps
+   CLOCK FAIL
+
+Almost every register arrives about 6 ps later in revision B, and the
+pick registers behind the main entry's clock gate up to 12.8 ps later.
+The shift starts at the root buffer: its input arrives at 87.2 ps in
+both revisions, its output at 135.3 ps in revision A and 140.7 ps in
+revision B, so the wires of the root net or of its neighbours changed in
+the ECO route, which the router may do to untouched nets. The net that
+changed was not identified in this run.
+
+Every miss of revision B stands in signoff/pending with its figure.
 
 The miss is set by the spare plan. The pick group offers 2-input masters
 and AO21, OA21 and AO22 only, about 60 AND2 spares in all, and no buffer
@@ -164,6 +216,4 @@ plan and reruns revision A: 3- and 4-input masters (AND3, OR3, NAND3,
 NOR3, AOI22, OAI22, OR4) beside the hit registers and the hand-off
 drivers, SLVT buffers in the pick group, and more AND2 capacity there.
 
-Not run in run 23: detailed routing, final database and sign-off of
-revision B, the clock-arrival comparison, and ``make handoff`` on the 1.1
-databases.
+Not run in run 23: ``make handoff`` on the 1.1 databases.

@@ -28,7 +28,8 @@ spares, area with them) and makes revision B on it as a metal-only change
 up to global routing (row 22 B, timed on placement parasitics with the
 built tree; no cell added). Run 23 repairs revision A in a second round
 on extracted parasitics (row 23) and makes attempt 2 of the metal-only
-revision B on it (row 23 B, timed as row 22 B).
+revision B on it, routed and signed off (row 23 B; -169.4 ps before
+routing on the estimate of row 22 B).
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -57,5 +58,5 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 22     10          Sign-off     -0.8        -0.001      +7.8         0           0          57,307    7,911.7
 22 B   10          ECO          -424.5      -50.5       not run      not run     not run    57,307    7,911.7
 23     10          Sign-off     +1.2        0           +7.8         0           0          57,307    7,911.7
-23 B   10          ECO          -169.4      -16.8       not run      not run     not run    57,307    7,911.7
+23 B   10          Sign-off B   -282.4      -35.55      +7.4         0           0          57,307    7,911.7
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -54,12 +54,15 @@ share one set of base layers. Runs 22 and 23 (`runs/run22_spares_metal_only.rst`
   yet of one `make signoff` from a clean checkout.
 - Revision B 1.1 misses. Attempt 2 maps revision B onto 239 spares with
   no cell added, removed, moved or resized, and its netlist is proved
-  equivalent to revision B's. Before detailed routing it reads -169.4 ps
-  at SS (attempt 1: -424.5 ps; placement parasitics with the built tree,
-  where revision A reads +52.7 ps on the same endpoints), so it was not
-  routed or signed off. One attempt remains before release 1.0 stays the
-  released pair for good (doc/design_review.rst, M3). The miss stands in
-  `signoff/pending` with its figure and cause.
+  equivalent to revision B's. Routed and signed off (`make signoff-b`),
+  it reads -282.4 ps at SS (attempt 1: -424.5 ps before routing), 35
+  spare inputs over the slew limit, and 444 nets rerouted against 433
+  touched; the frozen check (base layers and clock tree), LVS, DRC and
+  equivalence pass. The project's clock comparison finds revision B's
+  register clocks about 6 ps later, from the root buffer on. One attempt
+  remains before release 1.0 stays the released pair for good
+  (doc/design_review.rst, M3). Every miss stands in `signoff/pending`
+  with its figure and cause.
 
 `runs/signoff.csv` holds revision A's figures from run 23's sign-off, and
 revision B's from release 1.0's run 21 (`signoff run --only timing
@@ -85,9 +88,9 @@ Known weaknesses, none of which the sign-off measures:
   every database net that they read as arriving at time zero, onto the
   2-input masters of the pick spares; the refusal takes 10 gate levels
   (run 23).
-- Revision B 1.1 has been neither routed nor signed off, so the
-  sign-off's frozen (base layers and clock tree), goal, slack and
-  layout checks and the clock-arrival comparison have not run on it.
+- The ECO route of the metal-only revision B also reroutes untouched
+  nets, among them wires that delay the clock root by about 5 ps (run
+  23); the net was not identified.
 - `make handoff` has not been run on the 1.1 databases.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
