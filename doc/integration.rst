@@ -501,7 +501,7 @@ revision's sign-off is in the README.
 7.1 Spare cells
 ---------------
 
-Revision A carries 948 spare cells (run 22), named spare_*, placed in the
+Revision A carries 1,154 spare cells (run 24), named spare_*, placed in the
 groups of the implementation plan, section 6.5. They are listed with
 master and place in build/flow/spare_cells.txt, and counted apart from
 the design's cells in every report.
@@ -509,24 +509,27 @@ the design's cells in every report.
 =========  =====  ==========================================================
 Group      Sites  Masters at each site
 =========  =====  ==========================================================
-General    26     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
+General    18     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
                   AO22x1, XOR2x2, BUFx6f, SDFHx1 (RVT), one TIELOx1
 Pick       53     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
                   AO21x1, OA21x2, AO22x1 (SLVT), one TIELOx1
 Hand-off   8      INVx2, AND2x2, OR2x2, OA21x2, AO21x1, OA31x2 (SLVT)
 Register   31     BUFx4f (SLVT), beside each pick register of the refusal
+Refusal    25     NAND3x1, NOR3x1, AND3x1, OR3x1, AND4x1, OR4x1, AOI22x1,
+                  OAI22x1, AOI211x1, OA211x2, AO221x1, OA22x2 (SLVT)
 =========  =====  ==========================================================
 
 A later metal-only change uses them as revision B does: the new logic is
 mapped onto the spare masters, each gate takes a free spare of its master
 near its loads, the used spare's inputs leave their tie and join the new
-nets, and only the touched nets are routed again. A spare gate whose
-output drives no net is free, and its tie keeps its inputs at 0. The 26
+nets, and only the touched nets are routed again, with every other net
+held as it is. A spare gate whose
+output drives no net is free, and its tie keeps its inputs at 0. The 18
 spare flip-flops are clocked from the core clock, have D tied low and sit
 in the scan chains (build/flow/scan_chains_spare.txt), so a change that
 needs a register connects D and Q and leaves clock and scan as they are.
-About 220 spares are used by revision B, which leaves over 700 for later
-fixes.
+About 100 spares are used by revision B, which leaves over 1,000 for
+later fixes.
 
 8. Estimates and open items
 ===========================

@@ -419,12 +419,12 @@ is named spare_*, is counted apart from the design's cells in every
 report, and its gates and ties are dont_touch, so that no repair or
 resizing step changes them.
 
-The spares are placed in three groups, listed in the table below.
+The spares are placed in five groups, listed in the table below.
 
 ==========  ================================  ==============  ==========================
 Group       Masters                           Flavour         Places
 ==========  ================================  ==============  ==========================
-General     INVx2, NAND2x1, NOR2x1, AOI21x1,  RVT             30 um lattice over the
+General     INVx2, NAND2x1, NOR2x1, AOI21x1,  RVT             36 um lattice over the
             OAI21x1, AND2x2, OR2x2, AO22x1,                   core, outside the SRAMs
             XOR2x2, BUFx6f, SDFHx1                            (4 um keep-out) and the
                                                               pick logic
@@ -437,6 +437,10 @@ Hand-off    INVx2, AND2x2, OR2x2, OA21x2,     SLVT            beside each driver
                                                               trap-queue gate enables
 Register    BUFx4f                            SLVT            beside each pick register
                                                               that the refusal reads
+Refusal     NAND3x1, NOR3x1, AND3x1, OR3x1,   SLVT            5 x 5 grid at 6 um around
+            AND4x1, OR4x1, AOI22x1, OAI22x1,                  the centre of the 20 pick
+            AOI211x1, OA211x2, AO221x1,                       hit registers
+            OA22x2
 ==========  ================================  ==============  ==========================
 
 The hand-off and register groups follow the known change. Release 1.0's
@@ -447,8 +451,12 @@ enables (sections 5.1 and 8). The pick group is denser than the general
 group because the refusal and the copies of revision B's logic lie
 between the window macros, and it is SLVT because a metal-only change
 cannot alter a threshold and the refusal has less than a clock period
-from the pick registers to the hand-off. The general group serves
-unknown fixes elsewhere.
+from the pick registers to the hand-off. The refusal group gives the
+refusal 3- and 4-input masters in numbers: mapped to the 2-input masters
+of the pick group alone, the two-window count is 10 gate levels deep, and
+with 9 of each wider master ABC still fell back to them (run 23). The
+general group serves unknown fixes elsewhere, and the register file's
+part of revision B.
 
 Each site gets one TIELOx1 shared by the spares within 12 um, which ties
 every input of a spare gate. Outputs are left open. Each spare flip-flop
@@ -460,11 +468,13 @@ The chain list with the spares is build/flow/scan_chains_spare.txt, and
 the scan flush of the final netlist runs on it. Every chain stays under
 1,000 flip-flops.
 
-Run 22 placed 948 spares on 53,222 placed design cells (1.8%; 1.6% of
-the final cells): 26 sites of the general group, 53 of the pick group, 8
-hand-off sites and 31 register buffers, with 53 ties and 26 flip-flops.
-About 220 of them are used by revision B (section 8), which leaves over
-700 for later changes.
+Run 24 placed 1,154 spares on 53,222 placed design cells (2.2%): 18
+sites of the general group (198 cells with 18 flip-flops), 53 of the pick
+group (530), 8 hand-off sites (48), 31 register buffers and 25 refusal
+sites (300), with 47 ties. The count is a little above 2% because the
+refusal group is sized for the known change. Run 22's plan had 948
+spares (1.8%). Revision B uses about 100 of them (section 8), which
+leaves over 1,000 for later changes.
 
 7. Timing budgets
 =================
@@ -494,7 +504,9 @@ the mse test in front of that decision.
 The change is kept as a patch of the RTL until the ECO is made. It adds
 the window count and the mse test to the pick of stage 3, with no
 flip-flop and no port, and sets the ID register's revision field to
-0x0B. The testbench and the model take the revision as a run option
+0x0B. The ID read select is kept as a named net (revision_read) and
+joined to the low revision bit behind the read multiplexer, where the
+ECO attaches it. The testbench and the model take the revision as a run option
 (+revision=A by default, or +revision=B). Run mem_routing sends reads,
 writes and address-routed messages to one VH whose vDSP windows overlap
 in each way of the outcome table in the interface specification (section
@@ -531,6 +543,8 @@ UR event        event or (UR push and reset)    AO21, or OA21 on the inverse
 Drop event      event or (refused posted and    AO21, or OA21 on the inverse
                 reset)
 Leave, free     (x or refused) and permit       OA21, or AO21 on the inverse
+Revision bit    data or ID read select          OR2 (RVT), or AND2 on the
+                                                inverse
 ==============  ==============================  ============================
 
 These nets are found by their simulated values in the database, in
@@ -542,32 +556,51 @@ the change adds no gate level to the latest path of the stage. The old
 cell keeps its input on the net and its output open. Where other sinks
 remain, the gate takes the old driver's place in front of them (run 23). The event registers reset synchronously and synthesis folds the
 core reset into their data nets, so their gates take the refusal signal
-qualified by the core reset, whose net is also found by its value. The
-free signal's OR2 and an OR that reads the leave signal are merged with
-their refusal gate into one OA31 or OA21 where spares of the needed
-masters exist, and the replaced gate of revision A stays in place with
-its output open. The endpoints that still differ (the ID register's
-revision bit and stage 4's valid register) get copies of revision B's
-gates, reusing database nets of identical gate structure. The refusal
-reuses only register outputs, because revision A's gates lie on its own
-late paths.
+qualified by the core reset, whose net is also found by its value. Each
+gate reads the reset from the net of its buffer tree whose driver is
+nearest. The free signal's OR2 and an OR that reads the leave signal are
+merged with their refusal gate into one OA31 or OA21 where spares of the
+needed masters exist. The replaced cells of revision A stay in place with
+their outputs open, and their inputs move to the nearest spare tie, so
+that they load no net of the change.
 
-All copied gates are then mapped again by ABC onto the SLVT spare
-masters of which at least 20 are free, as one module between the
-database nets that they read and drive. ABC first balances the logic as
-sums of products, which takes the chain of the window count from 12
-levels to 10, and then maps for the least delay. Each pick register that
-the new gates read hands its new loads to the spare buffer beside it.
-Every new gate is then placed at the mean of the cells that it connects
-and takes the nearest free spare of its master, the hand-off gates
-first. The other gates then choose again three times from the places of
-their neighbours' spares, which took the mean distance from 21 um to
-14 um (run 23). A used spare's pins leave its tie, and the tie keeps driving the
-free spares of its site. No cell is added, removed, moved or resized,
-and the fill of revision A is kept as it is. The touched nets lose their
-wires, are routed globally in incremental mode and then by the detailed
-router, with no repair. The change writes the number of touched nets as
-the sign-off goal that bounds the rerouted nets.
+The stage 4 valid register reads the forward decision in a form of its
+own, so no hand-off net reaches it. Its data net instead takes the
+refused hand-off out as D and not (handoff and refused), from revision
+A's hand-off net nearest the register (a NAND2 and an AND2). The
+identity is checked on the simulation patterns before the gates are
+made, and the formal check proves it. A copy of the register's logic
+took 190 spares and loaded the completion path's registers (run 24). The
+refusal and its companions reuse only register outputs, because revision
+A's gates lie on its own late paths. The ID read select reuses revision
+A's address decode, so that the address registers take no load from
+afar. After these gates no endpoint is left for a copy.
+
+The new gates are then mapped again by ABC, one group of connected gates
+at a time, onto the spare masters that have at least three free spares
+within 60 um of the group's centre: the refusal onto the SLVT groups
+between the window macros, the register file's gates onto the general
+group around it. ABC first balances the logic as sums of products and
+then maps for the least delay. An inverter that ABC leaves behind a new
+gate is replaced by that gate's complement on the same inputs (OA21 for
+OAI21, and so on), since ABC sees no wire load: on the refusal this
+removed an inverter with 8 loads (run 24). Each pick register that the
+new gates read hands its new loads to the spare buffer beside it. Every
+new gate is then placed at the mean of the cells that it connects and
+takes the nearest free spare of its master, the hand-off gates first.
+The other gates then choose again three times from the places of their
+neighbours' spares. A used spare's pins leave its tie, and the tie keeps
+driving the free spares of its site. No cell is added, removed, moved or
+resized, and the fill of revision A is kept as it is.
+
+The touched nets lose their wires and are routed globally in incremental
+mode. For the detailed route every other routed net is held as special
+wiring of its own shapes, and revision A's pin access catalog is
+dropped, so that the router places only the touched nets and cannot move
+a neighbour or a clock trunk. If markers are left against the held
+wiring, a second pass with every net free clears them from the complete
+routing. The change writes the number of touched nets as the sign-off
+goal that bounds the rerouted nets.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and

@@ -216,4 +216,13 @@ plan and reruns revision A: 3- and 4-input masters (AND3, OR3, NAND3,
 NOR3, AOI22, OAI22, OR4) beside the hit registers and the hand-off
 drivers, SLVT buffers in the pick group, and more AND2 capacity there.
 
+A first such plan was tried up to global routing after the sign-off:
+the general lattice at 36 um and a refusal group of 20 SLVT masters on a
+3 x 3 grid at 6 um around the hit registers (1,033 spares, 1.9%). The
+tree read +4.4 ps and global routing +2.1 ps on revision A. Revision B on
+that database read -184.8 ps on the placement estimate, with 304 spares:
+ABC used more of the wider masters than the 9 of each that the grid
+offered, and, with those withheld, fell back to 10 levels (np_credit
+-122.3 ps). Run 24 gives each wider master 25 spares.
+
 Not run in run 23: ``make handoff`` on the 1.1 databases.

@@ -897,7 +897,13 @@ set refused_net   [realise u_req_path.u_pick.mem_refused]
 set ur_push_net   [realise u_req_path.u_pick.refused_ur_push]
 set may_leave_net [realise u_req_path.u_pick.refused_may_leave]
 set drop_net      [realise u_req_path.u_pick.refused_drop]
+set reuse_logic_nets 0
+
+# The ID read select reuses revision A's address decode, so that the
+# address registers take no load from afar
 set reuse_logic_nets 1
+set revision_net  [realise u_reg_file.revision_read]
+set reuse_logic_nets 0
 
 # An inverted signal gets one inverter, made when a gate first needs it
 proc source_net {source} {
@@ -936,13 +942,13 @@ proc redrive {net_name held master_name pins} {
     }
   }
   set inst [new_cell $master_name]
-  foreach {pin source} $pins {
-    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? [$old_net getName] : [source_net $source]}]
-  }
-  [$inst findITerm Y] connect $net
 
   # In the old driver's place, so that the driver's load stays short
   lassign [[$driver getInst] getLocation] x y
+  foreach {pin source} $pins {
+    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? [$old_net getName] : [gate_source $source $x $y]}]
+  }
+  [$inst findITerm Y] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set ::pinned_cells [$inst getName] 1
@@ -1026,6 +1032,14 @@ set push [expr {[net_value A {u_req_path.u_cfg_trap.g_entry[0].u_gate.enable}] |
 set ur_event   [net_value A [pin_net A {u_req_path.u_pick.ev_ur$_SDFF_PN0_} D]]
 set drop_event [net_value A [pin_net A {u_req_path.u_pick.ev_drop$_SDFF_PN0_} D]]
 
+# The revision's low bit is set at its read data register by the ID read
+# select. A copy of the read multiplexer for that bit took ten levels of
+# spares from the register file's address (run 23: -184.8 ps). The
+# register file lies far from the SLVT groups, so its gate is an RVT spare
+# of the general group.
+set revision_read [net_value B u_reg_file.revision_read]
+set rdata_low     [net_value A [pin_net A {u_reg_file.access_rdata[0]$_DFF_P_} D]]
+
 # The event registers reset synchronously, and synthesis folds the reset
 # into their data nets. Their gates therefore take the refusal signal
 # qualified by the core reset (test_mode ? rst_n : third stage), found in
@@ -1049,6 +1063,45 @@ if {$core_reset_net eq ""} {
 }
 puts "revb_eco.tcl: core reset found on $core_reset_net"
 
+# The core reset's net drives a buffer tree across the core. A gate takes
+# the reset from the tree's net whose driver is nearest (run 24: the
+# tree's root took 214 ps with the event gates' wires on it).
+proc buffer_tree_nets {net} {
+  set nets [list $net]
+  foreach sink [net_sinks $net] {
+    if {[string match *dbBTerm* $sink]} {
+      continue
+    }
+    set inst [$sink getInst]
+    set output [lindex [cell_info [[$inst getMaster] getName]] 3 0]
+    if {[buffer_input [$inst findITerm $output]] ne "NULL"} {
+      lappend nets {*}[buffer_tree_nets [[$inst findITerm $output] getNet]]
+    }
+  }
+  return $nets
+}
+set core_reset_nets [lmap net [buffer_tree_nets [$block findNet $core_reset_net]] {$net getName}]
+puts "revb_eco.tcl: core reset tree of [llength $core_reset_nets] nets"
+
+proc gate_source {source x y} {
+  global core_reset_net core_reset_nets block
+  set prefix [expr {[string match NOT:* $source] ? "NOT:" : ""}]
+  if {[string range $source [string length $prefix] end] ne $core_reset_net} {
+    return [source_net $source]
+  }
+  set best ""
+  set best_distance 0
+  foreach net_name $core_reset_nets {
+    lassign [[[net_driver [$block findNet $net_name]] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net_name
+      set best_distance $distance
+    }
+  }
+  return [source_net $prefix$best]
+}
+
 # Revision A's value, revision B's value, and the gate for each polarity
 set signals [list \
   handoff $fwd_valid [expr {$fwd_valid & ~$refused}] \
@@ -1068,7 +1121,10 @@ set signals [list \
     [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
   free $out_free [expr {($out_free | $refused) & $may_leave}] \
     [list OA21x2_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
-    [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
+    [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
+  revision $rdata_low [expr {$rdata_low | $revision_read}] \
+    [list OR2x2_ASAP7_75t_R   [list A OLD B $revision_net]] \
+    [list AND2x2_ASAP7_75t_R  [list A OLD B NOT:$revision_net]]]
 
 # The gate that takes an inverter's place on a net of that signal and
 # polarity computes the complement of the gate above
@@ -1084,7 +1140,9 @@ set inverted_gates [list \
   leave,1      [list OAI21x1_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
   leave,0      [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
   free,1       [list OAI21x1_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
-  free,0       [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
+  free,0       [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
+  revision,1   [list NOR2x1_ASAP7_75t_R   [list A OLD B $revision_net]] \
+  revision,0   [list NAND2x1_ASAP7_75t_R  [list A OLD B NOT:$revision_net]]]
 set replace_drive_max 6
 
 # A gate of the change takes the place of a buffer or inverter of revision
@@ -1098,11 +1156,11 @@ proc replace_driver {old input_net spec} {
   unroute $output
   [$old findITerm $output_pin] disconnect
   set inst [new_cell $master_name]
+  lassign [$old getLocation] x y
   foreach {pin source} $pins {
-    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? $input_net : [source_net $source]}]
+    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? $input_net : [gate_source $source $x $y]}]
   }
   [$inst findITerm Y] connect $output
-  lassign [$old getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set pinned_cells [$inst getName] 1
@@ -1243,6 +1301,7 @@ proc absorb_free {net_name} {
 # to revision B's value, because the refusal decides their value alone.
 set refusal_gates {}
 set pinned_cells {}
+set handoff_nets {}
 foreach match [lsort -integer -index 0 $matches] {
   lassign $match depth net signal polarity value_a value_b gate
   if {!$polarity} {
@@ -1304,6 +1363,9 @@ foreach match [lsort -integer -index 0 $matches] {
     }
     set spec [expr {$kind eq "buffer" ? $gate : [dict get $inverted_gates $signal,$polarity]}]
     lappend refusal_gates [replace_driver $sink_inst $net $spec]
+    if {$signal eq "handoff" && $polarity} {
+      lappend handoff_nets $net
+    }
     dict set held [unescape [$sink_inst getName]] 1
     lappend absorbed_cells [$sink_inst getName]
     puts "revb_eco.tcl: $signal gate in place of $kind [$sink_inst getName] on $net"
@@ -1316,6 +1378,37 @@ foreach match [lsort -integer -index 0 $matches] {
     [expr {$value == $value_a ? "revision A's value" : "already reading changed nets"}])"
 }
 puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets"
+
+# The stage 4 valid register reads the forward decision in a form of its
+# own, so no net of the hand-off reaches it, and a copy of its logic took
+# 190 spares that loaded the completion path's registers (run 24 at
+# global route, -93.3 ps at a pick gate enable). Its data net instead
+# takes the refused hand-off out, D & ~(handoff & refused), with the
+# hand-off from revision A's net nearest the register. The patterns check
+# the identity here and the formal check proves it afterwards.
+set stage_key {u_req_path.u_rewrite.stage_valid$_SDFF_PN0_/D}
+set stage_a [dict get $values_a $stage_key]
+set stage_b [dict get $values_b $stage_key]
+if {$stage_a != $stage_b} {
+  if {$stage_b != ($stage_a & ~($fwd_valid & $refused) & $simulation_mask)} {
+    error "revb_eco.tcl: the stage 4 valid register does not take D & ~(handoff & refused)"
+  }
+  if {[llength $handoff_nets] == 0} {
+    error "revb_eco.tcl: no hand-off net of revision A was found"
+  }
+  set stage_term [term_of $stage_key]
+  lassign [[$stage_term getInst] getLocation] x y
+  lassign [nearest [lmap net_name $handoff_nets {[net_driver [$block findNet $net_name]] getInst}] $x $y] handoff_driver
+  set handoff_net [[lindex [lmap iterm [$handoff_driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set refused_handoff [new_cell NAND2x1_ASAP7_75t_SL]
+  attach [$refused_handoff findITerm A] [$handoff_net getName]
+  attach [$refused_handoff findITerm B] $refused_net
+  set refused_handoff_net [new_net]
+  [$refused_handoff findITerm Y] connect $refused_handoff_net
+  lappend refusal_gates [redrive [[$stage_term getNet] getName] {} AND2x2_ASAP7_75t_SL \
+    [list A OLD B [$refused_handoff_net getName]]]
+  puts "revb_eco.tcl: stage 4 valid gate on [[$stage_term getNet] getName], hand-off from [$handoff_net getName]"
+}
 
 # The endpoints that still differ from revision B get copies of its gates
 read_block D $block
@@ -1538,9 +1631,108 @@ foreach inst $new_cells {
 }
 set remap_before [llength $remap_cells]
 set remap_after 0
-if {[llength $remap_cells]} {
+
+# Connected gates form a group, which ABC maps to the spare masters that
+# have free spares near the group: the refusal to the SLVT groups between
+# the window macros, the register file's gates to the general group around
+# it (run 24 at global route: the ID read select mapped to SLVT spares
+# 146 um from its address registers)
+proc remap_groups {cells} {
+  set inside {}
+  foreach inst $cells {
+    dict set inside $inst 1
+  }
+  set seen {}
+  set groups {}
+  foreach inst $cells {
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    set group {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      lappend group $current
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {[dict exists $inside $other_inst] && ![dict exists $seen $other_inst]} {
+            dict set seen $other_inst 1
+            lappend queue $other_inst
+          }
+        }
+      }
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Mean place of the placed cells that drive a group's inputs and read its
+# outputs
+proc group_centre {inputs outputs} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set places {}
+  dict for {name net} $inputs {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} {
+      lappend places [$driver getInst]
+    }
+  }
+  dict for {name net} $outputs {
+    foreach sink [net_sinks $net] {
+      if {![string match *dbBTerm* $sink]} {
+        lappend places [$sink getInst]
+      }
+    }
+  }
+  foreach inst $places {
+    if {[$inst isPlaced]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "revb_eco.tcl: a remapped group has no placed neighbour"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc near_count {master_name x y reach} {
+  global spare_pool
+  set count 0
+  if {[dict exists $spare_pool $master_name]} {
+    foreach inst [dict get $spare_pool $master_name] {
+      lassign [$inst getLocation] spare_x spare_y
+      if {abs($spare_x - $x) + abs($spare_y - $y) <= $reach} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# A master serves a group if it has at least remap_near_min free spares
+# within remap_reach of the group's centre
+set dbu            [$block getDbUnitsPerMicron]
+set remap_reach    [expr {round(60.0 * $dbu)}]
+set remap_near_min 3
+set remap_group    0
+package require json
+foreach remap_cells [remap_groups $remap_cells] {
+  incr remap_group
   lassign [input_nets $remap_cells] remap_inputs remap_outputs remap_internal
-  set work $revb_build/remap
+  lassign [group_centre $remap_inputs $remap_outputs] centre_x centre_y
+  set work $revb_build/remap/group$remap_group
   file mkdir $work
 
   # Verilog names for the database nets
@@ -1576,51 +1768,69 @@ if {[llength $remap_cells]} {
   puts $file "endmodule"
   close $file
 
-  # ABC may use the SLVT spare masters of which at least remap_spares_min
-  # are free, so that a gate of a master placed only at the hand-off
-  # drivers does not travel across the core. The RVT spares of the general
-  # group are left for later fixes elsewhere.
-  set remap_spares_min 20
-
   # ABC's stock script keeps the chains of the copied gates (12 levels in
   # run 23). SOP balancing takes them to 10, and a delay
   # target below any reachable one maps for the least delay.
   set abc_script [open $work/remap.abc w]
   puts $abc_script "strash\n&get -n\n&st\n&if -g -K 6\n&syn2\n&if -g -K 6\n&synch2\n&nf -D 1\n&put"
   close $abc_script
-  set libraries [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_SLVT_SS_nldm_*.lib.gz]
+  set libraries [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{SLVT,RVT}_SS_nldm_*.lib.gz]
   set dont_use {}
+  set near {}
   foreach library $libraries {
     foreach line [split [exec zcat $library | grep -E {^\s*cell\s*\(}] \n] {
-      if {[regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name] && [spare_count $name] < $remap_spares_min} {
-        lappend dont_use -dont_use $name
+      if {[regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+        dict set near $name [near_count $name $centre_x $centre_y $remap_reach]
+        if {[dict get $near $name] < $remap_near_min} {
+          lappend dont_use -dont_use $name
+        }
       }
     }
   }
   # The copied gates come in every threshold flavour, so all are read as
   # models, while ABC maps to the spare masters
-  set script [open $work/remap.ys w]
-  foreach library [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_*_SS_nldm_*.lib.gz] {
-    puts $script "read_liberty -ignore_miss_func $library"
-  }
-  puts $script "read_verilog $work/patch.v"
-  puts $script "hierarchy -top revb_patch"
-  puts $script "flatten"
-  puts $script "opt -full"
-  puts $script "techmap"
-  puts $script "opt -full"
-  puts $script "abc -script $work/remap.abc [join [lmap library $libraries {list -liberty $library}]] [join $dont_use]"
-  puts $script "opt_clean -purge"
-  puts $script "stat"
-  puts $script "write_json $work/patch.json"
-  close $script
-  exec yosys -q -l $work/remap.log -s $work/remap.ys
+  # A master that ABC uses more often than it has free spares near the
+  # group is withheld and the mapping repeated
+  while 1 {
+    set script [open $work/remap.ys w]
+    foreach library [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_*_SS_nldm_*.lib.gz] {
+      puts $script "read_liberty -ignore_miss_func $library"
+    }
+    puts $script "read_verilog $work/patch.v"
+    puts $script "hierarchy -top revb_patch"
+    puts $script "flatten"
+    puts $script "opt -full"
+    puts $script "techmap"
+    puts $script "opt -full"
+    puts $script "abc -script $work/remap.abc [join [lmap library $libraries {list -liberty $library}]] [join $dont_use]"
+    puts $script "opt_clean -purge"
+    puts $script "stat"
+    puts $script "write_json $work/patch.json"
+    close $script
+    exec yosys -q -l $work/remap.log -s $work/remap.ys
 
-  package require json
-  set json [open $work/patch.json r]
-  set design [json::json2dict [read $json]]
-  close $json
-  set module [dict get $design modules revb_patch]
+    set json [open $work/patch.json r]
+    set design [json::json2dict [read $json]]
+    close $json
+    set module [dict get $design modules revb_patch]
+    set use {}
+    dict for {cell_name cell} [dict get $module cells] {
+      dict incr use [dict get $cell type]
+    }
+    set short {}
+    dict for {master_name count} $use {
+      if {$count > [dict get $near $master_name]} {
+        lappend short $master_name
+      }
+    }
+    if {[llength $short] == 0} {
+      break
+    }
+    puts "revb_eco.tcl: ABC used more [join $short {, }] than there are free spares, so they are withheld"
+    foreach master_name $short {
+      lappend dont_use -dont_use $master_name
+    }
+  }
 
   # Port bits name the database nets; other bits get new nets
   set bit_nets {}
@@ -1671,7 +1881,6 @@ if {[llength $remap_cells]} {
     }
     return [dict get $bit_nets $bit]
   }
-  set remap_after 0
   dict for {cell_name cell} [dict get $module cells] {
     set inst [new_cell [dict get $cell type]]
     incr remap_after
@@ -1700,8 +1909,72 @@ if {[llength $remap_cells]} {
       attach $sink $target
     }
   }
-  puts "revb_eco.tcl: $remap_before gates of other masters mapped to $remap_after spare-master gates"
+  puts "revb_eco.tcl: group $remap_group of [llength $remap_cells] gates at\
+    [format %.1f [expr {$centre_x / double($dbu)}]] [format %.1f [expr {$centre_y / double($dbu)}]] um\
+    mapped to [dict size [dict get $module cells]] gates"
 }
+puts "revb_eco.tcl: $remap_before gates of other masters mapped to $remap_after spare-master gates"
+
+# An inverter behind a new gate is replaced by the gate's complement on the
+# same inputs, where that master has free spares, so that the complement
+# comes one level earlier. ABC keeps the inverter because it sees no wire
+# load (run 24 at global route: OAI21 and an INVx2 with 8 loads, 93 ps,
+# on the refusal into the hand-off gates).
+set complements {
+  NAND2x1 AND2x2  AND2x2 NAND2x1  NOR2x1 OR2x2    OR2x2 NOR2x1
+  NAND3x1 AND3x1  AND3x1 NAND3x1  NOR3x1 OR3x1    OR3x1 NOR3x1
+  AOI21x1 AO21x1  AO21x1 AOI21x1  OAI21x1 OA21x2  OA21x2 OAI21x1
+  AOI22x1 AO22x1  AO22x1 AOI22x1  OAI22x1 OA22x2  OA22x2 OAI22x1
+}
+set complemented 0
+foreach inverter $new_cells {
+  set master_name [[$inverter getMaster] getName]
+  if {[lindex [cell_info $master_name] 0] ne "inverter" || [dict exists $pinned_cells [$inverter getName]]} {
+    continue
+  }
+  set input_net [[$inverter findITerm A] getNet]
+  set driver [net_driver $input_net]
+  if {$driver eq "NULL" || ![is_new [$driver getInst]] || [dict exists $pinned_cells [[$driver getInst] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> base flavour] ||
+      ![dict exists $complements $base]} {
+    continue
+  }
+  set complement_name [dict get $complements $base]_ASAP7_75t_$flavour
+  set used [llength [lmap inst $new_cells {expr {[[$inst getMaster] getName] eq $complement_name ? 1 : [continue]}}]]
+  if {$used >= [spare_count $complement_name]} {
+    continue
+  }
+  set complement [new_cell $complement_name]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} {
+      continue
+    }
+    attach [$complement findITerm [[$iterm getMTerm] getName]] [$net getName]
+  }
+  set output_net [[$inverter findITerm Y] getNet]
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm Y] disconnect
+  set new_cells [lmap inst $new_cells {expr {$inst eq $inverter ? [continue] : $inst}}]
+  odb::dbInst_destroy $inverter
+  [$complement findITerm Y] connect $output_net
+  if {[llength [net_sinks $input_net]] == 0} {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        $iterm disconnect
+      }
+    }
+    set new_cells [lmap inst $new_cells {expr {$inst eq $gate ? [continue] : $inst}}]
+    odb::dbInst_destroy $gate
+    dict unset touched_nets [$input_net getName]
+    odb::dbNet_destroy $input_net
+  }
+  incr complemented
+}
+puts "revb_eco.tcl: $complemented inverters replaced by complement gates"
 
 # A register output that new gates read gets the free strong buffer beside
 # the register, which takes the new loads, so that the register's own
@@ -1858,6 +2131,35 @@ foreach inst $new_cells {
 }
 set new_cells $kept_cells
 puts "revb_eco.tcl: $tie_pins constant pins on spare ties"
+
+# The inputs of revision A's cells left without load move to the nearest
+# spare tie, so that the dead cells load no net (run 24 at global
+# route: a replaced buffer and a merged OR2 on the leave net took 7 ps
+# from a pick gate enable)
+set parked_pins 0
+foreach name $unloaded_cells {
+  set inst [$block findInst $name]
+  if {[lindex [cell_info [[$inst getMaster] getName]] 0] ni {buffer inverter logic}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [nearest $spare_ties $x $y] tie
+    set tie_net [[$tie findITerm L] getNet]
+    unroute $net
+    unroute $tie_net
+    $iterm disconnect
+    $tie_net setDoNotTouch 0
+    $iterm connect $tie_net
+    $tie_net setDoNotTouch 1
+    incr parked_pins
+  }
+}
+puts "revb_eco.tcl: $parked_pins inputs of unloaded cells on spare ties"
 
 # ----------------------------------------------------------------------------
 # Spares

@@ -40,14 +40,110 @@ foreach net [$block getNets] {
 }
 puts "revb_route.tcl: [llength $unrouted] nets without wires, [expr {[llength $clock_rules] / 2}] nets routed without their CTS rule"
 
+# Every routed net is held as special wiring of the same shapes while the
+# changed nets are routed, and gets its own wire back afterwards. The
+# router otherwise moves neighbouring wires and clock trunks (run 23:
+# 444 nets rerouted for 433 touched, and the clock root 5 ps later).
+set held_nets {}
+set held_shapes 0
+set path_itr   [odb::new_dbWirePathItr]
+set path       [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr held_shapes
+    }
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  lappend held_nets $net $wire $swire
+}
+puts "revb_route.tcl: [expr {[llength $held_nets] / 3}] routed nets held, $held_shapes shapes"
+
+# Revision A's pin access catalog is dropped, so that the router finds the
+# access points again around the held wiring. With the old catalog it
+# stopped on writing its result (signal 11 in dbITerm::setAccessPoint).
+set masters {}
+set access_slots 0
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  set access_slots [expr {max($access_slots, [$inst getPinAccessIdx] + 1)}]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set slot 0} {$slot < $access_slots} {incr slot} {
+        $mpin clearPinAccess $slot
+      }
+    }
+  }
+}
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+puts "revb_route.tcl: pin access catalog of $access_slots slots dropped"
+
 # A pin without an access point (DRT-1231) stops the router. No cell moves
 # in this change, so the message is reported and the stage stops.
+proc marker_count {file_name} {
+  if {![file exists $file_name]} {
+    error "revb_route.tcl: the router wrote no marker report $file_name"
+  }
+  set channel [open $file_name]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
 file mkdir $revb_build/reports
 set route_start [clock seconds]
 detailed_route \
-  -output_drc      $revb_build/reports/9_eco_drc.rpt \
+  -output_drc      $revb_build/reports/9_eco_held_drc.rpt \
   -droute_end_iter $route_end_iteration \
   -verbose 1
+set held_markers [marker_count $revb_build/reports/9_eco_held_drc.rpt]
+
+foreach {net wire swire} $held_nets {
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+
+# Markers left against the held wiring are cleared by a second pass in
+# which every net may move, starting from the complete routing, so that
+# only the nets at the markers change
+set second_pass [expr {$held_markers > 0}]
+if {$second_pass} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  read_guides $revb_build/9_revb_placed.guide
+  detailed_route \
+    -output_drc      $revb_build/reports/9_eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+} else {
+  file copy -force $revb_build/reports/9_eco_held_drc.rpt $revb_build/reports/9_eco_drc.rpt
+}
 set route_seconds [expr {[clock seconds] - $route_start}]
 set routed [$block designIsRouted 0]
 
@@ -63,17 +159,14 @@ write_db $revb_build/9_eco.odb
 # Report
 # ----------------------------------------------------------------------------
 
-if {![file exists $revb_build/reports/9_eco_drc.rpt]} {
-  error "revb_route.tcl: the router wrote no marker report"
-}
-set channel [open $revb_build/reports/9_eco_drc.rpt]
-set drc_count [regexp -all {violation type} [read $channel]]
-close $channel
-
+set drc_count [marker_count $revb_build/reports/9_eco_drc.rpt]
 set report [open $revb_build/reports/9_eco.rpt w]
 puts $report "## summary"
 puts $report [format "%-28s %12s" figure value]
 puts $report [format "%-28s %12d" nets_without_wires [llength $unrouted]]
+puts $report [format "%-28s %12d" nets_held [expr {[llength $held_nets] / 3}]]
+puts $report [format "%-28s %12d" held_pass_markers $held_markers]
+puts $report [format "%-28s %12d" second_pass $second_pass]
 puts $report [format "%-28s %12d" router_seconds $route_seconds]
 puts $report [format "%-28s %12d" router_drc_markers $drc_count]
 puts $report [format "%-28s %12d" antenna_nets $antenna_count]

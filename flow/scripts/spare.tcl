@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # A general group on a square pitch over the core, a denser group between
 # the window macros where the pick logic lies, and targeted spares beside
 # the hand-off drivers and the pick registers that revision B reads
-set spare_pitch       30.0
+set spare_pitch       36.0
 set spare_pick_pitch  12.0
 set spare_general     {INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AND2x2 OR2x2 AO22x1 XOR2x2 BUFx6f SDFHx1}
 set spare_pick        {INVx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1}
@@ -19,11 +19,20 @@ set spare_handoff     {INVx2 AND2x2 OR2x2 OA21x2 AO21x1 OA31x2}
 set spare_register    BUFx4f
 set spare_tie         TIELOx1
 
+# A refusal group of 3- and 4-input masters on a 5 x 5 grid at 6 um
+# around the pick hit registers. With 2-input masters alone the refusal
+# maps 10 levels deep, and with 9 of each wider master ABC falls back to
+# them (run 23), so each master here has 25 spares.
+set spare_refusal       {NAND3x1 NOR3x1 AND3x1 OR3x1 AND4x1 OR4x1 AOI22x1 OAI22x1
+                         AOI211x1 OA211x2 AO221x1 OA22x2}
+set spare_refusal_pitch 6.0
+set spare_refusal_grid  5
+
 # The pick, hand-off and register spares are SLVT, since a metal-only
 # change cannot alter a threshold and revision B's refusal has less than
 # a clock period from the pick registers to the hand-off. The general
 # group is RVT.
-set spare_flavour     {general R pick SL handoff SL register SL}
+set spare_flavour     {general R pick SL handoff SL register SL refusal SL}
 set spare_tie_reach   12.0
 set spare_keepout     4.0
 
@@ -163,6 +172,33 @@ foreach inst [$block getInsts] {
 }
 if {$register_count != 31} {
   error "spare.tcl: $register_count pick registers found, 31 expected"
+}
+
+# Refusal group, centred on the hit registers
+set hit_x {}
+set hit_y {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_req_path\.u_pick\.pick_(mem|pref)_hit\\\[} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend hit_x $x
+    lappend hit_y $y
+  }
+}
+if {[llength $hit_x] != 20} {
+  error "spare.tcl: [llength $hit_x] hit registers found, 20 expected"
+}
+set centre_x [expr {[tcl::mathop::+ {*}$hit_x] / 20}]
+set centre_y [expr {[tcl::mathop::+ {*}$hit_y] / 20}]
+set step [expr {round($spare_refusal_pitch * $dbu)}]
+set half [expr {($spare_refusal_grid - 1) / 2}]
+for {set row -$half} {$row <= $half} {incr row} {
+  for {set column -$half} {$column <= $half} {incr column} {
+    set x [expr {$centre_x + $column * $step}]
+    set y [expr {$centre_y + $row * $step}]
+    if {[free_point $x $y]} {
+      lappend sites [list refusal $x $y $spare_refusal]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
