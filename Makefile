@@ -95,7 +95,8 @@ revb-route: revb-eco
 	  -- $(MAKE) --no-print-directory revb-run-route
 
 revb-run-route:
-	$(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/revb_route.tcl
+	REVB_ROUTE_PASS=held $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco_held.log flow/scripts/revb_route.tcl
+	REVB_ROUTE_PASS=free $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/revb_route.tcl
 
 # Final database and GDS with revision A's fill, then the cell count,
 # which allows no cell added, removed, moved or resized

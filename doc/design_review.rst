@@ -86,16 +86,18 @@ each with its cover.
 ====  =============================================  ========  ==================================================  ============================================
 No.   Failing case                                   Severity  Fix                                                 Cover
 ====  =============================================  ========  ==================================================  ============================================
-M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Run 23: revision B sign-off (frozen passes,
-      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    the goal fails at 444 of 433 nets);
-      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        scripts/clock_compare.sh (fails, about 6 ps
-                                                               register clock arrivals of both revisions are       from the clock root), which fails on
-                                                               compared                                            tests/cases/clock_compare_resized.sh
-M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Runs 22 and 23: spare report and revision B
-      plain sprinkle                                           hand-off masters at each hand-off driver, a         timing (attempts 1 and 2 miss; not closed)
-                                                               buffer beside each pick register, a dense SLVT
-                                                               group in the pick logic
-M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22 and 23 (attempts 1 and 2);
+M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Runs 23 and 24: revision B sign-off (frozen
+      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    passes; the goal fails at 444 of 433 and 208
+      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        of 162 nets); scripts/clock_compare.sh (fails,
+                                                               untouched nets are held in the ECO route;           12.83 ps in run 23, 2.55 ps in run 24), which
+                                                               register clock arrivals of both revisions are       fails on tests/cases/clock_compare_resized.sh
+                                                               compared
+M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Runs 22 to 24: spare report and revision B
+      plain sprinkle                                           hand-off masters at each hand-off driver, a         timing (attempts 1 to 3 miss; run 24 at
+                                                               buffer beside each pick register, a dense SLVT      -67.2 ps, the refusal's own endpoints at
+                                                               group in the pick logic, a group of 3- and          -6.7 and -9.8 ps)
+                                                               4-input masters at the hit registers
+M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22, 23 and 24 (attempts 1 to 3);
       base layers of its own                                   release 1.0 stays the released pair                 signoff/pending and the README
 M4    A spare flop connected later breaks the        medium    Every spare flop is clocked from the core clock     Run 22: clock tree, clock-pin slew,
       clock-pin slew and frozen tree, and its scan             and stitched into a chain now, and left free at     shift-mode hold and scan flush of the final

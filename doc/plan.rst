@@ -459,7 +459,10 @@ general group serves unknown fixes elsewhere, and the register file's
 part of revision B.
 
 Each site gets one TIELOx1 shared by the spares within 12 um, which ties
-every input of a spare gate. Outputs are left open. Each spare flip-flop
+every input of a spare gate. The refusal sites lie within that reach of
+pick sites and got no tie of their own in run 24, so one tie took 521
+inputs and their slew misses the limit at FF; the plan is a tie at every
+refusal site and a bound on the inputs of one tie. Outputs are left open. Each spare flip-flop
 is clocked from the ungated core clock, so that the tree step buffers it
 like any other sink, its D input is tied, and it follows the nearest flop
 of a core chain, sharing that flop's scan enable. The spare flip-flops

@@ -100,3 +100,133 @@ wires and then stopped with signal 11 in the router's write of its pin
 access (dbITerm::setAccessPoint). The stage therefore drops revision A's
 pin access catalog before routing, and clears markers left against held
 wires by a second pass with every net free.
+
+Revision A 1.1 with the refusal group
+-------------------------------------
+
+Revision A was rebuilt from the spare stage on run 23's placement (``make
+gds``; synthesis, floorplan, grid and placement were up to date by
+content). The detailed route ended with 0 markers. The two repair rounds
+read:
+
+.. code-block:: text
+
+   eco.tcl: before repair, setup -2.1 ps, hold -6.7 ps, 4 pins over the slew limit
+   eco.tcl: after repair, setup 9.4 ps, hold 5.1 ps, 0 pins over the slew limit
+   eco.tcl: 28 new, resized or moved cells, 82 nets to route again
+   eco.tcl: before repair, setup 6.0 ps, hold 0.9 ps, 0 pins over the slew limit
+   eco.tcl: after repair, setup 10.1 ps, hold 5.1 ps, 0 pins over the slew limit
+   eco.tcl: 6 new, resized or moved cells, 17 nets to route again
+
+``make signoff-a SIGNOFF_FLAGS=--record`` ended SIGNOFF FAIL ravenna_vhe
+with 27 checks passed and electrical failed, and wrote revision A's rows
+of runs/signoff.csv:
+
+.. code-block:: text
+
+   fail slew/func/FF: 84 pins over; worst spare_refusal_1021_OA22x2/B1 0.3466 ns (at most 0.32)
+   fail slew/shift/FF: 84 pins over; worst spare_refusal_1021_OA22x2/B1 0.3466 ns (at most 0.32)
+
+Every pin over the limit is a tied spare input. The refusal sites got no
+tie of their own and took the nearest tie of the pick group, so that one
+TIELOx1 ties 521 spare inputs (spare_tie_543, counted on the final
+database), and four others 185 to 275. The fix is a tie for each refusal
+site and a bound on the inputs of one tie in flow/scripts/spare.tcl,
+which reruns revision A from the spare stage. It was not made in this run.
+The scan flush of all 16 chains, the reset check and the final-report
+and SLVT checks passed.
+
+The cells of revision A's final database are drawn below, as ``make
+gds`` writes them (flow/scripts/layout_image.py).
+
+.. image:: img/run24_cells.png
+   :width: 200
+
+The table compares with run 23.
+
+======================================  ==================  ==================
+Figure                                  Run 23              Run 24
+======================================  ==================  ==================
+Setup at SS, sign-off                   +1.2 ps             +5.0 ps
+Hold at FF, sign-off                    +7.8 ps             +5.1 ps
+Clock-pin slew at TT, sign-off          59.1 ps             58.2 ps
+Port skew clk at SS, sign-off           26.2 ps             22.9 ps
+Slew at FF, sign-off                    met                 0.3466 ns, 84 pins
+clk insertion at WC, flow               367.2 to 423.9 ps   364.9 to 435.5 ps
+clk spread at WC, flow                  56.8 ps             70.6 ps
+Design cells + spares, flow             57,307 + 948        57,080 + 1,154
+SLVT share, flow                        17.8%               18.5%
+Power at TT, sign-off                   87.39 mW            87.30 mW
+Static IR VDD / VSS, sign-off           1.86% / 2.20%       1.86% / 2.20%
+Mutants caught                          29/30, 19/20        29/30, 19/20
+======================================  ==================  ==================
+
+Revision B attempt 3, routed
+----------------------------
+
+``make revb-gds`` ran the stage of trial 3 on revision A's final
+database: 100 spares used (31 register buffers), 162 nets touched, no
+cell added, removed, moved or resized, equivalence proved. The held
+routing pass left 2 shorts on M2 at new spare pins against held wires;
+run in the held pass's own session, the free pass stopped on the held
+nets' guides (DRT-0218), so each pass now runs in a session of its own
+(Makefile, revb-run-route). The free pass cleared the markers:
+
+.. code-block:: text
+
+   nets_held                           58986
+   held_pass_markers                       2
+   second_pass                             1
+   router_drc_markers                      0
+
+``make signoff-b SIGNOFF_FLAGS=--record`` ended SIGNOFF FAIL
+ravenna_vhe_revb, 26 checks passed, and wrote revision B's rows of
+runs/signoff.csv. Frozen (base layers and clock tree), equivalence,
+bench, coverage, LVS, DRC, IR and grid pass, and slew now passes at
+every corner (worst 0.3006 ns at FF). The misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.067156 ns (at least 0), u_req_path.u_cfg_trap.queue_valid[1]$_SDFF_PN0_/QN
+        to u_busmap_seq.u_busmap_ram.u_macro/addr_in[4]; 293 of 16853 endpoints miss, by 5.837 ns in all
+   fail eco_nets_rerouted: 208 (at most 162)
+
+The worst path is revision A's own, from the trap queue's valid flag to
+the bus map's address, which has +27.3 ps in revision A. The refusal's UR
+push reads the queue's full flag from its registers, and queue_valid[1]
+now drives two spares 29 and 69 um away (172.2 ps into 16.7 fF). The pick
+registers hand such loads to the spare buffer beside them, but the trap
+queue's registers have none. The refusal's own endpoints nearly close:
+np_credit -6.7 ps and the pick gate enables -9.8 ps, np_pending +9.8 ps
+(read on the final database with its extraction). The free routing pass
+rerouted 46 untouched nets beside the two markers, so the goal fails.
+The scan flush of 16 chains, the reset check and the final-report check
+passed.
+
+scripts/clock_compare.sh, run by hand after the sign-off (the make
+recipe stops at the failed sign-off), fails with far smaller differences
+than in run 23:
+
+.. code-block:: text
+
+   DIFF u_req_path.u_pick.pick_pref_hit[6]$_DFF_P_/CLK late +2.55 early +1.27 ps, net u_req_path.u_pick.u_main_gate.u_icg_split30_gclk
+   CLOCK 7428 pins compared, largest difference 2.55 ps, 7327 over 0.05 ps
+   CLOCK FAIL
+
+======================================  ==================  ==================
+Figure, revision B                      Run 23 (attempt 2)  Run 24 (attempt 3)
+======================================  ==================  ==================
+Setup at SS, sign-off                   -282.4 ps           -67.2 ps
+TNS at SS, sign-off                     -35.55 ns           -5.837 ns
+Hold at FF, sign-off                    +7.4 ps             +5.1 ps
+Slew, sign-off                          35 pins over        met (0.3006 ns)
+Spares used                             239                 100
+Nets rerouted / touched                 444 / 433           208 / 162
+Clock arrival difference, largest       12.83 ps            2.55 ps
+Power at TT, sign-off                   87.42 mW            87.30 mW
+Mutants caught                          .                   28/30, 19/20
+======================================  ==================  ==================
+
+Not run in run 24: the tie fix of revision A, a routed trial that reads
+the trap queue's registers through revision A's nets, ``make handoff``
+on the 1.1 databases.

@@ -29,7 +29,10 @@ up to global routing (row 22 B, timed on placement parasitics with the
 built tree; no cell added). Run 23 repairs revision A in a second round
 on extracted parasitics (row 23) and makes attempt 2 of the metal-only
 revision B on it, routed and signed off (row 23 B; -169.4 ps before
-routing on the estimate of row 22 B).
+routing on the estimate of row 22 B). Run 24 rebuilds revision A from the
+spare stage with 1,154 spares (row 24, which fails the slew limit on
+spare tie nets at FF) and makes attempt 3 of the metal-only revision B on
+it (row 24 B).
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -59,4 +62,6 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 22 B   10          ECO          -424.5      -50.5       not run      not run     not run    57,307    7,911.7
 23     10          Sign-off     +1.2        0           +7.8         0           0          57,307    7,911.7
 23 B   10          Sign-off B   -282.4      -35.55      +7.4         0           0          57,307    7,911.7
+24     10          Sign-off     +5.0        0           +5.1         0           0          57,080    7,920.6
+24 B   10          Sign-off B   -67.2       -5.837      +5.1         0           0          57,080    7,920.6
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

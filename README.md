@@ -35,38 +35,40 @@ ECO, both sign-offs). Its revision B was made by adding 220 cells and
 moving or resizing 26, so each revision of release 1.0 has base layers of
 its own.
 
-**Release 1.1 is in work and not released.** It puts 948 spare cells into
+**Release 1.1 is in work and not released.** It puts spare cells into
 revision A (doc/plan.rst, section 6.5) and remakes revision B as a change
 of metal and via layers only on them (section 8), so that both revisions
-share one set of base layers. Runs 22 and 23 (`runs/run22_spares_metal_only.rst`,
-`runs/run23_repair_rounds.rst`) are its first two attempts:
+share one set of base layers. Runs 22 to 24 (`runs/run22_spares_metal_only.rst`,
+`runs/run23_repair_rounds.rst`, `runs/run24_revb_attempt3.rst`) are its
+three attempts, and none signs off both revisions:
 
-- Revision A 1.1 signs off. It was rebuilt from an empty build folder
-  with the spare stage in run 22, and the routed repair now runs in two
-  rounds, the second on the extraction of the first round's routing (run
-  23). `make signoff-a SIGNOFF_FLAGS=--record` gave SIGNOFF PASS
-  ravenna_vhe with 28 checks passed: setup +1.2 ps at SS (release 1.0:
-  +2.3 ps), hold +7.8 ps, clock-pin slew 59.1 ps (at a spare flip-flop,
-  limit 60 ps), power 87.39 mW, static IR 1.86% (VDD) and 2.20% (VSS),
-  mutants 29 of 30 and 19 of 20. The scan flush of all 16 chains with the
-  26 spare flip-flops, the reset check, the final-report check and the
-  SLVT check (17.8%) passed. This is a sign-off of the flow's stages, not
-  yet of one `make signoff` from a clean checkout.
-- Revision B 1.1 misses. Attempt 2 maps revision B onto 239 spares with
-  no cell added, removed, moved or resized, and its netlist is proved
-  equivalent to revision B's. Routed and signed off (`make signoff-b`),
-  it reads -282.4 ps at SS (attempt 1: -424.5 ps before routing), 35
-  spare inputs over the slew limit, and 444 nets rerouted against 433
-  touched; the frozen check (base layers and clock tree), LVS, DRC and
-  equivalence pass. The project's clock comparison finds revision B's
-  register clocks about 6 ps later, from the root buffer on. One attempt
-  remains before release 1.0 stays the released pair for good
-  (doc/design_review.rst, M3). Every miss stands in `signoff/pending`
-  with its figure and cause.
+- Revision A 1.1 with run 22's 948 spares signed off in run 23 (SIGNOFF
+  PASS, setup +1.2 ps). The current spare plan, with a refusal group of
+  300 SLVT 3- and 4-input spares (1,154 spares in all), was rebuilt from
+  the spare stage in run 24. `make signoff-a SIGNOFF_FLAGS=--record` gave
+  SIGNOFF FAIL ravenna_vhe on one check: 84 tied spare inputs over the
+  slew limit at FF (0.3466 ns against 0.32 ns), because the refusal
+  sites have no tie of their own and one TIELOx1 ties 521 inputs. Setup
+  is +5.0 ps at SS, hold +5.1 ps, clock-pin slew 58.2 ps, port skew
+  22.9 ps, power 87.30 mW, static IR 1.86% (VDD) and 2.20% (VSS),
+  mutants 29 of 30 and 19 of 20. The scan flush of 16 chains, the reset
+  check and the SLVT check (18.5%) passed.
+- Revision B 1.1, attempt 3, maps the change onto 100 spares with one
+  gate on each of revision A's nets that the change alters, with no cell
+  added, removed, moved or resized, proved equivalent. Routed with every
+  untouched net held and signed off (`make signoff-b`), it reads -67.2 ps
+  at SS (attempt 2: -282.4 ps; attempt 1: -424.5 ps before routing) on a
+  path of revision A whose trap-queue register now also drives two
+  spares, while the refusal's own endpoints read -6.7 and -9.8 ps. Frozen
+  (base layers and clock tree), LVS, DRC, IR and slew pass; 208 nets were
+  rerouted against 162 touched, and the clock comparison finds register
+  clocks up to 2.55 ps later (run 23: 12.83 ps).
 
-`runs/signoff.csv` holds revision A's figures from run 23's sign-off, and
-revision B's from release 1.0's run 21 (`signoff run --only timing
---record` after the release sign-off).
+Each miss stands in `signoff/pending` with its figure, cause and fix.
+
+`runs/signoff.csv` holds both revisions' figures from run 24's sign-offs
+(`make signoff-a` and `make signoff-b` with `SIGNOFF_FLAGS=--record`),
+which did not pass; release 1.0's figures are those of commit a284e74.
 
 Checks that the sign-off reports as not applicable:
 
@@ -84,13 +86,13 @@ Known weaknesses, none of which the sign-off measures:
 - Revision B adds no flip-flop, where the specification estimates four,
   because the refusal is decided from registers that revision A already
   has.
-- The metal-only revision B maps its copied gates with ABC, which sees
-  every database net that they read as arriving at time zero, onto the
-  2-input masters of the pick spares; the refusal takes 10 gate levels
-  (run 23).
-- The ECO route of the metal-only revision B also reroutes untouched
-  nets, among them wires that delay the clock root by about 5 ps (run
-  23); the net was not identified.
+- The metal-only revision B maps its gates with ABC, which sees no wire
+  load; an inverter with 8 loads is replaced afterwards by a complement
+  gate (run 24), but drive is not otherwise matched to load.
+- Registers that the refusal reads and that have no spare buffer beside
+  them take the new loads on their own paths (run 24: -67.2 ps).
+- The second routing pass of revision B reroutes untouched neighbours of
+  its markers (run 24: 46 nets).
 - `make handoff` has not been run on the 1.1 databases.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
@@ -102,9 +104,8 @@ typical-only timing views are estimates.
 
 The table gives each target of the specification against the result of
 release 1.0, the released design, and the run that produced it (records
-in `runs/`). Revision A 1.1's figures are in the status above and in run
-23's record. The
-testbench figures come from the `make test` run of the landed commit.
+in `runs/`). Release 1.1's figures are in the status above and in the
+records of runs 23 and 24. The testbench figures come from the `make test` run of the landed commit.
 Run 21's rebuild of revision A read the same cell count, setup, hold,
 clock insertion, SLVT share and power (87.82 mW) as run 18, in its final
 report and its release sign-off; the other rows are run 18's.
