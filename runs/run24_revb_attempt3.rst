@@ -227,6 +227,9 @@ Power at TT, sign-off                   87.42 mW            87.30 mW
 Mutants caught                          .                   28/30, 19/20
 ======================================  ==================  ==================
 
-Not run in run 24: the tie fix of revision A, a routed trial that reads
-the trap queue's registers through revision A's nets, ``make handoff``
-on the 1.1 databases.
+``make handoff`` then built the views of both revisions from run 24's
+final databases (rc 0), and revision B's pin order equals
+doc/pin_order.csv. These views come from databases that do not sign off.
+
+Not run in run 24: the tie fix of revision A, and a routed trial that
+reads the trap queue's registers through revision A's nets.

@@ -93,7 +93,8 @@ Known weaknesses, none of which the sign-off measures:
   them take the new loads on their own paths (run 24: -67.2 ps).
 - The second routing pass of revision B reroutes untouched neighbours of
   its markers (run 24: 46 nets).
-- `make handoff` has not been run on the 1.1 databases.
+- `make handoff` builds both revisions' views from run 24's databases,
+  which do not sign off; the released views are release 1.0's.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
