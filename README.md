@@ -53,9 +53,9 @@ three attempts, and none signs off both revisions:
   22.9 ps, power 87.30 mW, static IR 1.86% (VDD) and 2.20% (VSS),
   mutants 29 of 30 and 19 of 20. The scan flush of 16 chains, the reset
   check and the SLVT check (18.5%) passed.
-- Revision B 1.1, attempt 3, maps the change onto 100 spares with one
-  gate on each of revision A's nets that the change alters, with no cell
-  added, removed, moved or resized, proved equivalent. Routed with every
+- Revision B 1.1, attempt 3, builds the refusal on 100 spares and joins
+  it with one gate to each of revision A's nets that the change alters,
+  with no cell added, removed, moved or resized, proved equivalent. Routed with every
   untouched net held and signed off (`make signoff-b`), it reads -67.2 ps
   at SS (attempt 2: -282.4 ps; attempt 1: -424.5 ps before routing) on a
   path of revision A whose trap-queue register now also drives two
