@@ -91,11 +91,12 @@ revb-run-eco:
 revb-route: revb-eco
 	@$(FLOW_STAMP) $(REVB_STAMPS)/route.sha256 \
 	  --in $(REVB_STAMPS)/eco.sha256 $(FLOW_LATE) flow/scripts/revb_route.tcl \
-	  --out $(REVB_FLOW)/9_eco.odb $(REVB_FLOW)/reports/9_eco.rpt \
+	  --out $(REVB_FLOW)/9_eco.odb $(REVB_FLOW)/reports/9_eco.rpt $(REVB_FLOW)/revb_route_goal.toml \
 	  -- $(MAKE) --no-print-directory revb-run-route
 
 revb-run-route:
 	REVB_ROUTE_PASS=held $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco_held.log flow/scripts/revb_route.tcl
+	REVB_ROUTE_PASS=near $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco_near.log flow/scripts/revb_route.tcl
 	REVB_ROUTE_PASS=free $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/revb_route.tcl
 
 # Final database and GDS with revision A's fill, then the cell count,

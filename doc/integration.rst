@@ -501,7 +501,7 @@ revision's sign-off is in the README.
 7.1 Spare cells
 ---------------
 
-Revision A carries 1,154 spare cells (run 24), named spare_*, placed in the
+Revision A carries 1,204 spare cells (run 25), named spare_*, placed in the
 groups of the implementation plan, section 6.5. They are listed with
 master and place in build/flow/spare_cells.txt, and counted apart from
 the design's cells in every report.
@@ -516,8 +516,13 @@ Pick       53     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
 Hand-off   8      INVx2, AND2x2, OR2x2, OA21x2, AO21x1, OA31x2 (SLVT)
 Register   31     BUFx4f (SLVT), beside each pick register of the refusal
 Refusal    25     NAND3x1, NOR3x1, AND3x1, OR3x1, AND4x1, OR4x1, AOI22x1,
-                  OAI22x1, AOI211x1, OA211x2, AO221x1, OA22x2 (SLVT)
+                  OAI22x1, AOI211x1, OA211x2, AO221x1, OA22x2 (SLVT), one
+                  TIELOx1
 =========  =====  ==========================================================
+
+A TIELOx1 ties at most 48 spare inputs. Every general, pick and refusal
+site has a tie of its own, and the hand-off and register spares share a
+tie within 12 um (97 ties in all).
 
 A later metal-only change uses them as revision B does: the new logic is
 mapped onto the spare masters, each gate takes a free spare of its master

@@ -458,11 +458,12 @@ with 9 of each wider master ABC still fell back to them (run 23). The
 general group serves unknown fixes elsewhere, and the register file's
 part of revision B.
 
-Each site gets one TIELOx1 shared by the spares within 12 um, which ties
-every input of a spare gate. The refusal sites lie within that reach of
-pick sites and got no tie of their own in run 24, so one tie took 521
-inputs and their slew misses the limit at FF; the plan is a tie at every
-refusal site and a bound on the inputs of one tie. Outputs are left open. Each spare flip-flop
+Each site takes a TIELOx1 that is shared by the spares within 12 um, up
+to 48 inputs on one tie, and that ties every input of a spare gate. A
+refusal site has 45 inputs and so gets a tie of its own. Without the
+bound the refusal sites took the ties of the pick group, one tie drove
+521 inputs and their slew missed the limit at FF (run 24). Outputs are
+left open. Each spare flip-flop
 is clocked from the ungated core clock, so that the tree step buffers it
 like any other sink, its D input is tied, and it follows the nearest flop
 of a core chain, sharing that flop's scan enable. The spare flip-flops
@@ -471,11 +472,11 @@ The chain list with the spares is build/flow/scan_chains_spare.txt, and
 the scan flush of the final netlist runs on it. Every chain stays under
 1,000 flip-flops.
 
-Run 24 placed 1,154 spares on 53,222 placed design cells (2.2%): 18
+Run 25 placed 1,204 spares on 53,222 placed design cells (2.3%): 18
 sites of the general group (198 cells with 18 flip-flops), 53 of the pick
 group (530), 8 hand-off sites (48), 31 register buffers and 25 refusal
-sites (300), with 47 ties. The count is a little above 2% because the
-refusal group is sized for the known change. Run 22's plan had 948
+sites (300), with 97 ties, at most 48 inputs on one. The count is a
+little above 2% because the refusal group is sized for the known change. Run 22's plan had 948
 spares (1.8%). Revision B uses about 100 of them (section 8), which
 leaves over 1,000 for later changes.
 
@@ -561,9 +562,12 @@ remain, the gate takes the old driver's place in front of them (run 23). The eve
 core reset into their data nets, so their gates take the refusal signal
 qualified by the core reset, whose net is also found by its value. Each
 gate reads the reset from the net of its buffer tree whose driver is
-nearest. The free signal's OR2 and an OR that reads the leave signal are
-merged with their refusal gate into one OA31 or OA21 where spares of the
-needed masters exist. The replaced cells of revision A stay in place with
+nearest. The free signal's OR2 becomes an OA21 in which the leave signal,
+which arrives last, has an input of its own, and the refusal joins the
+idle input in an OR2 ahead of it. An OR that reads the leave signal
+becomes OA21(leave, refused or rest, permit or rest) on two ORs of the
+refusal group. Each of these keeps the gate level of the OR that it
+replaces where spares of the needed masters exist. The replaced cells of revision A stay in place with
 their outputs open, and their inputs move to the nearest spare tie, so
 that they load no net of the change.
 
@@ -587,12 +591,17 @@ group around it. ABC first balances the logic as sums of products and
 then maps for the least delay. An inverter that ABC leaves behind a new
 gate is replaced by that gate's complement on the same inputs (OA21 for
 OAI21, and so on), since ABC sees no wire load: on the refusal this
-removed an inverter with 8 loads (run 24). Each pick register that the
-new gates read hands its new loads to the spare buffer beside it. Every
-new gate is then placed at the mean of the cells that it connects and
+removed an inverter with 8 loads (run 24). Each register that the new
+gates read hands its new loads to a spare within 10 um of it: the spare
+buffer of a pick register, or else an AND2 or OR2 with both inputs on
+the register's output. Without one, the trap queue's registers drove
+spares 29 and 69 um away and cost revision A's path to the bus map
+95 ps (run 24). Every new gate is then placed at the mean of the cells that it connects and
 takes the nearest free spare of its master, the hand-off gates first.
 The other gates then choose again three times from the places of their
-neighbours' spares. A used spare's pins leave its tie, and the tie keeps
+neighbours' spares. A new x1 gate with six or more loads then gets a
+twin, a free spare of its master on the same inputs, which takes the
+farther half of the loads. A used spare's pins leave its tie, and the tie keeps
 driving the free spares of its site. No cell is added, removed, moved or
 resized, and the fill of revision A is kept as it is.
 
@@ -601,9 +610,12 @@ mode. For the detailed route every other routed net is held as special
 wiring of its own shapes, and revision A's pin access catalog is
 dropped, so that the router places only the touched nets and cannot move
 a neighbour or a clock trunk. If markers are left against the held
-wiring, a second pass with every net free clears them from the complete
-routing. The change writes the number of touched nets as the sign-off
-goal that bounds the rerouted nets.
+wiring, a second pass reroutes the nets that each marker names and the
+signal nets with a shape in its box, with every other net still held.
+Only if markers remain does a third pass let every net move. The change
+writes the number of touched nets, and the route stage adds the nets
+that it rerouted at its markers, which it lists, to the goal that bounds
+the rerouted nets in the sign-off.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and

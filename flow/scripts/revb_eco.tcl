@@ -1218,9 +1218,8 @@ foreach match $matches {
 set leave_cone $cone
 
 # The free signal is the OR of the leave signal and an idle main entry.
-# Its OR2 and the refusal gate merge into one OA31, which saves a gate
-# level on the way to the clock-gate enables, so the leave gate leaves
-# those OR2s alone. A merged gate of revision A stays in its place with
+# Its OR2 and the refusal gate merge into one gate level on the way to
+# the clock-gate enables, so the leave gate leaves those OR2s alone. A merged gate of revision A stays in its place with
 # its output open, because a metal-only change removes no cell.
 set free_drivers {}
 foreach match $matches {
@@ -1237,7 +1236,7 @@ set absorbed_cells {}
 # Other ORs that read the leave signal (the spare entry's gate enable)
 # take it as OA21(leave, refused | rest, may_leave | rest), which holds
 # because a refused request is always valid, and keeps their gate level
-proc absorb_or {or_name leave_name} {
+proc absorb_or {or_name leave_name or_master} {
   global block refused_net may_leave_net absorbed_cells pinned_cells
   set old [$block findInst $or_name]
   set rest {}
@@ -1248,8 +1247,11 @@ proc absorb_or {or_name leave_name} {
     }
   }
   set size [expr {[llength $rest] + 1}]
-  set any_refused [new_cell OR${size}x2_ASAP7_75t_SL]
-  set any_leave [new_cell OR${size}x2_ASAP7_75t_SL]
+  if {![string match OR${size}x* $or_master]} {
+    error "revb_eco.tcl: $or_master does not take the $size inputs of $or_name"
+  }
+  set any_refused [new_cell $or_master]
+  set any_leave [new_cell $or_master]
   foreach gate [list $any_refused $any_leave] source [list $refused_net $may_leave_net] {
     set pins [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     foreach iterm $pins net_name [concat $source $rest] {
@@ -1274,15 +1276,29 @@ proc absorb_or {or_name leave_name} {
   return $inst
 }
 
+# The leave signal arrives last, so it takes an OA21 input of its own and
+# the refusal joins the idle input in an OR2 ahead of it: an OA31 with
+# the leave signal on its three-high stack cost a pick gate enable 16 ps
+# (run 24 base at global route)
 proc absorb_free {net_name} {
   global block refused_net may_leave_net absorbed_cells pinned_cells
   set net [$block findNet $net_name]
   set driver [net_driver $net]
   set old [$driver getInst]
   unroute $net
-  set inst [new_cell OA31x2_ASAP7_75t_SL]
-  foreach {pin source} [list A1 [[[$old findITerm A] getNet] getName] A2 [[[$old findITerm B] getNet] getName] \
-                             A3 $refused_net B1 $may_leave_net] {
+  set inputs [list [[[$old findITerm A] getNet] getName] [[[$old findITerm B] getNet] getName]]
+  set slacks [lmap pin {A B} {get_property [get_pins [$old getName]/$pin] slack_max}]
+  if {[lindex $slacks 1] < [lindex $slacks 0]} {
+    set inputs [lreverse $inputs]
+  }
+  lassign $inputs late early
+  set any [new_cell OR2x2_ASAP7_75t_SL]
+  attach [$any findITerm A] $early
+  attach [$any findITerm B] $refused_net
+  set any_net [new_net]
+  [$any findITerm Y] connect $any_net
+  set inst [new_cell OA21x2_ASAP7_75t_SL]
+  foreach {pin source} [list A1 $late A2 [$any_net getName] B $may_leave_net] {
     attach [$inst findITerm $pin] $source
   }
   lassign [$old getLocation] x y
@@ -1326,9 +1342,14 @@ foreach match [lsort -integer -index 0 $matches] {
       }
       set sink_name [$sink getInst]
       set name [unescape [$sink_name getName]]
-      if {![dict exists $held $name] && [regexp {^OR([2-4])x} [[$sink_name getMaster] getName] -> size] &&
-          [spare_count OR${size}x2_ASAP7_75t_SL] >= 2} {
-        set merged [absorb_or [$sink_name getName] $net]
+      if {[dict exists $held $name] || ![regexp {^OR([2-4])x} [[$sink_name getMaster] getName] -> size]} {
+        continue
+      }
+      set or_master [lsearch -inline -glob [lmap master_name [list OR${size}x2_ASAP7_75t_SL OR${size}x1_ASAP7_75t_SL] {
+        expr {[spare_count $master_name] >= 2 ? $master_name : [continue]}
+      }] *]
+      if {$or_master ne ""} {
+        set merged [absorb_or [$sink_name getName] $net $or_master]
         lappend refusal_gates $merged
         dict set held [$merged getName] 1
         puts "revb_eco.tcl: leave gate merged into the OR of $name"
@@ -1978,11 +1999,38 @@ puts "revb_eco.tcl: $complemented inverters replaced by complement gates"
 
 # A register output that new gates read gets the free strong buffer beside
 # the register, which takes the new loads, so that the register's own
-# paths see one small pin more
-set register_buffer_cell  BUFx4f_ASAP7_75t_SL
+# paths see one small pin more. A register with no spare buffer beside it
+# takes a free AND2 there with both inputs on its output: the trap queue's
+# registers drove two spares 29 and 69 um away from their own pins, which
+# cost revision A's path to the bus map 95 ps (run 24).
+set register_buffer_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R}
+set register_gate_cells   {AND2x2_ASAP7_75t_SL OR2x2_ASAP7_75t_SL}
 set register_buffer_reach 10.0
 set register_buffers {}
+set register_gates 0
 set reach [expr {round($register_buffer_reach * [$block getDbUnitsPerMicron])}]
+
+proc nearest_spare {masters x y reach} {
+  global spare_pool
+  set best NULL
+  set best_distance 0
+  foreach master_name $masters {
+    if {![dict exists $spare_pool $master_name]} {
+      continue
+    }
+    lassign [nearest [dict get $spare_pool $master_name] $x $y] inst distance
+    if {$inst ne "NULL" && $distance <= $reach && ($best eq "NULL" || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    set master_name [[$best getMaster] getName]
+    dict set spare_pool $master_name [lsearch -all -inline -not -exact [dict get $spare_pool $master_name] $best]
+  }
+  return $best
+}
+
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
     continue
@@ -1999,15 +2047,25 @@ foreach net [$block getNets] {
     continue
   }
   lassign [[$driver getInst] getLocation] x y
-  lassign [nearest [expr {[dict exists $spare_pool $register_buffer_cell] ? [dict get $spare_pool $register_buffer_cell] : {}}] $x $y] buffer distance
-  if {$buffer eq "NULL" || $distance > $reach} {
+  set buffer [nearest_spare $register_buffer_cells $x $y $reach]
+  set inputs A
+  if {$buffer eq "NULL"} {
+    set buffer [nearest_spare $register_gate_cells $x $y $reach]
+    set inputs {A B}
+    if {$buffer ne "NULL"} {
+      incr register_gates
+    }
+  }
+  if {$buffer eq "NULL"} {
+    puts "revb_eco.tcl: no spare beside register [[$driver getInst] getName] for [llength $new_sinks] new loads"
     continue
   }
-  dict set spare_pool $register_buffer_cell [lsearch -all -inline -not -exact [dict get $spare_pool $register_buffer_cell] $buffer]
-  set input [$buffer findITerm A]
-  take_spare_pin $input
   unroute $net
-  $input connect $net
+  foreach pin $inputs {
+    set input [$buffer findITerm $pin]
+    take_spare_pin $input
+    $input connect $net
+  }
   set buffered [new_net]
   [$buffer findITerm Y] connect $buffered
   foreach sink $new_sinks {
@@ -2016,7 +2074,7 @@ foreach net [$block getNets] {
   }
   lappend register_buffers [$buffer getName]
 }
-puts "revb_eco.tcl: [llength $register_buffers] register outputs buffered by their spare buffers"
+puts "revb_eco.tcl: [llength $register_buffers] register outputs buffered by spares beside them, $register_gates of them by an AND2 or OR2"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -2199,6 +2257,59 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     take_nearest $inst {*}$centre
   }
+}
+
+# A weak gate with many loads gets a twin of the same master on the same
+# inputs, which takes the loads on the far side. An AND4x1 on 10 loads
+# took 119 ps on the refusal's way to the credit counters (run 24 base at
+# global route, wires at 2 times their estimate).
+set split_fanout 6
+set split_cells 0
+foreach inst [concat $pinned_new $free_new] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {x1_ASAP7} $master_name] || [spare_count $master_name] == 0} {
+    continue
+  }
+  lassign [cell_info $master_name] kind function inputs outputs
+  set output_net [[$inst findITerm [lindex $outputs 0]] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set sinks [net_sinks $output_net]
+  if {[llength $sinks] < $split_fanout || [lsearch -glob $sinks *dbBTerm*] >= 0} {
+    continue
+  }
+  set places [lmap sink $sinks {[$sink getInst] getLocation}]
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [$inst getLocation] x y
+  set own [lindex [list $x $y] $axis]
+  set ordered [lsort -real -index 0 [lmap sink $sinks place $places {
+    list [expr {abs([lindex $place $axis] - $own)}] $sink
+  }]]
+  set far [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $entry 1}]
+  set twin [new_cell $master_name]
+  foreach input $inputs {
+    attach [$twin findITerm $input] [[[$inst findITerm $input] getNet] getName]
+  }
+  set twin_net [new_net]
+  [$twin findITerm [lindex $outputs 0]] connect $twin_net
+  unroute $output_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    $sink disconnect
+    $sink connect $twin_net
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr sum_x $sink_x
+    incr sum_y $sink_y
+  }
+  take_nearest $twin [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  lappend free_new $twin
+  incr split_cells
+  puts "revb_eco.tcl: [llength $far] of [llength $sinks] loads of [$inst getName] ($master_name) on a twin"
 }
 
 # The gates hand their pins over and go

@@ -7,75 +7,94 @@ source flow/settings_route.tcl
 set_thread_count $route_threads
 set revb_build build/revb/flow
 
-# Two passes, each in a session of its own: the held pass routes the
-# changed nets with every other net held, and the free pass clears any
-# markers left against the held wiring. A second detailed_route in the
-# held pass's session stops on the held nets' guides (DRT-0218).
-if {![info exists ::env(REVB_ROUTE_PASS)] || $::env(REVB_ROUTE_PASS) ni {held free}} {
-  error "revb_route.tcl: REVB_ROUTE_PASS must be held or free"
+# Three passes, each in a session of its own: the held pass routes the
+# changed nets with every other net held, the near pass reroutes the nets
+# at any marker left against the held wiring with the rest still held,
+# and the free pass, only if markers remain, lets every net move. A
+# second detailed_route in one session stops on the held nets' guides
+# (DRT-0218).
+if {![info exists ::env(REVB_ROUTE_PASS)] || $::env(REVB_ROUTE_PASS) ni {held near free}} {
+  error "revb_route.tcl: REVB_ROUTE_PASS must be held, near or free"
 }
 set route_pass $::env(REVB_ROUTE_PASS)
-load_stage [expr {$route_pass eq "held" ? "$revb_build/9_revb_placed.odb" : "$revb_build/9_eco_held.odb"}]
+load_stage [dict get [list held $revb_build/9_revb_placed.odb near $revb_build/9_eco_held.odb \
+                           free $revb_build/9_eco_near.odb] $route_pass]
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_routing_layers -clock  $clock_min_layer-$max_signal_layer
-if {$route_pass eq "held"} {
-    read_guides $revb_build/9_revb_placed.guide
+file mkdir $revb_build/reports
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc marker_count {file_name} {
+  if {![file exists $file_name]} {
+    error "revb_route.tcl: the router wrote no marker report $file_name"
   }
+  set channel [open $file_name]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
 
-  # ----------------------------------------------------------------------------
-  # Route
-  # ----------------------------------------------------------------------------
+# Nets and boxes of the router's markers, in database units
+proc read_markers {file_name} {
+  global dbu
+  set channel [open $file_name]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  set boxes {}
+  foreach entry [lrange [split [string map {"violation type" \x01} $text] \x01] 1 end] {
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x1 y1 x2 y2]} {
+      error "revb_route.tcl: a marker in $file_name has no box: $entry"
+    }
+    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $entry] {
+      dict set nets $name 1
+    }
+  }
+  return [list [dict keys $nets] $boxes]
+}
 
-  # Only the nets that the change touched lack wires, so the router's first
-  # passes route them alone. The CTS rules are taken off for the route and
-  # put back afterwards, as in revision A's repair stage, because the router
-  # reads the tapered clock wires back as spacing markers at every clock pin.
-  set clock_rules {}
+# The CTS rules are taken off for the route and put back afterwards, as in
+# revision A's repair stage, because the router reads the tapered clock
+# wires back as spacing markers at every clock pin
+proc clear_clock_rules {} {
+  global block
+  set rules {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
-      lappend clock_rules $net $rule
+      lappend rules $net $rule
       $net setNonDefaultRule NULL
     }
   }
+  return $rules
+}
 
-  proc marker_count {file_name} {
-    if {![file exists $file_name]} {
-      error "revb_route.tcl: the router wrote no marker report $file_name"
-    }
-    set channel [open $file_name]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
-  }
-  file mkdir $revb_build/reports
-
-  if {$route_pass eq "held"} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted [$net getName]
-    }
-  }
-  puts "revb_route.tcl: [llength $unrouted] nets without wires, [expr {[llength $clock_rules] / 2}] nets routed without their CTS rule"
-
-  # Every routed net is held as special wiring of the same shapes while the
-  # changed nets are routed, and gets its own wire back afterwards. The
-  # router otherwise moves neighbouring wires and clock trunks (run 23:
-  # 444 nets rerouted for 433 touched, and the clock root 5 ps later).
-  set held_nets {}
+# Every routed net but the released ones is held as special wiring of the
+# same shapes, and gets its own wire back afterwards. The router otherwise
+# moves neighbouring wires and clock trunks (run 23: 444 nets rerouted for
+# 433 touched, and the clock root 5 ps later). A signal net with a shape
+# in one of the boxes is released too.
+proc hold_nets {released boxes} {
+  global block held_shapes
+  set held {}
   set held_shapes 0
   set path_itr   [odb::new_dbWirePathItr]
   set path       [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $released [$net getName]]} {
       continue
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes {}
+    set in_box 0
     $path_itr begin $wire
     while {[$path_itr getNextPath $path]} {
       while {[$path_itr getNextShape $path_shape]} {
@@ -86,23 +105,56 @@ if {$route_pass eq "held"} {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          lappend shapes [list via $via [$point getX] [$point getY]]
+          set box [list [$point getX] [$point getY] [$point getX] [$point getY]]
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend shapes [list box [$shape getTechLayer] {*}$box]
         }
-        incr held_shapes
+        if {[llength $boxes] && [$net getSigType] ne "CLOCK"} {
+          foreach marker $boxes {
+            if {[lindex $box 0] <= [lindex $marker 2] && [lindex $box 2] >= [lindex $marker 0] &&
+                [lindex $box 1] <= [lindex $marker 3] && [lindex $box 3] >= [lindex $marker 1]} {
+              set in_box 1
+            }
+          }
+        }
       }
+    }
+    if {$in_box} {
+      dict set released [$net getName] 1
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        odb::dbSBox_create $swire [lindex $shape 1] [lindex $shape 2] [lindex $shape 3] NONE
+      } else {
+        odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+      }
+      incr held_shapes
     }
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held_nets $net $wire $swire
+    lappend held $net $wire $swire
   }
-  puts "revb_route.tcl: [expr {[llength $held_nets] / 3}] routed nets held, $held_shapes shapes"
+  return [list $held $released]
+}
 
-  # Revision A's pin access catalog is dropped, so that the router finds the
-  # access points again around the held wiring. With the old catalog it
-  # stopped on writing its result (signal 11 in dbITerm::setAccessPoint).
+proc release_nets {held} {
+  foreach {net wire swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Revision A's pin access catalog is dropped, so that the router finds the
+# access points again around the held wiring. With the old catalog it
+# stopped on writing its result (signal 11 in dbITerm::setAccessPoint).
+proc drop_pin_access {} {
+  global block
   set masters {}
   set access_slots 0
   foreach inst [$block getInsts] {
@@ -123,9 +175,46 @@ if {$route_pass eq "held"} {
     odb::dbAccessPoint_destroy $point
   }
   puts "revb_route.tcl: pin access catalog of $access_slots slots dropped"
+}
 
-  # A pin without an access point (DRT-1231) stops the router. No cell moves
-  # in this change, so the message is reported and the stage stops.
+proc write_lines {file_name lines} {
+  set channel [open $file_name w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}
+
+proc read_lines {file_name} {
+  set channel [open $file_name]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Held pass
+# ----------------------------------------------------------------------------
+
+# Only the nets that the change touched lack wires, so the router's first
+# passes route them alone. A pin without an access point (DRT-1231) stops
+# the router; no cell moves in this change, so the stage stops with it.
+if {$route_pass eq "held"} {
+  read_guides $revb_build/9_revb_placed.guide
+  set clock_rules [clear_clock_rules]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  write_lines $revb_build/reports/9_eco_unrouted.txt $unrouted
+  puts "revb_route.tcl: [llength $unrouted] nets without wires, [expr {[llength $clock_rules] / 2}] nets routed without their CTS rule"
+
+  lassign [hold_nets {} {}] held_nets
+  puts "revb_route.tcl: [expr {[llength $held_nets] / 3}] routed nets held, $held_shapes shapes"
+  drop_pin_access
+
   set route_start [clock seconds]
   detailed_route \
     -output_drc      $revb_build/reports/9_eco_held_drc.rpt \
@@ -133,31 +222,96 @@ if {$route_pass eq "held"} {
     -verbose 1
   set held_markers [marker_count $revb_build/reports/9_eco_held_drc.rpt]
 
-  foreach {net wire swire} $held_nets {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-  }
+  release_nets $held_nets
   foreach {net rule} $clock_rules {
     $net setNonDefaultRule $rule
   }
   write_db $revb_build/9_eco_held.odb
-  set report [open $revb_build/reports/9_eco_held.rpt w]
-  puts $report [format "%-28s %12d" nets_without_wires [llength $unrouted]]
-  puts $report [format "%-28s %12d" nets_held [expr {[llength $held_nets] / 3}]]
-  puts $report [format "%-28s %12d" held_pass_markers $held_markers]
-  puts $report [format "%-28s %12d" held_pass_seconds [expr {[clock seconds] - $route_start}]]
-  close $report
+  write_lines $revb_build/reports/9_eco_held.rpt [list \
+    [format "%-28s %12d" nets_without_wires [llength $unrouted]] \
+    [format "%-28s %12d" nets_held [expr {[llength $held_nets] / 3}]] \
+    [format "%-28s %12d" held_pass_markers $held_markers] \
+    [format "%-28s %12d" held_pass_seconds [expr {[clock seconds] - $route_start}]]]
   exit
 }
 
-# Markers left against the held wiring are cleared by a pass in which
-# every net may move, starting from the complete routing, so that only the
-# nets at the markers change
+# ----------------------------------------------------------------------------
+# Near pass
+# ----------------------------------------------------------------------------
+
+# A marker of the held pass lies between a changed net and a held wire, so
+# the nets named by the marker and the signal nets with a shape in its box
+# are rerouted, with every other net still held. The route stage touches
+# them too, so its own goal bounds the rerouted nets by the changed nets
+# and these.
+if {$route_pass eq "near"} {
+  set held_markers [marker_count $revb_build/reports/9_eco_held_drc.rpt]
+  set unrouted [read_lines $revb_build/reports/9_eco_unrouted.txt]
+  set released {}
+  set route_start [clock seconds]
+  if {$held_markers > 0} {
+    lassign [read_markers $revb_build/reports/9_eco_held_drc.rpt] marker_nets marker_boxes
+    foreach name [concat $unrouted $marker_nets] {
+      dict set released $name 1
+    }
+    foreach net [$block getNets] {
+      $net clearGuides
+    }
+    read_guides $revb_build/9_revb_placed.guide
+    set clock_rules [clear_clock_rules]
+    lassign [hold_nets $released $marker_boxes] held_nets released
+    puts "revb_route.tcl: [expr {[llength $held_nets] / 3}] routed nets held, $held_shapes shapes,\
+      [dict size $released] nets free at $held_markers markers"
+    drop_pin_access
+    detailed_route \
+      -output_drc      $revb_build/reports/9_eco_near_drc.rpt \
+      -droute_end_iter $route_end_iteration \
+      -verbose 1
+    release_nets $held_nets
+    foreach {net rule} $clock_rules {
+      $net setNonDefaultRule $rule
+    }
+  } else {
+    file copy -force $revb_build/reports/9_eco_held_drc.rpt $revb_build/reports/9_eco_near_drc.rpt
+  }
+  set neighbours [lmap name [dict keys $released] {expr {$name in $unrouted ? [continue] : $name}}]
+  write_lines $revb_build/reports/9_eco_near_nets.txt $neighbours
+  write_db $revb_build/9_eco_near.odb
+
+  # The changed nets' bound comes from the ECO stage's own goal
+  set channel [open $revb_build/revb_goal.toml]
+  set goal_text [read $channel]
+  close $channel
+  if {![regexp {max\s*=\s*(\d+)} $goal_text -> touched]} {
+    error "revb_route.tcl: no bound in $revb_build/revb_goal.toml"
+  }
+  write_lines $revb_build/revb_route_goal.toml [list \
+    "# Written by flow/scripts/revb_route.tcl: nets whose pins the change touched" \
+    "# ($touched) and the nets rerouted at the held pass's markers ([llength $neighbours]," \
+    "# listed in reports/9_eco_near_nets.txt)" \
+    "\[\[goal\]\]" \
+    "figure = \"eco_nets_rerouted\"" \
+    "value  = \"nets_rerouted\"" \
+    "max    = [expr {$touched + [llength $neighbours]}]"]
+  write_lines $revb_build/reports/9_eco_near.rpt [list \
+    [format "%-28s %12d" near_pass_nets [llength $neighbours]] \
+    [format "%-28s %12d" near_pass_markers [marker_count $revb_build/reports/9_eco_near_drc.rpt]] \
+    [format "%-28s %12d" near_pass_seconds [expr {[clock seconds] - $route_start}]]]
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Free pass
+# ----------------------------------------------------------------------------
+
+# Markers left by the near pass are cleared with every net free to move,
+# starting from the complete routing, so that only nets near the markers
+# change. The route goal then counts every net that moved.
 set route_start [clock seconds]
-set held_markers [marker_count $revb_build/reports/9_eco_held_drc.rpt]
-set second_pass [expr {$held_markers > 0}]
+set near_markers [marker_count $revb_build/reports/9_eco_near_drc.rpt]
+set second_pass [expr {$near_markers > 0}]
 if {$second_pass} {
+  set clock_rules [clear_clock_rules]
   foreach net [$block getNets] {
     $net clearGuides
   }
@@ -166,18 +320,17 @@ if {$second_pass} {
     -output_drc      $revb_build/reports/9_eco_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -verbose 1
+  foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+  }
 } else {
-  file copy -force $revb_build/reports/9_eco_held_drc.rpt $revb_build/reports/9_eco_drc.rpt
+  file copy -force $revb_build/reports/9_eco_near_drc.rpt $revb_build/reports/9_eco_drc.rpt
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 set routed [$block designIsRouted 0]
 
 # The ASAP7 technology LEF has no antenna rules; the check still runs
 set antenna_count [check_antennas -report_file $revb_build/reports/9_eco_antennas.rpt]
-
-foreach {net rule} $clock_rules {
-  $net setNonDefaultRule $rule
-}
 write_db $revb_build/9_eco.odb
 
 # ----------------------------------------------------------------------------
@@ -185,9 +338,8 @@ write_db $revb_build/9_eco.odb
 # ----------------------------------------------------------------------------
 
 set drc_count [marker_count $revb_build/reports/9_eco_drc.rpt]
-set channel [open $revb_build/reports/9_eco_held.rpt]
-set held_report [read -nonewline $channel]
-close $channel
+set held_report [join [concat [read_lines $revb_build/reports/9_eco_held.rpt] \
+                              [read_lines $revb_build/reports/9_eco_near.rpt]] \n]
 set report [open $revb_build/reports/9_eco.rpt w]
 puts $report "## summary"
 puts $report [format "%-28s %12s" figure value]

@@ -34,6 +34,7 @@ set spare_refusal_grid  5
 # group is RVT.
 set spare_flavour     {general R pick SL handoff SL register SL refusal SL}
 set spare_tie_reach   12.0
+set spare_tie_inputs  48
 set spare_keepout     4.0
 
 # ----------------------------------------------------------------------------
@@ -212,14 +213,23 @@ set spare_number 0
 set spare_cells {}
 set spare_flops {}
 
-# Ties are shared by spares within reach
-proc tie_net {x y} {
-  global ties tie_reach tie_master block spare_number spare_cells
+# Ties are shared by spares within reach, up to a bound on the inputs of
+# one tie. A TIELOx1 on 521 inputs broke the fast corner's slew limit at
+# the refusal group (run 24), whose sites all took one tie of the pick
+# group. A refusal site has 45 inputs, so each gets a tie of its own.
+proc tie_net {x y inputs} {
+  global ties tie_reach tie_master block spare_number spare_cells spare_tie_inputs
+  set index 0
   foreach tie $ties {
-    lassign $tie tie_x tie_y net
-    if {abs($tie_x - $x) + abs($tie_y - $y) <= $tie_reach} {
+    lassign $tie tie_x tie_y net count
+    if {abs($tie_x - $x) + abs($tie_y - $y) <= $tie_reach && $count + $inputs <= $spare_tie_inputs} {
+      lset ties $index 3 [expr {$count + $inputs}]
       return $net
     }
+    incr index
+  }
+  if {$inputs > $spare_tie_inputs} {
+    error "spare.tcl: a site has $inputs spare inputs, more than one tie takes"
   }
   set name spare_tie_[incr spare_number]
   set inst [odb::dbInst_create $block $tie_master $name]
@@ -228,19 +238,38 @@ proc tie_net {x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend spare_cells $inst
-  lappend ties [list $x $y $net]
+  lappend ties [list $x $y $net $inputs]
   return $net
+}
+
+proc tied_inputs {master} {
+  if {[$master isSequential]} {
+    return 1
+  }
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
 }
 
 foreach site $sites {
   lassign $site kind x y masters
-  set net [tie_net $x $y]
-  set offset 0
+  set site_masters {}
+  set inputs 0
   foreach master_name $masters {
     set master [$db findMaster ${master_name}_ASAP7_75t_[dict get $spare_flavour $kind]]
     if {$master eq "NULL"} {
       error "spare.tcl: no master $master_name"
     }
+    lappend site_masters $master_name $master
+    incr inputs [tied_inputs $master]
+  }
+  set net [tie_net $x $y $inputs]
+  set offset 0
+  foreach {master_name master} $site_masters {
     set inst [odb::dbInst_create $block $master spare_${kind}_[incr spare_number]_$master_name]
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus PLACED
@@ -392,6 +421,8 @@ puts $report [format "%-24s %12d" design_cells $design_cells]
 puts $report [format "%-24s %12d" spare_cells [llength $spare_cells]]
 puts $report [format "%-24s %12.2f" spare_pct [expr {100.0 * [llength $spare_cells] / $design_cells}]]
 puts $report [format "%-24s %12d" spare_flops [llength $spare_flops]]
+puts $report [format "%-24s %12d" spare_ties [llength $ties]]
+puts $report [format "%-24s %12d" tie_inputs_max [tcl::mathfunc::max {*}[lmap tie $ties {lindex $tie 3}]]]
 puts $report [format "%-24s %12d" handoff_sites [dict size $handoff_drivers]]
 puts $report [format "%-24s %12d" register_sites $register_count]
 puts $report [format "%-24s %12d" sites [llength $sites]]
