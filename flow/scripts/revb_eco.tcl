@@ -1144,6 +1144,25 @@ set inverted_gates [list \
   revision,1   [list NOR2x1_ASAP7_75t_R   [list A OLD B $revision_net]] \
   revision,0   [list NAND2x1_ASAP7_75t_R  [list A OLD B NOT:$revision_net]]]
 set replace_drive_max 6
+set replace_span_max  30.0
+
+# Bounding box half-perimeter of a net's cells, in um
+proc net_span {net} {
+  global block
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) /
+                double([$block getDbUnitsPerMicron])}]
+}
 
 # A gate of the change takes the place of a buffer or inverter of revision
 # A, whose output it drives. The old cell stays with its input on the net
@@ -1365,7 +1384,9 @@ foreach match [lsort -integer -index 0 $matches] {
 
   # Buffers and inverters on the net take the gate's function in their
   # own place, so that the gate adds no level to the latest path of the
-  # stage. Strong buffers keep their drive, and the gate goes in front.
+  # stage. Strong buffers and buffers on a long wire keep their drive, and
+  # the gate goes in front: an OR2x2 in place of a BUFx6f on a 72 um wire
+  # took 54 ps and slowed the next buffer by 30 ps (run 25, np_credit).
   set rest {}
   foreach sink $movable {
     if {[string match *dbBTerm* $sink]} {
@@ -1378,7 +1399,8 @@ foreach match [lsort -integer -index 0 $matches] {
     set output_net [[$sink_inst findITerm [lindex $outputs 0]] getNet]
     if {$kind ni {buffer inverter} || [is_new $sink_inst] || $output_net eq "NULL" ||
         [$output_net getSigType] eq "CLOCK" ||
-        ([regexp {x([0-9]+)} $sink_master -> drive] && $drive > $replace_drive_max)} {
+        ([regexp {x([0-9]+)} $sink_master -> drive] &&
+         ($drive > $replace_drive_max || ($drive >= 4 && [net_span $output_net] > $replace_span_max)))} {
       lappend rest $sink
       continue
     }
@@ -2262,8 +2284,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # A weak gate with many loads gets a twin of the same master on the same
 # inputs, which takes the loads on the far side. An AND4x1 on 10 loads
 # took 119 ps on the refusal's way to the credit counters (run 24 base at
-# global route, wires at 2 times their estimate).
-set split_fanout 6
+# global route, wires at 2 times their estimate), and one on 5 loads over
+# 35 um took 84 ps (run 25, routed).
+set split_fanout 5
 set split_cells 0
 foreach inst [concat $pinned_new $free_new] {
   set master_name [[$inst getMaster] getName]

@@ -52,7 +52,7 @@ proc read_markers {file_name} {
     if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $entry -> x1 y1 x2 y2]} {
       error "revb_route.tcl: a marker in $file_name has no box: $entry"
     }
-    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    lappend boxes [list * {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
     foreach {-> name} [regexp -all -inline {net:(\S+)} $entry] {
       dict set nets $name 1
     }
@@ -76,6 +76,89 @@ proc clear_clock_rules {} {
   return $rules
 }
 
+# Boxes in buckets of 2 um, so that each shape is tested against the
+# boxes near it only
+proc index_boxes {boxes} {
+  global dbu box_index bucket
+  array unset box_index
+  set bucket [expr {2 * $dbu}]
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+      for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+        lappend box_index($layer,$i,$j) [lrange $box 1 end]
+      }
+    }
+  }
+}
+
+# A box on a layer, or on any layer where the layer is *
+proc box_hit {layer box} {
+  global box_index bucket
+  lassign $box x1 y1 x2 y2
+  for {set i [expr {$x1 / $bucket}]} {$i <= $x2 / $bucket} {incr i} {
+    for {set j [expr {$y1 / $bucket}]} {$j <= $y2 / $bucket} {incr j} {
+      set others {}
+      foreach key [list $layer,$i,$j *,$i,$j] {
+        if {[info exists box_index($key)]} {
+          lappend others {*}$box_index($key)
+        }
+      }
+      foreach other $others {
+        if {$x1 <= [lindex $other 2] && $x2 >= [lindex $other 0] &&
+            $y1 <= [lindex $other 3] && $y2 >= [lindex $other 1]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Wire shapes of the named nets on the signal layers, grown by a halo, in
+# database units. Pin shapes on M1 are left out, since cell pins stand
+# closer than any halo and no signal wire runs there.
+proc wire_boxes {names halo} {
+  global block min_signal_layer
+  set min_level [[[ord::get_db_tech] findLayer $min_signal_layer] getRoutingLevel]
+  set boxes {}
+  set path_itr   [odb::new_dbWirePathItr]
+  set path       [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            if {[$layer getRoutingLevel] < $min_level} {
+              continue
+            }
+            lappend boxes [list [$layer getName] \
+              [expr {[$point getX] - $halo}] [expr {[$point getY] - $halo}] \
+              [expr {[$point getX] + $halo}] [expr {[$point getY] + $halo}]]
+          }
+        } elseif {[[$shape getTechLayer] getRoutingLevel] >= $min_level} {
+          lappend boxes [list [[$shape getTechLayer] getName] \
+            [expr {[$shape xMin] - $halo}] [expr {[$shape yMin] - $halo}] \
+            [expr {[$shape xMax] + $halo}] [expr {[$shape yMax] + $halo}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 # Every routed net but the released ones is held as special wiring of the
 # same shapes, and gets its own wire back afterwards. The router otherwise
 # moves neighbouring wires and clock trunks (run 23: 444 nets rerouted for
@@ -83,6 +166,7 @@ proc clear_clock_rules {} {
 # in one of the boxes is released too.
 proc hold_nets {released boxes} {
   global block held_shapes
+  index_boxes $boxes
   set held {}
   set held_shapes 0
   set path_itr   [odb::new_dbWirePathItr]
@@ -107,14 +191,15 @@ proc hold_nets {released boxes} {
           }
           lappend shapes [list via $via [$point getX] [$point getY]]
           set box [list [$point getX] [$point getY] [$point getX] [$point getY]]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         } else {
           set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           lappend shapes [list box [$shape getTechLayer] {*}$box]
+          set layers [list [[$shape getTechLayer] getName]]
         }
-        if {[llength $boxes] && [$net getSigType] ne "CLOCK"} {
-          foreach marker $boxes {
-            if {[lindex $box 0] <= [lindex $marker 2] && [lindex $box 2] >= [lindex $marker 0] &&
-                [lindex $box 1] <= [lindex $marker 3] && [lindex $box 3] >= [lindex $marker 1]} {
+        if {!$in_box && [$net getSigType] ne "CLOCK"} {
+          foreach layer $layers {
+            if {[box_hit $layer $box]} {
               set in_box 1
             }
           }
@@ -239,43 +324,47 @@ if {$route_pass eq "held"} {
 # Near pass
 # ----------------------------------------------------------------------------
 
-# A marker of the held pass lies between a changed net and a held wire, so
-# the nets named by the marker and the signal nets with a shape in its box
-# are rerouted, with every other net still held. The route stage touches
-# them too, so its own goal bounds the rerouted nets by the changed nets
-# and these.
+# The held pass checks the changed nets against the held wiring with the
+# spacing rules of special wiring only, so the deck found corner-to-corner
+# and spacing errors there that the router had not (run 25: 22 on M2 to
+# M4). The near pass therefore routes the changed nets again with every
+# signal net that has a shape within the halo of their wires or in the box
+# of a held-pass marker left free as well, so that the router checks them
+# as ordinary wires, and with every other net and the clock nets held.
+# The nets that a held-pass marker names must move, so the route goal
+# bounds the rerouted nets by the changed nets and these, which it lists.
+# A free neighbour that moves counts against the goal.
+set near_halo 0.045
 if {$route_pass eq "near"} {
   set held_markers [marker_count $revb_build/reports/9_eco_held_drc.rpt]
   set unrouted [read_lines $revb_build/reports/9_eco_unrouted.txt]
   set released {}
   set route_start [clock seconds]
-  if {$held_markers > 0} {
-    lassign [read_markers $revb_build/reports/9_eco_held_drc.rpt] marker_nets marker_boxes
-    foreach name [concat $unrouted $marker_nets] {
-      dict set released $name 1
-    }
-    foreach net [$block getNets] {
-      $net clearGuides
-    }
-    read_guides $revb_build/9_revb_placed.guide
-    set clock_rules [clear_clock_rules]
-    lassign [hold_nets $released $marker_boxes] held_nets released
-    puts "revb_route.tcl: [expr {[llength $held_nets] / 3}] routed nets held, $held_shapes shapes,\
-      [dict size $released] nets free at $held_markers markers"
-    drop_pin_access
-    detailed_route \
-      -output_drc      $revb_build/reports/9_eco_near_drc.rpt \
-      -droute_end_iter $route_end_iteration \
-      -verbose 1
-    release_nets $held_nets
-    foreach {net rule} $clock_rules {
-      $net setNonDefaultRule $rule
-    }
-  } else {
-    file copy -force $revb_build/reports/9_eco_held_drc.rpt $revb_build/reports/9_eco_near_drc.rpt
+  lassign [read_markers $revb_build/reports/9_eco_held_drc.rpt] marker_nets marker_boxes
+  foreach name [concat $unrouted $marker_nets] {
+    dict set released $name 1
   }
-  set neighbours [lmap name [dict keys $released] {expr {$name in $unrouted ? [continue] : $name}}]
+  set near_boxes [concat $marker_boxes [wire_boxes $unrouted [expr {round($near_halo * $dbu)}]]]
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  read_guides $revb_build/9_revb_placed.guide
+  set clock_rules [clear_clock_rules]
+  lassign [hold_nets $released $near_boxes] held_nets released
+  puts "revb_route.tcl: [expr {[llength $held_nets] / 3}] routed nets held, $held_shapes shapes,\
+    [dict size $released] nets free, $held_markers held-pass markers"
+  drop_pin_access
+  detailed_route \
+    -output_drc      $revb_build/reports/9_eco_near_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+  release_nets $held_nets
+  foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+  }
+  set neighbours [lmap name $marker_nets {expr {$name in $unrouted ? [continue] : $name}}]
   write_lines $revb_build/reports/9_eco_near_nets.txt $neighbours
+  write_lines $revb_build/reports/9_eco_near_free.txt [dict keys $released]
   write_db $revb_build/9_eco_near.odb
 
   # The changed nets' bound comes from the ECO stage's own goal
@@ -287,14 +376,15 @@ if {$route_pass eq "near"} {
   }
   write_lines $revb_build/revb_route_goal.toml [list \
     "# Written by flow/scripts/revb_route.tcl: nets whose pins the change touched" \
-    "# ($touched) and the nets rerouted at the held pass's markers ([llength $neighbours]," \
+    "# ($touched) and the nets named by the held pass's markers ([llength $neighbours]," \
     "# listed in reports/9_eco_near_nets.txt)" \
     "\[\[goal\]\]" \
     "figure = \"eco_nets_rerouted\"" \
     "value  = \"nets_rerouted\"" \
     "max    = [expr {$touched + [llength $neighbours]}]"]
   write_lines $revb_build/reports/9_eco_near.rpt [list \
-    [format "%-28s %12d" near_pass_nets [llength $neighbours]] \
+    [format "%-28s %12d" near_pass_free_nets [dict size $released]] \
+    [format "%-28s %12d" near_pass_marker_nets [llength $neighbours]] \
     [format "%-28s %12d" near_pass_markers [marker_count $revb_build/reports/9_eco_near_drc.rpt]] \
     [format "%-28s %12d" near_pass_seconds [expr {[clock seconds] - $route_start}]]]
   exit
