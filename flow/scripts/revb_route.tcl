@@ -394,12 +394,15 @@ if {$route_pass eq "near"} {
 # Free pass
 # ----------------------------------------------------------------------------
 
-# Markers left by the near pass are cleared with every net free to move,
-# starting from the complete routing, so that only nets near the markers
-# change. The route goal then counts every net that moved.
+# The free pass runs with every net an ordinary wire, starting from the
+# complete routing, because the router checks held wiring with the rules
+# of special wiring only. After the near pass alone the sign-off's
+# routing check still found 69 corner-spacing and end-of-line errors
+# between freed and held nets (run 25, attempt 5), and after attempt 3's
+# free pass it found none. The route goal counts every net that moved.
 set route_start [clock seconds]
 set near_markers [marker_count $revb_build/reports/9_eco_near_drc.rpt]
-set second_pass [expr {$near_markers > 0}]
+set second_pass 1
 if {$second_pass} {
   set clock_rules [clear_clock_rules]
   foreach net [$block getNets] {
