@@ -86,18 +86,19 @@ each with its cover.
 ====  =============================================  ========  ==================================================  ============================================
 No.   Failing case                                   Severity  Fix                                                 Cover
 ====  =============================================  ========  ==================================================  ============================================
-M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Runs 23 and 24: revision B sign-off (frozen
-      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    passes; the goal fails at 444 of 433 and 208
-      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        of 162 nets); scripts/clock_compare.sh (fails,
-                                                               untouched nets are held in the ECO route;           12.83 ps in run 23, 2.55 ps in run 24), which
-                                                               register clock arrivals of both revisions are       fails on tests/cases/clock_compare_resized.sh
-                                                               compared
-M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Runs 22 to 24: spare report and revision B
-      plain sprinkle                                           hand-off masters at each hand-off driver, a         timing (attempts 1 to 3 miss; run 24 at
-                                                               buffer beside each pick register, a dense SLVT      -67.2 ps, the refusal's own endpoints at
-                                                               group in the pick logic, a group of 3- and          -6.7 and -9.8 ps)
-                                                               4-input masters at the hit registers
-M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22, 23 and 24 (attempts 1 to 3);
+M1    Fill removed and placed again, or neighbour    high      Sign-off keeps base_layers and clock_tree with no   Runs 23 to 25: revision B sign-off (frozen
+      wires and clock trunks moved by the router,              exception; the change never removes fill; a goal    passes; the goal fails at 444 of 433, 208 of
+      pass a placement and clock-tree comparison               bounds nets_rerouted by the nets it touched;        162 and 523 of 201, passes at 202 of 203 in
+                                                               untouched nets are held in the ECO route;           run 25 attempt 4); scripts/clock_compare.sh
+                                                               register clock arrivals of both revisions are       (fails, 12.83 ps in run 23, 2.55 ps in run
+                                                               compared                                            24, 3.44 ps in run 25), which fails on
+                                                                                                                   tests/cases/clock_compare_resized.sh
+M2    The refusal misses timing on spares of a       high      Spare masters and places follow the known change:   Runs 22 to 25: spare report and revision B
+      plain sprinkle                                           hand-off masters at each hand-off driver, a         timing (attempts 1 to 4 miss, at -67.2 ps in
+                                                               buffer beside each pick register, a dense SLVT      run 24 and -5.9 ps in run 25; attempt 5 of
+                                                               group in the pick logic, a group of 3- and          run 25 meets setup at +3.0 ps and hold at
+                                                               4-input masters at the hit registers                +5.9 ps)
+M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22 to 25 (attempts 1 to 5);
       base layers of its own                                   release 1.0 stays the released pair                 signoff/pending and the README
 M4    A spare flop connected later breaks the        medium    Every spare flop is clocked from the core clock     Run 22: clock tree, clock-pin slew,
       clock-pin slew and frozen tree, and its scan             and stitched into a chain now, and left free at     shift-mode hold and scan flush of the final
@@ -112,7 +113,7 @@ F3    runs/signoff.csv and the README carry figures  medium    The release figur
       from runs other than the release sign-off                taken from the release sign-off itself
 F4    The antenna check is not applicable in every   low       The README lists each check reported as not         README
       sign-off and the README does not say so                  applicable, with its reason
-F5    Setup and clock-pin slew margins are small     medium    Reported before and after the spare stage and       Run 22 record
+F5    Setup and clock-pin slew margins are small     medium    Reported before and after the spare stage and       Run 22 and run 25 records
                                                                after the metal-only change
 F6    Bus-aware global routing for the SRAM read     low       Judged and not used, with the reason                doc/plan.rst section 6.4
       buses is not judged

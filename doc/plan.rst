@@ -556,7 +556,10 @@ either polarity and in every copy that revision A's repair made. Each
 buffer or inverter of up to x6 drive on such a net is replaced by the
 gate, or for an inverter by the gate's complement (NAND2, NOR2, AOI21 or
 OAI21), which drives the old cell's output net from its place, so that
-the change adds no gate level to the latest path of the stage. The old
+the change adds no gate level to the latest path of the stage. A buffer
+of x4 drive or more whose output net spans more than 30 um keeps its
+drive, and the gate goes in front of it: an OR2x2 in place of a BUFx6f
+on a 72 um wire cost a credit counter path about 30 ps (run 25). The old
 cell keeps its input on the net and its output open. Where other sinks
 remain, the gate takes the old driver's place in front of them (run 23). The event registers reset synchronously and synthesis folds the
 core reset into their data nets, so their gates take the refusal signal
@@ -599,7 +602,7 @@ spares 29 and 69 um away and cost revision A's path to the bus map
 95 ps (run 24). Every new gate is then placed at the mean of the cells that it connects and
 takes the nearest free spare of its master, the hand-off gates first.
 The other gates then choose again three times from the places of their
-neighbours' spares. A new x1 gate with six or more loads then gets a
+neighbours' spares. A new x1 gate with five or more loads then gets a
 twin, a free spare of its master on the same inputs, which takes the
 farther half of the loads. A used spare's pins leave its tie, and the tie keeps
 driving the free spares of its site. No cell is added, removed, moved or
@@ -609,13 +612,17 @@ The touched nets lose their wires and are routed globally in incremental
 mode. For the detailed route every other routed net is held as special
 wiring of its own shapes, and revision A's pin access catalog is
 dropped, so that the router places only the touched nets and cannot move
-a neighbour or a clock trunk. If markers are left against the held
-wiring, a second pass reroutes the nets that each marker names and the
-signal nets with a shape in its box, with every other net still held.
-Only if markers remain does a third pass let every net move. The change
-writes the number of touched nets, and the route stage adds the nets
-that it rerouted at its markers, which it lists, to the goal that bounds
-the rerouted nets in the sign-off.
+a neighbour or a clock trunk. The router checks held wiring with the
+rules of special wiring only, which left corner-to-corner and
+end-of-line errors between changed nets and held neighbours (run 25).
+A second pass therefore routes the touched nets again with every signal
+net within 45 nm of their wires on the signal layers, and every net that
+a held-pass marker names or lies in its box, left free as ordinary
+wires, and the rest and the clock nets held. Only if markers remain does
+a third pass let every net move. The change writes the number of
+touched nets, and the route stage adds the nets that a held-pass marker
+names, which it lists, to the goal that bounds the rerouted nets in the
+sign-off, so that a freed neighbour that moves counts against it.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and

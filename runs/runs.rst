@@ -32,7 +32,12 @@ revision B on it, routed and signed off (row 23 B; -169.4 ps before
 routing on the estimate of row 22 B). Run 24 rebuilds revision A from the
 spare stage with 1,154 spares (row 24, which fails the slew limit on
 spare tie nets at FF) and makes attempt 3 of the metal-only revision B on
-it (row 24 B).
+it (row 24 B). Run 25 rebuilds revision A from the spare stage with the
+ties bounded at 48 inputs (row 25, SIGNOFF PASS) and makes attempts 4 and
+5 of revision B on it (rows 25 B4 and 25 B5). Attempt 4's held route
+left 39 routing and 22 deck errors against held wiring that only the
+sign-off found; attempt 5, with a final pass in which every net is free,
+fails only the bound on rerouted nets (runs/run25_tie_bound.rst).
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -64,4 +69,7 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 23 B   10          Sign-off B   -282.4      -35.55      +7.4         0           0          57,307    7,911.7
 24     10          Sign-off     +5.0        0           +5.1         0           0          57,080    7,920.6
 24 B   10          Sign-off B   -67.2       -5.837      +5.1         0           0          57,080    7,920.6
+25     10          Sign-off     +6.0        0           +5.9         0           0          57,142    7,929.0
+25 B4  10          Sign-off B   -5.9        -0.008      +5.9         0           0          57,142    7,929.0
+25 B5  10          Sign-off B   +3.0        0           +5.9         0           0          57,142    7,929.0
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

@@ -38,37 +38,36 @@ its own.
 **Release 1.1 is in work and not released.** It puts spare cells into
 revision A (doc/plan.rst, section 6.5) and remakes revision B as a change
 of metal and via layers only on them (section 8), so that both revisions
-share one set of base layers. Runs 22 to 24 (`runs/run22_spares_metal_only.rst`,
-`runs/run23_repair_rounds.rst`, `runs/run24_revb_attempt3.rst`) are its
-three attempts, and none signs off both revisions:
+share one set of base layers. Runs 22 to 25 (`runs/run22_spares_metal_only.rst`
+to `runs/run25_tie_bound.rst`) hold its attempts:
 
-- Revision A 1.1 with run 22's 948 spares signed off in run 23 (SIGNOFF
-  PASS, setup +1.2 ps). The current spare plan, with a refusal group of
-  300 SLVT 3- and 4-input spares (1,154 spares in all), was rebuilt from
-  the spare stage in run 24. `make signoff-a SIGNOFF_FLAGS=--record` gave
-  SIGNOFF FAIL ravenna_vhe on one check: 84 tied spare inputs over the
-  slew limit at FF (0.3466 ns against 0.32 ns), because the refusal
-  sites have no tie of their own and one TIELOx1 ties 521 inputs. Setup
-  is +5.0 ps at SS, hold +5.1 ps, clock-pin slew 58.2 ps, port skew
-  22.9 ps, power 87.30 mW, static IR 1.86% (VDD) and 2.20% (VSS),
-  mutants 29 of 30 and 19 of 20. The scan flush of 16 chains, the reset
-  check and the SLVT check (18.5%) passed.
-- Revision B 1.1, attempt 3, builds the refusal on 100 spares and joins
-  it with one gate to each of revision A's nets that the change alters,
-  with no cell added, removed, moved or resized, proved equivalent. Routed with every
-  untouched net held and signed off (`make signoff-b`), it reads -67.2 ps
-  at SS (attempt 2: -282.4 ps; attempt 1: -424.5 ps before routing) on a
-  path of revision A whose trap-queue register now also drives two
-  spares, while the refusal's own endpoints read -6.7 and -9.8 ps. Frozen
-  (base layers and clock tree), LVS, DRC, IR and slew pass; 208 nets were
-  rerouted against 162 touched, and the clock comparison finds register
-  clocks up to 2.55 ps later (run 23: 12.83 ps).
+- Revision A 1.1, with 1,204 spares and every spare tie bounded at 48
+  inputs, signs off: `make signoff-a SIGNOFF_FLAGS=--record` in run 25
+  gave SIGNOFF PASS ravenna_vhe (28 checks passed), setup +6.0 ps at SS,
+  hold +5.9 ps at FF, clock-pin slew 57.6 ps, port skew 23.3 ps, slew
+  0.2867 ns at worst, power 87.29 mW, static IR 1.86% (VDD) and 2.20%
+  (VSS), mutants 29 of 30 and 19 of 20. The scan flush of 16 chains, the
+  reset check and the SLVT check (18.5%) passed. This was not a release
+  sign-off from a clean checkout.
+- Revision B 1.1 as a metal-only change has missed in five attempts
+  (runs 22 to 25), which is past the three of review finding M3. Its best
+  result, attempt 5 of run 25, uses 116 spares with no cell added,
+  removed, moved or resized, is proved equivalent and meets setup
+  (+3.0 ps at SS) and hold (+5.9 ps at FF). Its sign-off (`signoff run
+  signoff/ravenna_vhe_revb.toml --record` on run 25's database) gave
+  SIGNOFF FAIL ravenna_vhe_revb on the goal alone: 523 nets rerouted
+  against 201 touched. Frozen (base layers and clock tree), equivalence,
+  LVS, DRC, routing, IR and slew pass. The router checks held wiring with
+  the rules of special wiring only, so clearing the errors of the held
+  route against its neighbours moves untouched nets, and the clock
+  comparison finds register clocks up to 3.44 ps later than revision A's.
 
 Each miss stands in `signoff/pending` with its figure, cause and fix.
 
-`runs/signoff.csv` holds both revisions' figures from run 24's sign-offs
-(`make signoff-a` and `make signoff-b` with `SIGNOFF_FLAGS=--record`),
-which did not pass; release 1.0's figures are those of commit a284e74.
+`runs/signoff.csv` holds revision A's figures from run 25's `make
+signoff-a SIGNOFF_FLAGS=--record` (SIGNOFF PASS) and revision B's from
+run 25's sign-off of attempt 5, which did not pass; release 1.0's figures are those of commit
+a284e74.
 
 Checks that the sign-off reports as not applicable:
 
@@ -88,13 +87,19 @@ Known weaknesses, none of which the sign-off measures:
   has.
 - The metal-only revision B maps its gates with ABC, which sees no wire
   load; an inverter with 8 loads is replaced afterwards by a complement
-  gate (run 24), but drive is not otherwise matched to load.
-- Registers that the refusal reads and that have no spare buffer beside
-  them take the new loads on their own paths (run 24: -67.2 ps).
-- The second routing pass of revision B reroutes untouched neighbours of
-  its markers (run 24: 46 nets).
-- `make handoff` builds both revisions' views from run 24's databases,
-  which do not sign off; the released views are release 1.0's.
+  gate and a weak gate with five or more loads is split onto a twin, but
+  drive is not otherwise matched to load.
+- The router checks held wiring with the rules of special wiring only,
+  so revision B's held route leaves corner-spacing and end-of-line
+  errors against held neighbours that only the sign-off's routing and
+  deck checks find (run 25), and clearing them moves neighbours that the
+  change did not touch.
+- The trial timing of the revision B stage (global-route estimate
+  written as SPEF) left some long nets of the change without their wire
+  and read optimistic (run 25); it was a scratch tool and is not part of
+  the flow.
+- `make handoff` last built both revisions' views from run 24's
+  databases, which do not sign off; the released views are release 1.0's.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -106,7 +111,7 @@ typical-only timing views are estimates.
 The table gives each target of the specification against the result of
 release 1.0, the released design, and the run that produced it (records
 in `runs/`). Release 1.1's figures are in the status above and in the
-records of runs 23 and 24. The testbench figures come from the `make test` run of the landed commit.
+records of runs 23 to 25. The testbench figures come from the `make test` run of the landed commit.
 Run 21's rebuild of revision A read the same cell count, setup, hold,
 clock insertion, SLVT share and power (87.82 mW) as run 18, in its final
 report and its release sign-off; the other rows are run 18's.
