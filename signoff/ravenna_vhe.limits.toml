@@ -1,7 +1,7 @@
 # Ravenna-VHE sign-off limits, from the requirements
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
