@@ -193,6 +193,8 @@ package vhe_ref_model_pkg;
     if (req_type == TYPE_CFG1 && fmt inside {3'b000, 3'b010}) return CLASS_CFG1;
     if (req_type[4:3] == 2'b10 && fmt inside {3'b001, 3'b011}) return CLASS_MESSAGE;
     if (req_type inside {5'b01010, 5'b01011}) return CLASS_COMPLETION;
+    if (req_type == 5'b00010 && fmt == 3'b010) return CLASS_UNSUPPORTED_NP;
+    if (req_type inside {5'b01100, 5'b01101, 5'b01110, 5'b11011} && fmt inside {3'b010, 3'b011}) return CLASS_UNSUPPORTED_NP;
     return fmt[1] ? CLASS_UNSUPPORTED_P : CLASS_UNSUPPORTED_NP;
   endfunction
 

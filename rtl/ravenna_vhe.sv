@@ -95,6 +95,7 @@ module ravenna_vhe (
   logic [63:0]  tag_word;
   logic         tags_issued;
   logic [2:0]   timeout_count;
+  logic         port_stall;
 
   logic         trap_cpl_valid;
   logic         trap_cpl_ready;
@@ -262,11 +263,14 @@ module ravenna_vhe (
   // np_credit and the output skid fields are all flop outputs
   assign hcpl_sb = {12'b0, np_credit, 1'b0, hcpl_built, hcpl_vh};
 
+  assign port_stall = (freq_valid & ~freq_ready) | (fcpl_valid & ~fcpl_ready);
+
   vhe_tag_pool u_tag_pool (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .init_done       (init_done),
     .cpl_timeout     (cpl_timeout),
+    .port_stall      (port_stall),
     .tag_take        (tag_take),
     .tag_word        (tag_word),
     .tag_avail       (tag_avail),

@@ -16,6 +16,7 @@ module vhe_req_class (
   logic is_cfg_type;
   logic is_cpl;
   logic is_unsupported;
+  logic is_np_with_data;
 
   assign is_mem_read  = (pkt_type == 5'b00000) & (fmt[2:1] == 2'b00);
   assign is_mem_write = (pkt_type == 5'b00000) & (fmt[2:1] == 2'b01);
@@ -29,7 +30,14 @@ module vhe_req_class (
 
   assign is_unsupported = ~(is_mem_read | is_mem_write | is_cfg0 | is_cfg1 | is_msg | is_cpl);
 
+  // IO write, AtomicOps and deferrable memory write carry data but expect a completion
+  assign is_np_with_data = ((pkt_type == 5'b00010) & (fmt == 3'b010))
+                         | ((pkt_type == 5'b01100) & (fmt[2:1] == 2'b01))
+                         | ((pkt_type == 5'b01101) & (fmt[2:1] == 2'b01))
+                         | ((pkt_type == 5'b01110) & (fmt[2:1] == 2'b01))
+                         | ((pkt_type == 5'b11011) & (fmt[2:1] == 2'b01));
+
   // Configuration writes expect a completion, so they count as non-posted
-  assign is_np = is_mem_read | is_cfg0 | is_cfg1 | (is_unsupported & ~fmt[1]);
+  assign is_np = is_mem_read | is_cfg0 | is_cfg1 | (is_unsupported & (~fmt[1] | is_np_with_data));
 
 endmodule

@@ -9,6 +9,7 @@ module vhe_tag_pool
   input  logic        core_rst_n,
   input  logic        init_done,
   input  logic [7:0]  cpl_timeout,
+  input  logic        port_stall,
 
   input  logic        tag_take,
   // alloc_time of tag_word is replaced here by the current tick
@@ -80,14 +81,27 @@ module vhe_tag_pool
   logic [9:0] prescale_q;
   logic [7:0] tick_q;
   logic       tick_pulse;
+  logic       stall_q;
 
-  assign tick_pulse = init_done & (prescale_q == 10'h3FF);
+  // The timer skips one cycle for every cycle in which freq or fcpl is
+  // stalled, so that no tag expires while its request or its completion is
+  // held at a port of this block. The stall is registered first, because
+  // freq_ready and fcpl_valid arrive late in the cycle.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= port_stall;
+    end
+  end
+
+  assign tick_pulse = init_done & ~stall_q & (prescale_q == 10'h3FF);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       prescale_q <= '0;
       tick_q     <= '0;
-    end else if (init_done) begin
+    end else if (init_done && !stall_q) begin
       prescale_q <= prescale_q + 10'd1;
       if (tick_pulse) begin
         tick_q <= tick_q + 8'd1;

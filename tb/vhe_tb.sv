@@ -17,6 +17,7 @@ module vhe_tb;
   localparam int  REG_PERIOD_PS     = 4000;
   localparam int  REG_TIMEOUT       = 4000;
   localparam int  IDLE_QUIET_CYCLES = 32;
+  localparam int  TIMER_MARGIN      = 64;
 
   // --------------------------------------------------------------------------
   // Run options
@@ -199,11 +200,24 @@ module vhe_tb;
   busmap_view    open_rewrites [$];
   int            rewrite_serial = 0;
 
-  // Completions of a racing tag accepted from its start cycle on may be
-  // dropped, and after its end cycle they must be
+  // Completions of a racing tag accepted from its start on may be dropped,
+  // and after its end they must be. Both are in timer cycles (below).
   longint        race_start [int];
   longint        race_end [int];
   longint        maybe_delivered = 0;
+
+  // Timer of the tag timeout, counted here in the cycles with neither freq
+  // nor fcpl stalled. The block skips the cycle after each stall instead,
+  // which moves each count by at most one cycle. With timer_watch set, a
+  // completion offered more than CPL_TIMEOUT x 1,024 timer cycles after its
+  // request left races the timeout.
+  bit            timer_watch    = 1'b0;
+  longint        timer_cycles   = 0;
+  longint        last_np_timer  = 0;
+  longint        freq_stalls    = 0;
+  longint        fcpl_stalls    = 0;
+  longint        tag_bound [int];
+  longint        answer_age_max = 0;
 
   // np_credit bounds
   longint        np_accepted   = 0;
@@ -246,6 +260,7 @@ module vhe_tb;
     logic [9:0]   tag;
     logic [127:0] request;
     longint       sent_cycle;
+    longint       sent_timer;
   } held_request_t;
 
   held_request_t held_requests [$];
@@ -495,6 +510,7 @@ module vhe_tb;
       np_out++;
       np_left++;
       last_np_cycle = cycle;
+      last_np_timer = timer_cycles;
       if (expect_posted.size() > 0 && expect_posted[0].sequence_number < item.sequence_number) begin
         fail($sformatf("non-posted request passed posted request %0d on freq",
                        expect_posted[0].sequence_number));
@@ -503,8 +519,10 @@ module vhe_tb;
       if (!model.bind_tag(tag, item.expect_req)) begin
         fail($sformatf("freq carries tag %0d that is still in use", tag));
       end
+      tag_bound[int'(tag)] = timer_cycles;
       if (auto_respond) schedule_response(tag, freq_hdr);
-      else held_requests.push_back('{tag: tag, request: freq_hdr, sent_cycle: cycle});
+      else held_requests.push_back('{tag: tag, request: freq_hdr, sent_cycle: cycle,
+                                     sent_timer: timer_cycles});
     end else begin
       fail($sformatf("unexpected freq hdr=%h sb=%h", freq_hdr, freq_sb));
       if (expect_posted.size() > 0) begin
@@ -552,14 +570,23 @@ module vhe_tb;
     pending_hcpl_t item;
     logic [9:0]    tag = cpl_tag(fcpl_hdr);
     bit            racing;
+    longint        age;
 
     fcpl_count++;
-    if (race_end.exists(int'(tag)) && cycle > race_end[int'(tag)]) begin
+    if (race_end.exists(int'(tag)) && timer_cycles > race_end[int'(tag)]) begin
       if (model.tag_in_use(tag)) model.timeout_tag(tag);
       race_end.delete(int'(tag));
       race_start.delete(int'(tag));
     end
-    racing = race_start.exists(int'(tag)) && cycle >= race_start[int'(tag)];
+    if (timer_watch && model.tag_in_use(tag) && model.cpl_timeout != 0) begin
+      age = timer_cycles - tag_bound[int'(tag)];
+      if (age > answer_age_max) answer_age_max = age;
+      if (age > longint'(model.cpl_timeout) * 1024 - longint'(TIMER_MARGIN) &&
+          !race_start.exists(int'(tag))) begin
+        race_start[int'(tag)] = timer_cycles;
+      end
+    end
+    racing = race_start.exists(int'(tag)) && timer_cycles >= race_start[int'(tag)];
 
     if (model.accept_completion(fcpl_hdr, fcpl_sb, expect_cpl)) begin
       item.expect_cpl   = expect_cpl;
@@ -751,6 +778,14 @@ module vhe_tb;
 
     if (!rst_n) ready_rise_cycle = -1;
     else if (hreq_ready && ready_rise_cycle < 0) ready_rise_cycle = cycle;
+
+    // Tag timer, counting the cycle that ends at this edge
+    if (ready_rise_cycle >= 0) begin
+      if (freq_valid && !freq_ready) freq_stalls++;
+      if (fcpl_valid && !fcpl_ready) fcpl_stalls++;
+      if (!(freq_valid && !freq_ready) && !(fcpl_valid && !fcpl_ready)) timer_cycles++;
+    end
+
     if (hreq_fire) on_hreq();
 
     if (freq_valid && outputs_defined) begin
@@ -2212,6 +2247,16 @@ module vhe_tb;
     held_requests.delete(index);
   endfunction
 
+  // vDSP 0 of the first VH with its memory window, and nothing else
+  task automatic single_window();
+    stim.usp_bus[0] = 8'h01;
+    cfg_write(vh_of(0), 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, 8'h01, 8'h00});
+    select_window(vh_of(0), 0);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd4, topo_phys_base(0, 0), 3'b000, 1'b1, 4'h0});
+    bridge_write(0, 0, 1, 32'h0000_0006);
+    bridge_write(0, 0, 8, {topo_mem_limit(0, 0), 4'h0, topo_mem_base(0), 4'h0});
+  endtask
+
   // Fabric completions by due cycle
   function automatic void schedule_sorted(fabric_cpl_t items [$]);
     items.sort() with (item.due);
@@ -2238,8 +2283,9 @@ module vhe_tb;
     maybe_delivered = 0;
   endtask
 
-  // A tag allocated at cycle sent is not freed before 1,024 x CPL_TIMEOUT
-  // cycles, and is freed by the next tick after that plus 512 cycles
+  // A tag allocated at timer cycle sent is not freed before 1,024 x
+  // CPL_TIMEOUT timer cycles, and is freed by the next tick after that plus
+  // 512 cycles
   function automatic void mark_racing(logic [9:0] tag, longint sent);
     longint ticks = longint'(model.cpl_timeout);
 
@@ -2247,8 +2293,8 @@ module vhe_tb;
     race_end[int'(tag)]   = sent + (ticks + 1) * 1024 + 512 + 8;
   endfunction
 
-  // Cycle of the first tag issued after the quiet time, which lies a few
-  // cycles after a tick
+  // Timer cycle of the first tag issued after the quiet time, which lies a
+  // few cycles after a tick. Ticks follow every 1,024 timer cycles.
   longint tick_phase = -1;
 
   function automatic longint next_tick(longint after);
@@ -2378,7 +2424,7 @@ module vhe_tb;
     foreach (reads[i]) begin
       longint sent = reads[i].sent_cycle;
 
-      mark_racing(reads[i].tag, sent);
+      mark_racing(reads[i].tag, reads[i].sent_timer);
       if (i % 2 == 0) begin
         items.push_back('{hdr: fabric_completion(reads[i].tag, 16'(random32()), 1'b1),
                           sb: fabric_sideband(1'b1),
@@ -2425,18 +2471,19 @@ module vhe_tb;
     int            bank = 0;
     longint        burst_tick;
     longint        expiry;
+    bit            expired = 1'b0;
 
     // Every read of the burst is allocated within one tick, so all of them
     // expire at one tick and must be freed within 512 cycles of it
     reg_write(REG_CPL_TIMEOUT, 32'h1);
     auto_respond = 1'b0;
-    burst_tick = next_tick(cycle + 64);
-    wait (cycle >= burst_tick + 16);
+    burst_tick = next_tick(timer_cycles + 64);
+    wait (timer_cycles >= burst_tick + 16);
     send_memory(600, 100);
     wait_idle(4000);
     reads = held_requests;
     held_requests.delete();
-    if (reads[reads.size() - 1].sent_cycle > burst_tick + 1000) begin
+    if (reads[reads.size() - 1].sent_timer > burst_tick + 1000) begin
       fail("read burst spans two ticks");
     end
     expiry = burst_tick + 2 * 1024;
@@ -2451,14 +2498,15 @@ module vhe_tb;
     note($sformatf("%0d of 600 tags in bank %0d take a completion every cycle", hot.size(), bank));
 
     // Busiest bank hit every cycle
-    while (cycle < expiry + 900) begin
+    while (timer_cycles < expiry + 900) begin
       if (stim.fabric_queue.size() < 2) begin
         stim.fabric_queue.push_back('{hdr: fabric_completion(hot[pick(0, hot.size() - 1)],
                                                              16'(random32()), 1'b1),
                                       sb: fabric_sideband(1'b0), due: cycle});
       end
       @(posedge clk);
-      if (cycle == expiry + 512 + 16) begin
+      if (!expired && timer_cycles >= expiry + 512 + 16) begin
+        expired = 1'b1;
         foreach (reads[i]) begin
           if (model.tag_in_use(reads[i].tag)) model.timeout_tag(reads[i].tag);
         end
@@ -2486,13 +2534,13 @@ module vhe_tb;
 
     reg_write(REG_CPL_TIMEOUT, 32'h1);
     auto_respond = 1'b0;
-    burst_tick = next_tick(cycle + 64);
-    wait (cycle >= burst_tick + 16);
+    burst_tick = next_tick(timer_cycles + 64);
+    wait (timer_cycles >= burst_tick + 16);
     send_memory(600, 100);
     wait_idle(4000);
     reads = held_requests;
     held_requests.delete();
-    if (reads[reads.size() - 1].sent_cycle > burst_tick + 1000) begin
+    if (reads[reads.size() - 1].sent_timer > burst_tick + 1000) begin
       fail("read burst spans two ticks");
     end
     expiry = burst_tick + 2 * 1024;
@@ -2500,16 +2548,21 @@ module vhe_tb;
     foreach (reads[i]) begin
       race_start[int'(reads[i].tag)] = expiry - 40;
       race_end[int'(reads[i].tag)]   = expiry + 512 + 8;
+    end
+
+    // Due cycles are set near the expiry, because stalls before it hold the timer
+    wait (timer_cycles >= expiry - 100);
+    foreach (reads[i]) begin
       items.push_back('{hdr: fabric_completion(reads[i].tag, 16'(random32()), 1'b1),
                         sb: fabric_sideband(1'b1),
-                        due: expiry + longint'(reads[i].tag[7:0]) + longint'(i % 13) - 17});
+                        due: cycle + (expiry - timer_cycles) + longint'(reads[i].tag[7:0]) +
+                             longint'(i % 13) - 17});
     end
     schedule_sorted(items);
 
-    wait (cycle >= expiry - 100);
     hcpl_ready_pct = 40;
-    while (cycle < expiry + 400) begin
-      if (cycle > expiry - 100 && stim.host_queue.size() < 4) begin
+    while (timer_cycles < expiry + 400) begin
+      if (stim.host_queue.size() < 4) begin
         if (chance(50)) send_trap_access(pick(0, 3));
         else send(mem_request(1'b0, {32'h0, 12'h700, 20'(random32())}), vh_of(pick(0, 3)));
       end
@@ -2574,18 +2627,13 @@ module vhe_tb;
   // The first tag issued after the quiet time marks the tick phase
   task automatic find_tick_phase();
     reg_write(REG_CPL_TIMEOUT, 32'h1);
-    stim.usp_bus[0] = 8'h01;
-    cfg_write(vh_of(0), 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, 8'h01, 8'h00});
-    select_window(vh_of(0), 0);
-    reg_write(REG_WIN_PORT, {8'h0, 8'd4, topo_phys_base(0, 0), 3'b000, 1'b1, 4'h0});
-    bridge_write(0, 0, 1, 32'h0000_0006);
-    bridge_write(0, 0, 8, {topo_mem_limit(0, 0), 4'h0, topo_mem_base(0), 4'h0});
+    single_window();
     send(mem_request(1'b0, {32'h0, topo_mem_base(0), 20'h0}), vh_of(0));
     wait_sent(4000);
     wait (np_out > 0 || cycle > 20000);
     if (np_out == 0) fail("no tag issued after the quiet time");
-    tick_phase = last_np_cycle;
-    note($sformatf("first tag issued at cycle %0d", tick_phase));
+    tick_phase = last_np_timer;
+    note($sformatf("first tag issued at cycle %0d", last_np_cycle));
     wait_idle();
     reg_write(REG_CPL_TIMEOUT, 32'h0);
   endtask
@@ -2627,16 +2675,16 @@ module vhe_tb;
     longint        streamed = 0;
 
     reg_write(REG_CPL_TIMEOUT, 32'h3);
-    fill_tick = next_tick(cycle + 64);
-    wait (cycle >= fill_tick + 16);
+    fill_tick = next_tick(timer_cycles + 64);
+    wait (timer_cycles >= fill_tick + 16);
     take_every_tag();
     release_bank(SCRUB_BANK, 0, 1'b1);
     wait_idle(4000);
 
     // Only the bank's tags are free, so the next reads take all of them
-    bank_tick = next_tick(cycle + 16);
+    bank_tick = next_tick(timer_cycles + 16);
     if (bank_tick != fill_tick + 2 * 1024) fail("tags not all taken within two ticks");
-    wait (cycle >= bank_tick + 16);
+    wait (timer_cycles >= bank_tick + 16);
     send_memory(256, 100);
     wait_idle(4000);
     foreach (held_requests[i]) begin
@@ -2644,12 +2692,12 @@ module vhe_tb;
     end
     if (hot.size() != 256) fail($sformatf("%0d reads hold a tag of bank %0d, expected 256",
                                           hot.size(), SCRUB_BANK));
-    if (hot[hot.size() - 1].sent_cycle >= bank_tick + 1024) fail("bank reads span two ticks");
+    if (hot[hot.size() - 1].sent_timer >= bank_tick + 1024) fail("bank reads span two ticks");
 
     // The fill's tags go before they can expire
     release_bank(SCRUB_BANK, 0, 1'b0);
     wait_idle(4000);
-    if (cycle >= fill_tick + 4 * 1024 - 32) fail("fill tags released after their expiry");
+    if (timer_cycles >= fill_tick + 4 * 1024 - 32) fail("fill tags released after their expiry");
     if (model.tags_in_use() != 256) fail($sformatf("%0d tags in use, expected 256",
                                                    model.tags_in_use()));
 
@@ -2658,11 +2706,11 @@ module vhe_tb;
       race_start[int'(hot[i].tag)] = expiry - 40;
       race_end[int'(hot[i].tag)]   = expiry + 512 + 8;
     end
-    note($sformatf("bank %0d full from cycle %0d, expiry tick at %0d", SCRUB_BANK,
-                   hot[hot.size() - 1].sent_cycle, expiry));
+    note($sformatf("bank %0d full from timer cycle %0d, expiry tick at %0d", SCRUB_BANK,
+                   hot[hot.size() - 1].sent_timer, expiry));
 
-    wait (cycle >= expiry - 24);
-    while (cycle < expiry + 640) begin
+    wait (timer_cycles >= expiry - 24);
+    while (timer_cycles < expiry + 640) begin
       if (stim.fabric_queue.size() < 2) begin
         logic [9:0] tag = chance(75) ? last_tag : hot[pick(0, hot.size() - 1)].tag;
         stim.fabric_queue.push_back('{hdr: fabric_completion(tag, 16'(random32()), 1'b1),
@@ -2706,17 +2754,17 @@ module vhe_tb;
 
     cpl_latency_bound = 1'b1;
     for (int round = 0; round < rounds; round++) begin
-      longint tick = next_tick(cycle + 64);
+      longint tick = next_tick(timer_cycles + 64);
 
-      wait (cycle >= tick - 12);
+      wait (timer_cycles >= tick - 12);
       send_memory(96, 100);
-      wait (cycle >= tick + 2);
+      wait (timer_cycles >= tick + 2);
       queue_completion(own[pick(0, own.size() - 1)], 1'b0);
-      wait (cycle >= tick + 34 + (round % 24));
+      wait (timer_cycles >= tick + 34 + (round % 24));
       queue_completion(other[pick(0, other.size() - 1)], 1'b0);
 
       // The burst's tags are freed after the pass
-      wait (cycle >= tick + 600);
+      wait (timer_cycles >= tick + 600);
       wait_sent(2000);
       wait_idle(2000);
       while (held_requests.size() > keep.size()) begin
@@ -3343,6 +3391,222 @@ module vhe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: IO writes, AtomicOps and deferrable writes from the host
+  // --------------------------------------------------------------------------
+  // Fmt and Type of the non-posted requests that carry data
+  localparam logic [7:0] NP_WITH_DATA [9] = '{
+    8'b010_00010,                   // IO write
+    8'b010_01100, 8'b011_01100,     // FetchAdd
+    8'b010_01101, 8'b011_01101,     // Swap
+    8'b010_01110, 8'b011_01110,     // CAS
+    8'b010_11011, 8'b011_11011      // deferrable memory write
+  };
+
+  // Neighbouring codes that keep the class of their Fmt[1]
+  localparam logic [7:0] NP_NEIGHBOURS [6] = '{
+    8'b011_00010, 8'b110_01100, 8'b111_01110, 8'b111_11011,
+    8'b000_01101, 8'b001_11011
+  };
+
+  function automatic logic [127:0] fmt_type_request(logic [7:0] fmt_type);
+    return {random32(), random32(), random32(), random_dw0(fmt_type[7:5], fmt_type[4:0])};
+  endfunction
+
+  task automatic test_np_with_data();
+    int     vh = vh_of(2);
+    longint built_before;
+    int     ur_expected;
+    int     drop_expected;
+
+    bring_up();
+
+    // Nine Unsupported Request completions, nothing dropped
+    built_before = built_count;
+    foreach (NP_WITH_DATA[i]) begin
+      logic [127:0] hdr           = fmt_type_request(NP_WITH_DATA[i]);
+      req_class_e   request_class = classify(hdr);
+
+      if (request_class != CLASS_UNSUPPORTED_NP || !host_is_np(hdr)) begin
+        fail($sformatf("model takes Fmt %03b Type %05b as %s", hdr[31:29], hdr[28:24],
+                       request_class.name()));
+      end
+      send(hdr, vh);
+    end
+    wait_idle(4000);
+    if (built_count - built_before != 9) begin
+      fail($sformatf("%0d Unsupported Request completions, expected 9", built_count - built_before));
+    end
+    if (model.counters[CNT_UR] != 16'd9 || model.counters[CNT_DROP] != 16'd0) begin
+      fail($sformatf("model counts %0d Unsupported Requests and %0d drops",
+                     model.counters[CNT_UR], model.counters[CNT_DROP]));
+    end
+    expect_register(REG_UR_COUNT, 32'd9);
+    expect_register(REG_DROP_COUNT, 32'd0);
+    check_counters();
+
+    // Neighbours follow interface section 2.1
+    ur_expected   = 9;
+    drop_expected = 0;
+    foreach (NP_NEIGHBOURS[i]) begin
+      logic [127:0] hdr = fmt_type_request(NP_NEIGHBOURS[i]);
+      if (hdr[30]) drop_expected++;
+      else ur_expected++;
+      send(hdr, vh);
+    end
+    wait_idle(4000);
+    expect_register(REG_UR_COUNT, 32'(ur_expected));
+    expect_register(REG_DROP_COUNT, 32'(drop_expected));
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: tag timeout stopped while freq or fcpl is stalled
+  // --------------------------------------------------------------------------
+  // Long enough for a tag to expire at CPL_TIMEOUT 1 if the timer ran on
+  localparam int STALL_HOLD = 2800;
+
+  function automatic logic [127:0] window_read();
+    return mem_request(1'b0, {32'h0, topo_mem_base(0) + 12'(pick(0, 15)), 20'(random32())});
+  endfunction
+
+  task automatic wait_delivered(longint count, int limit);
+    longint deadline = cycle + longint'(limit);
+
+    wait (hcpl_count >= count || cycle > deadline);
+    if (hcpl_count < count) fail($sformatf("%0d completions missing", count - hcpl_count));
+  endtask
+
+  // The crossbar holds freq while the host keeps offering reads. The reads
+  // held in the block keep their tags through the hold, and the reads after
+  // it must not take them while the fabric still has the held ones.
+  task automatic stall_freq_hold();
+    longint stalls_before = freq_stalls;
+    longint hold_end;
+
+    respond_min   = 4;
+    respond_max   = 40;
+    respond_split = 1;
+    repeat (24) send(window_read(), vh_of(0));
+    wait_cycles(16);
+    freq_ready_pct = 0;
+    hold_end = cycle + STALL_HOLD;
+    while (cycle < hold_end) begin
+      if (stim.host_queue.size() < 4) send(window_read(), vh_of(0));
+      @(posedge clk);
+    end
+    freq_ready_pct = 100;
+    if (freq_stalls - stalls_before < STALL_HOLD - 64) begin
+      fail($sformatf("freq stalled for %0d cycles only", freq_stalls - stalls_before));
+    end
+
+    // Reads right behind the held ones
+    repeat (160) send(window_read(), vh_of(0));
+    wait_idle(4000);
+  endtask
+
+  // hcpl is held, so the fabric holds its completions at fcpl. The reads
+  // take every tag, and the reads beyond them must wait for a completion
+  // instead of taking a tag whose completion is held. freq is held while
+  // the completions drain, because at one per cycle the last of them would
+  // otherwise be offered about 1,024 timer cycles after its request.
+  task automatic stall_fcpl_hold();
+    longint stalls_before = fcpl_stalls;
+    longint np_before     = np_out;
+    longint hcpl_before   = hcpl_count;
+    longint taken;
+    longint start;
+
+    respond_min    = 1;
+    respond_max    = 4;
+    respond_split  = 1;
+    hcpl_ready_pct = 0;
+    wait_cycles(2);
+    start = cycle;
+    repeat (64) send(window_read(), vh_of(0));
+    repeat (NUM_TAGS - 64 + 32) send(window_read(), vh_of(0));
+    wait (cycle >= start + STALL_HOLD);
+    taken = np_out - np_before;
+    note($sformatf("%0d of %0d reads left on freq with hcpl held", taken, NUM_TAGS + 32));
+    if (fcpl_stalls - stalls_before < STALL_HOLD - 200) begin
+      fail($sformatf("fcpl stalled for %0d cycles only", fcpl_stalls - stalls_before));
+    end
+    if (taken >= NUM_TAGS + 32) fail("no read waited for a tag");
+
+    // Drain with freq held
+    stalls_before  = freq_stalls;
+    freq_ready_pct = 0;
+    wait_cycles(2);
+    hcpl_ready_pct = 100;
+    wait_delivered(hcpl_before + taken, 3 * NUM_TAGS);
+    wait_cycles(16);
+    freq_ready_pct = 100;
+    if (freq_stalls - stalls_before < taken / 2) begin
+      fail($sformatf("freq stalled for %0d cycles only in the drain", freq_stalls - stalls_before));
+    end
+    wait_idle(4000);
+  endtask
+
+  // Reads that never get a completion expire by timer cycles alone. A
+  // posted write held on freq stops the timer long enough for the reads to
+  // outlive CPL_TIMEOUT x 2 + 512 clk cycles.
+  task automatic stall_expiry();
+    held_request_t reads [$];
+    longint        bound = 0;
+    longint        stalls_before;
+
+    auto_respond = 1'b0;
+    repeat (8) send(window_read(), vh_of(0));
+    wait_idle(2000);
+    reads = held_requests;
+    held_requests.delete();
+    if (reads.size() != 8) fail($sformatf("%0d reads held, expected 8", reads.size()));
+    foreach (reads[i]) begin
+      if (tag_bound[int'(reads[i].tag)] > bound) bound = tag_bound[int'(reads[i].tag)];
+    end
+
+    wait (timer_cycles >= bound + 1024 - 2 * TIMER_MARGIN);
+    stalls_before  = freq_stalls;
+    freq_ready_pct = 0;
+    send(mem_request(1'b1, {32'h0, topo_mem_base(0), 20'(random32())}), vh_of(0));
+    wait_cycles(STALL_HOLD - 1024);
+    reg_check(REG_TIMEOUT_COUNT);
+    freq_ready_pct = 100;
+    if (freq_stalls - stalls_before < STALL_HOLD - 1024) begin
+      fail($sformatf("posted write held on freq for %0d cycles only", freq_stalls - stalls_before));
+    end
+
+    wait (timer_cycles >= bound + 2 * 1024 + TIMER_MARGIN);
+    wait_cycles(512 + 16);
+    foreach (reads[i]) model.timeout_tag(reads[i].tag);
+    reg_check(REG_TIMEOUT_COUNT);
+
+    // Late completions are dropped
+    foreach (reads[i]) queue_completion(reads[i].tag, 1'b1);
+    wait_idle(2000);
+    auto_respond = 1'b1;
+  endtask
+
+  task automatic test_stall_timeout();
+    bring_up();
+    single_window();
+    wait_idle();
+    reg_write(REG_CPL_TIMEOUT, 32'h1);
+    timer_watch = 1'b1;
+
+    stall_freq_hold();
+    check_counters();
+    stall_fcpl_hold();
+    check_counters();
+    note($sformatf("stalled cycles: freq %0d, fcpl %0d; oldest completion %0d timer cycles",
+                   freq_stalls, fcpl_stalls, answer_age_max));
+    if (race_start.size() > 0) finish_race();
+
+    stall_expiry();
+    check_counters();
+    timer_watch = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run control
   // --------------------------------------------------------------------------
   initial begin
@@ -3382,9 +3646,15 @@ module vhe_tb;
       "workload":     test_workload();
       "reset_core":   test_reset_core();
       "reset_reg":    test_reset_reg();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        test_stall_timeout();
+      end
       "ecc":          test_ecc();
-      "errors":       test_errors();
+      "errors": begin
+        test_errors();
+        test_np_with_data();
+      end
       "ordering":     test_ordering();
       "windows":      test_windows();
       "random":       test_random();
@@ -3393,6 +3663,8 @@ module vhe_tb;
       "fields":       test_fields();
       "registers":    test_registers();
       "mem_routing":  test_mem_routing();
+      "np_with_data": test_np_with_data();
+      "stall_timeout": test_stall_timeout();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
