@@ -66,7 +66,7 @@ R3    Nothing in revision A reads the per-vDSP mse   high      Revision A counts
       the revision B ECO needs them
 R4    Sustained memory traffic leaves the window     medium    A register access waits at most eight cycles for a  Testbench fields
       macros no free slot, so a register write is              window slot, then the request input is held for
-      never acknowledged                                       one cycle.
+      never acknowledged                                       one cycle, or two for a WIN_PORT write.
 R5    Both windows of one vDSP hit; revision B must  high      Stage 2 registers the memory and prefetchable hits  Testbench windows (revision A routing only;
       answer Unsupported Request but sees one hit              of every vDSP separately; revision B counts         the separate hits are not visible at the
                                                                windows.                                            ports); revision B register check

@@ -245,8 +245,11 @@ independently of freq (interface specification, section 1.1). The host
 port stack should honour np_credit on hcpl_sb[11:8] (interface
 specification, section 5.3), because a host that sends more non-posted
 requests than the credit allows can hold its posted requests behind them.
-The crossbar must return every completion within the completion timeout
-or never (interface specification, section 8).
+The crossbar must offer each completion on fcpl within CPL_TIMEOUT ticks
+after freq takes its request, or never. The ticks leave out one cycle for
+every cycle in which freq or fcpl is stalled, so back-pressure from the
+block does not shorten the crossbar's time (interface specification,
+sections 5.1 and 8).
 
 4. Power
 ========
@@ -323,7 +326,10 @@ Each is sampled by three flip-flops of its own clock and acts
 synchronously, because the scan flip-flops of the kit have no
 asynchronous reset (implementation plan, section 5). The clock of a
 domain must therefore run while its reset is low, and the reset must stay
-low for at least four rising edges of that clock.
+low for at least four rising edges of that clock. reg_rst_n must also
+stay low for at least eight rising edges of clk, so that the core side
+drops the acknowledge of an earlier access (interface specification,
+section 7).
 
 The outputs of a domain take their reset values after the fourth rising
 edge with the reset low and are undefined until then. At power-up the
@@ -344,8 +350,9 @@ Event                  At the ports
 rst_n asserted         hreq_ready, fcpl_ready, hcpl_valid and freq_valid go low. Requests
                        and completions inside the block are lost, and the registers and
                        the tag pool are reset. A register access in flight is held and
-                       acknowledged after the sweep. A write acknowledged before rst_n is
-                       undone.
+                       acknowledged after the sweep. A write acknowledged before rst_n
+                       falls, or shortly after it (interface specification, section
+                       7), is undone.
 rst_n released         The initialisation sweep runs (section 5.1). hreq_ready and
                        fcpl_ready then rise and STATUS[0] reads 1.
 reg_rst_n asserted     reg_ack goes low. An access in flight is abandoned, and a write may
@@ -374,13 +381,14 @@ The first accesses after rst_n meet the state that the sweep leaves.
   request is unrouted until the management software has set the windows
   (interface specification, section 3.1). Configuration accesses to
   bridge 0 are answered by the trap from the start.
-* No tag is issued until CPL_TIMEOUT + 1 ticks of 1,024 clk cycles have
-  passed, so that no completion of a request sent before the reset meets
-  a reissued tag (interface specification, section 5.1). At the reset
-  value of CPL_TIMEOUT (0x40) this is 65 ticks, 66,560 cycles or about
-  59 us. Up to eight non-posted requests wait at the tag stage meanwhile,
-  posted requests pass them, and np_credit shows the room left. STATUS[1]
-  reads 1 once tags are issued.
+* No tag is issued until CPL_TIMEOUT + 1 ticks have passed since the end
+  of the sweep, so that no completion of a request sent before the reset
+  meets a reissued tag (interface specification, section 5.1). A tick is
+  1,024 counted clk cycles, and one cycle is left out for each cycle in
+  which freq or fcpl is stalled. At the reset value of CPL_TIMEOUT (0x40) this is 65 ticks, or
+  at least 66,560 cycles (59 us). Up to eight non-posted requests wait at
+  the tag stage meanwhile, posted requests pass them, and np_credit shows
+  the room left. STATUS[1] reads 1 once tags are issued.
 * A fabric completion that arrives while no tag is issued finds its tag
   free, and it is dropped and counted in CPL_DROP_COUNT (interface
   specification, section 5.2).
@@ -488,53 +496,12 @@ Offset  Register    Revision A                                     Revision B
                     clear
 ======  ==========  =============================================  ===========
 
-Revision B is made on the final database of revision A from release 1.1
-on as a change of metal and via layers only (implementation plan,
-section 8). Both revisions then share every cell, its place and the fill,
-so one set of base layers serves both, and they share footprint, pins and
-clock tree. Revision B changes M1 to M7 and the vias between them (V1 to
-V6) on the nets that the change touches, and nothing on M8, M9 or the
-supply grid. Release 1.0's revision B (commit a284e74) was made by adding
-and moving cells and needs base layers of its own. The status of each
-revision's sign-off is in the README.
-
-7.1 Spare cells
----------------
-
-Revision A carries 1,204 spare cells (run 25), named spare_*, placed in the
-groups of the implementation plan, section 6.5. They are listed with
-master and place in build/flow/spare_cells.txt, and counted apart from
-the design's cells in every report.
-
-=========  =====  ==========================================================
-Group      Sites  Masters at each site
-=========  =====  ==========================================================
-General    18     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
-                  AO22x1, XOR2x2, BUFx6f, SDFHx1 (RVT), one TIELOx1
-Pick       53     INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
-                  AO21x1, OA21x2, AO22x1 (SLVT), one TIELOx1
-Hand-off   8      INVx2, AND2x2, OR2x2, OA21x2, AO21x1, OA31x2 (SLVT)
-Register   31     BUFx4f (SLVT), beside each pick register of the refusal
-Refusal    25     NAND3x1, NOR3x1, AND3x1, OR3x1, AND4x1, OR4x1, AOI22x1,
-                  OAI22x1, AOI211x1, OA211x2, AO221x1, OA22x2 (SLVT), one
-                  TIELOx1
-=========  =====  ==========================================================
-
-A TIELOx1 ties at most 48 spare inputs. Every general, pick and refusal
-site has a tie of its own, and the hand-off and register spares share a
-tie within 12 um (97 ties in all).
-
-A later metal-only change uses them as revision B does: the new logic is
-mapped onto the spare masters, each gate takes a free spare of its master
-near its loads, the used spare's inputs leave their tie and join the new
-nets, and only the touched nets are routed again, with every other net
-held as it is. A spare gate whose
-output drives no net is free, and its tie keeps its inputs at 0. The 18
-spare flip-flops are clocked from the core clock, have D tied low and sit
-in the scan chains (build/flow/scan_chains_spare.txt), so a change that
-needs a register connects D and Q and leaves clock and scan as they are.
-About 100 spares are used by revision B, which leaves over 1,000 for
-later fixes.
+Revision B is made as an ECO on the final database of revision A. The
+ECO may add, move or resize at most 400 cells and may change no macro,
+pin, power-grid shape or clock-tree cell (implementation plan, section
+8), so both revisions share footprint, pins and clock tree, and each has
+base layers of its own. The status of each revision's sign-off is in the
+README.
 
 8. Estimates and open items
 ===========================

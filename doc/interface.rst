@@ -69,8 +69,9 @@ clk chains. In functional operation scan_en and test_mode are low.
 
 A transfer takes place at a rising clk edge at which valid and ready are
 both high. Once valid is high it stays high, with header and sideband
-unchanged, until the transfer. The block follows this rule on hcpl and
-freq and relies on it on hreq and fcpl. Ready may change at any time.
+unchanged except np_credit (hcpl_sb[11:8]), until the transfer. The block
+follows this rule on hcpl and freq and relies on it on hreq and fcpl.
+Ready may change at any time.
 
 The host must accept completions on hcpl without waiting for hreq to
 accept a request, so hcpl_ready must never depend on hreq_ready. The
@@ -134,6 +135,11 @@ Type                  Fmt            Class
 00101                 000, 010       Configuration Type 1 read, write
 10rrr                 001, 011       Message, routing rrr (posted)
 01010, 01011          any            Completion: not expected from the host
+00010                 010            IO Write: Unsupported, non-posted
+01100, 01101, 01110   010, 011       AtomicOp FetchAdd, Swap, CAS: Unsupported,
+                                     non-posted
+11011                 010, 011       Deferrable Memory Write: Unsupported,
+                                     non-posted
 any other             Fmt[1] clear   Unsupported, non-posted
 any other             Fmt[1] set     Unsupported, posted
 ====================  =============  ============================================
@@ -232,14 +238,18 @@ Configuration Type 0           Device 0, function 0: answered by the trap for br
                                Otherwise unrouted.
 Configuration Type 1, bus B    B equal to usp_secondary and not zero: device d < N,
                                function 0, with vDSP d present, is answered by the trap
-                               for bridge d+1; any other device or function is unrouted. Otherwise, B with a
-                               bus hit on vDSP d (lowest) and B - secondary < phys_count:
-                               forwarded to d with bus phys_base + (B - secondary), as
-                               Type 0 when B equals secondary. Otherwise unrouted.
+                               for bridge d+1, and any other device or function is
+                               unrouted. Otherwise the lowest vDSP with a bus hit on B
+                               decides. If B - secondary < phys_count of that vDSP, the
+                               request is forwarded to it with bus phys_base + (B -
+                               secondary), as Type 0 when B equals secondary. If not, or
+                               with no bus hit, the request is unrouted.
 Message, routing 011           One copy to every present vDSP of the VH in increasing
 (broadcast)                    order, each with freq_sb[10] set. None present: dropped.
-Message, routing 010 (ID)      Bus hit on DW2[31:24] and B - secondary < phys_count:
-                               forwarded with the bus remapped as for Type 1. Otherwise
+Message, routing 010 (ID)      The lowest vDSP with a bus hit on the target bus B
+                               (DW2[31:24]) decides. If B - secondary < phys_count of
+                               that vDSP, the message is forwarded to it with the bus
+                               remapped as for Type 1. If not, or with no bus hit, it is
                                dropped.
 Message, routing 001           Forwarded to the lowest vDSP with a window hit for the
 (address)                      address of DW2 and DW3, whatever its mse and in both
@@ -288,6 +298,7 @@ prefetchable window of one vDSP.
 
 The trap and the Unsupported Request path build completions with the
 fields below, with hcpl_sb[6] set and hcpl_sb[5:0] the request's VH.
+Fields not listed are zero.
 
 ==================  =========================  ==========================  ======================
 Field               Configuration read         Configuration write         Unsupported Request
@@ -339,10 +350,12 @@ mod 2048.
 4.1 Writes
 ----------
 
-A write with byte enables 1111 stores its data. A write with other byte
-enables reads the shadow word, corrects a single-bit error, merges the
-enabled bytes and stores the result. A write with byte enables 0000
-changes nothing and completes successfully.
+A write with byte enables 1111 stores its data without reading the
+shadow word. A write with byte enables 0000 reads nothing, changes
+nothing, counts no error and completes successfully. Any other write is a
+partial write. It reads the shadow word, corrects a single-bit error and
+counts it in ECC_CORR_COUNT, merges the enabled bytes and stores the
+result.
 
 If the read finds an uncorrectable error, a partial write stores nothing,
 changes no window, counts the error in ECC_UNCORR_COUNT and completes
@@ -377,10 +390,11 @@ d+1        11                   pref_limit[27:12] = DW[15:0]
 =========  ===================  ================================================
 
 A request accepted on hreq after a configuration write is routed by the
-window as updated by that write. A write with byte enables 1111 takes no
-extra cycle on the request path. A partial write to one of the
-doublewords above holds the next request for one cycle, because the
-merged value depends on the shadow word's check.
+window as updated by that write. A window write is written back in a
+cycle without a window read, or else holds the request input for one
+cycle within eight cycles. A partial write to one of the doublewords
+above also holds the next request for one cycle, because the merged value
+depends on the shadow word's check.
 
 4.3 Bus map
 -----------
@@ -393,11 +407,15 @@ phys_count - 1, is written with VH v, host bus secondary + i, and valid
 set when present is set, secondary is not zero and secondary + i <=
 subordinate. Then every entry of the old range (old phys_base to old
 phys_base + old phys_count - 1, if the old entry was present) that lies
-outside the new range is cleared. An entry in both ranges is never
-cleared on the way, so a completion sees either its old or its new
-mapping. The configuration write or register write that caused the
-change completes only after the last entry is written. Physical ranges of
-different vDSPs must not overlap: the management software assigns them.
+outside the new range is cleared (written as zero). An entry in both
+ranges is never cleared on the way, so a completion sees either its old
+or its new mapping. phys_base + i, and the remapped bus of section 3.3,
+wrap modulo 256.
+
+The configuration write or register write that caused the change
+completes only after the last entry is written, which takes the time
+given in section 9. Physical ranges of different vDSPs must not overlap,
+and the management software assigns them accordingly.
 
 5. Tags and completions
 =======================
@@ -410,13 +428,21 @@ tag table records the request's VH, requester ID, tag, TC, Attr and the
 time of allocation. A tag is freed by the completion that has fcpl_sb[0]
 set, or by the completion timeout.
 
-The timeout counts in ticks of 1,024 clk cycles. A tag whose age exceeds
+The timeout counts in ticks. A tick is 1,024 counted clk cycles. A cycle
+is not counted when freq or fcpl was stalled (valid high and ready low) in
+the cycle before it, so that no tag ages while its request or its
+completion is held at a port of the block. A tag whose age exceeds
 CPL_TIMEOUT ticks is freed and counted in TIMEOUT_COUNT. It is freed at
 most 512 clk cycles after that. CPL_TIMEOUT from 1 to 200 is valid, and 0
-turns the timeout off. After rst_n and the initialisation sweep, no tag is
-issued until CPL_TIMEOUT + 1 ticks have passed, so that no completion of a
-request sent before the reset can meet a reissued tag. STATUS[1] shows
-when tags are issued. With CPL_TIMEOUT at 0 tags are issued at once.
+turns the timeout off.
+
+After rst_n and the initialisation sweep, no tag is issued until
+CPL_TIMEOUT + 1 ticks have passed, so that no completion of a request sent
+before the reset can meet a reissued tag. The ticks are counted from the
+end of the sweep and compared with the current value of CPL_TIMEOUT, so a
+write to CPL_TIMEOUT during the quiet time changes its length. With
+CPL_TIMEOUT at 0 tags are issued at once. STATUS[1] is set when tags are
+issued and stays set until the next rst_n.
 
 5.2 Completions from the fabric
 -------------------------------
@@ -448,11 +474,11 @@ Request need no tag, so they do not wait and their order against the
 waiting requests is free. hcpl_sb[11:8] (np_credit) gives eight
 minus the number of non-posted requests that have been accepted and have
 not yet left the tag stage (forwarded with a tag, or handed to the trap or
-to the Unsupported Request path). np_credit counts every transfer up to
-the edge before the current cycle. A host that starts a non-posted transfer
-only when np_credit exceeds the number of non-posted transfers at the
-previous edge never holds posted requests behind a non-posted one. A host
-that sends more stops hreq until a tag is freed.
+to the Unsupported Request path). np_credit seen after an edge does not
+yet count a transfer at that edge. A host that starts a non-posted
+transfer only when np_credit exceeds the number of non-posted transfers
+at the previous edge never holds posted requests behind a non-posted one.
+A host that sends more stops hreq until a tag is freed.
 
 6. Register port
 ================
@@ -466,14 +492,18 @@ stable, and holds them until reg_ack rises. reg_rdata is valid while
 reg_ack is high. The master then lowers reg_req, and the block lowers
 reg_ack before it accepts the next request. reg_addr[1:0] are ignored.
 An access takes about 12 reg_clk cycles, and up to 24 clk cycles more
-when it waits for a window slot, plus the bus map rewrite of section 4.3.
+when it waits for a window slot, plus the bus map rewrite of section 4.3
+(section 9). An access to WIN_PORT or WIN_BUS also waits while a stalled
+freq or hcpl holds the request path.
 
 6.2 Registers
 -------------
 
 The registers are listed below. Reading an unlisted address returns zero,
-and writing it has no effect. Counters are 16 bits, stop at 0xFFFF, and
-are cleared by a write of any value.
+and writing it has no effect. Bits not listed read as zero and ignore
+writes. RO registers are read only and RW registers are read and written.
+RC registers are counters of 16 bits that stop at 0xFFFF. An RC register
+is cleared by a write of any value, and a read does not clear it.
 
 =======  =================  ====  ===========  ===============================================
 Offset   Name               Type  Reset        Contents
@@ -530,7 +560,9 @@ reg_rst_n low          The register port's own logic is reset and reg_ack is low
                        and nothing else in the core changes.
 reg_rst_n high         The next request is taken normally.
 Access during rst_n    It is carried out after the sweep, and then acknowledged. A
-                       write acknowledged before rst_n is undone by the reset.
+                       write acknowledged before rst_n falls, or by the third reg_clk
+                       edge after the fourth clk edge with rst_n low, is undone by
+                       the reset.
 =====================  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset or
@@ -544,6 +576,12 @@ are undefined, which at power-up means that the receiver must ignore them
 up to and including the fourth clock edge with the reset low. After a
 reset in mid-traffic, transfers already offered may complete on those
 four edges.
+
+Each reset must stay low for at least four rising edges of its own clock.
+reg_rst_n must also stay low for at least eight rising edges of clk, so
+that the core side drops the acknowledge of an earlier access. With a
+shorter pulse and clk at a period of 16 ns or more, a write made right
+after reg_rst_n can be acknowledged at once and never carried out.
 
 8. Requests that meet
 =====================
@@ -563,17 +601,23 @@ Tag freed by its last completion, then          A later completion carrying the 
 reissued                                        the new request's entry. The host must not
                                                 send completions after the last one.
 Tag timed out, then its completion arrives      Dropped and counted in CPL_DROP_COUNT while the
-                                                tag is free. The fabric must return every
-                                                completion within CPL_TIMEOUT ticks of its
-                                                request or never, because a completion that
-                                                arrives after the tag is reissued cannot be told
-                                                from the new request's.
+                                                tag is free. The fabric must offer each
+                                                completion on fcpl within CPL_TIMEOUT ticks
+                                                after freq takes its request, counting only
+                                                the cycles that the timer counts (section
+                                                5.1), or never. A completion that arrives
+                                                after the tag is reissued cannot be told from
+                                                the new request's.
 Completion in flight when its tag times out     Dropped.
 Bus map entry rewritten while completions       Each completion uses the old or the new entry;
 read it                                         which one is free. A completion accepted after
                                                 the write's own completion has left uses the
                                                 new one.
-Register access in flight at rst_n              Carried out after the sweep (section 7).
+Register access in flight at rst_n              Carried out after the sweep. A write
+                                                acknowledged before rst_n falls, or by the
+                                                third reg_clk edge after the fourth clk edge
+                                                with rst_n low, is undone by the reset
+                                                (section 7).
 Register access in flight at reg_rst_n          Abandoned; a write may or may not land.
 Host and fabric completion both ready           Taken in turn; order free.
 Posted request behind a waiting non-posted      Passes it.
@@ -584,10 +628,29 @@ Two configuration accesses back to back         The second starts four cycles af
 9. Rates and latencies
 ======================
 
-With ready held high on the outputs, the block accepts one request and one
-completion per cycle sustained, and one trapped configuration access per
-four cycles. A request is offered on freq at most six cycles after the
-edge that accepted it, and a completion on hcpl at most five cycles
-after, when nothing else competes for the output. A register port access
-that needs the window table waits at most eight cycles for a slot before
-the request input is held for one cycle to give it one.
+The rates and latencies below hold with ready held high on the outputs.
+
+================================  ==========================================================
+Item                              Figure
+================================  ==========================================================
+Requests on hreq                  One per cycle sustained
+Completions on fcpl               One per cycle sustained, except during a bus map rewrite
+Trapped configuration accesses    One per four cycles. In a stream of other requests, each
+                                  trapped configuration access holds the request input for
+                                  two cycles.
+Request latency                   Offered on freq at most six cycles after the edge that
+                                  accepted it, when nothing else competes for the output
+Completion latency                Offered on hcpl at most five cycles after the edge that
+                                  accepted it, when nothing else competes for the output
+Window register access            Waits at most eight cycles for a window slot. A read of
+                                  WIN_PORT or WIN_BUS holds the request input for at most
+                                  one cycle, and a write of WIN_PORT for at most two, the
+                                  second for its write-back.
+Bus map rewrite (section 4.3)     One cycle for each entry of the new range and each entry
+                                  of the old range. With a completion offered on fcpl in
+                                  every cycle, completions are taken in five cycles of
+                                  seven (about 71%) and entries are written or cleared in
+                                  the other two, so each such entry takes 3.5 cycles. An
+                                  old entry that lies in the new range is stepped over in
+                                  one cycle.
+================================  ==========================================================

@@ -200,8 +200,8 @@ the table.
 =================================================  ============================================================
 Decision                                           Reason
 =================================================  ============================================================
-The fabric returns a completion within             The reset quiet time of the interface (section 5.1) works
-CPL_TIMEOUT ticks of its request or never.         only with such a bound, and no bound is stated.
+The fabric returns a completion within             The interface states this bound (section 8). The models have
+CPL_TIMEOUT ticks of its request or never.         no port stalls, so their ticks are the timer's.
 The host gives a read up when the block frees      The host's own completion timeout is not specified. This is
 its tag by the timeout, and it discards a          the weakest host with which ownership can still be checked.
 completion of a read it has given up.
