@@ -379,8 +379,6 @@ floorplan       Outline, SRAM placement with 2 um halos, pins by interface
 pdn             Rails, straps and the M8/M9 mesh
 place           Global placement, scan stitching by location, repair and
                 legalisation
-spare           Spare cells for metal-only changes (section 6.5), spare
-                flip-flops stitched into the core chains
 cts             Clock gate split, clock trees, SRAM lead, leaf balance, setup
                 repair in the functional mode and hold repair with scan_en free
 route           Tie cells per load, global routing with repair, detailed routing
@@ -391,9 +389,8 @@ eco             Slew, setup and hold repair on extracted parasitics of the
                 first round's routing (run 23)
 final           Fillers, final database, DEF, netlist and extracted timing
 gds             GDS through KLayout
-revb            Revision B's logic on the spare cells of the final database,
-                its changed nets routed, with revision A's fill, its GDS and
-                cell count (section 8)
+revb            Revision B's logic on the final database, repaired and routed
+                by the eco stage, then filled, with its GDS and cell count
 handoff         For each revision: GDS, LEF abstract, netlist, SPEF, SDC of
                 each mode, Liberty of each corner (one session per corner),
                 and doc/pin_order.csv
@@ -408,77 +405,6 @@ judged for the SRAM read buses and not used. Global routing had no
 overflow in any run (runs 07 to 22), and the setup misses at the window
 macros in run 11 ended at their write-data pins, not on the read buses
 (section 4), so no report pointed to the bus routes.
-
-6.5 Spare cells
----------------
-
-Revision A carries spare cells so that a later change, revision B first,
-needs new metal and via layers only. The spare stage runs after
-placement and before the clock tree, on the placed database. Every spare
-is named spare_*, is counted apart from the design's cells in every
-report, and its gates and ties are dont_touch, so that no repair or
-resizing step changes them.
-
-The spares are placed in five groups, listed in the table below.
-
-==========  ================================  ==============  ==========================
-Group       Masters                           Flavour         Places
-==========  ================================  ==============  ==========================
-General     INVx2, NAND2x1, NOR2x1, AOI21x1,  RVT             36 um lattice over the
-            OAI21x1, AND2x2, OR2x2, AO22x1,                   core, outside the SRAMs
-            XOR2x2, BUFx6f, SDFHx1                            (4 um keep-out) and the
-                                                              pick logic
-Pick        INVx2, NAND2x1, NOR2x1, AOI21x1,  SLVT            12 um lattice over the
-            OAI21x1, AND2x2, OR2x2, AO21x1,                   pick logic (5th to 95th
-            OA21x2, AO22x1                                    percentile of its cells)
-Hand-off    INVx2, AND2x2, OR2x2, OA21x2,     SLVT            beside each driver of the
-            AO21x1, OA31x2                                    stage 4 hand-off, the event
-                                                              registers and the pick and
-                                                              trap-queue gate enables
-Register    BUFx4f                            SLVT            beside each pick register
-                                                              that the refusal reads
-Refusal     NAND3x1, NOR3x1, AND3x1, OR3x1,   SLVT            5 x 5 grid at 6 um around
-            AND4x1, OR4x1, AOI22x1, OAI22x1,                  the centre of the 20 pick
-            AOI211x1, OA211x2, AO221x1,                       hit registers
-            OA22x2
-==========  ================================  ==============  ==========================
-
-The hand-off and register groups follow the known change. Release 1.0's
-revision B needed a gate of each hand-off master at each hand-off driver
-and a buffer beside each pick register that feeds the refusal, because
-the hand-off decision has about 20 ps to spare at the three clock-gate
-enables (sections 5.1 and 8). The pick group is denser than the general
-group because the refusal and the copies of revision B's logic lie
-between the window macros, and it is SLVT because a metal-only change
-cannot alter a threshold and the refusal has less than a clock period
-from the pick registers to the hand-off. The refusal group gives the
-refusal 3- and 4-input masters in numbers: mapped to the 2-input masters
-of the pick group alone, the two-window count is 10 gate levels deep, and
-with 9 of each wider master ABC still fell back to them (run 23). The
-general group serves unknown fixes elsewhere, and the register file's
-part of revision B.
-
-Each site takes a TIELOx1 that is shared by the spares within 12 um, up
-to 48 inputs on one tie, and that ties every input of a spare gate. A
-refusal site has 45 inputs and so gets a tie of its own. Without the
-bound the refusal sites took the ties of the pick group, one tie drove
-521 inputs and their slew missed the limit at FF (run 24). Outputs are
-left open. Each spare flip-flop
-is clocked from the ungated core clock, so that the tree step buffers it
-like any other sink, its D input is tied, and it follows the nearest flop
-of a core chain, sharing that flop's scan enable. The spare flip-flops
-are not dont_touch, because the tree builder stops at a dont_touch sink.
-The chain list with the spares is build/flow/scan_chains_spare.txt, and
-the scan flush of the final netlist runs on it. Every chain stays under
-1,000 flip-flops.
-
-Run 25 placed 1,204 spares on 53,222 placed design cells (2.3%): 18
-sites of the general group (198 cells with 18 flip-flops), 53 of the pick
-group (530), 8 hand-off sites (48), 31 register buffers and 25 refusal
-sites (300), with 97 ties, at most 48 inputs on one. The count is a
-little above 2% because the refusal group is sized for the known change. Run 22's plan had 948
-spares (1.8%). Revision B uses about 100 of them (section 8), which
-leaves over 1,000 for later changes.
 
 7. Timing budgets
 =================
@@ -508,9 +434,7 @@ the mse test in front of that decision.
 The change is kept as a patch of the RTL until the ECO is made. It adds
 the window count and the mse test to the pick of stage 3, with no
 flip-flop and no port, and sets the ID register's revision field to
-0x0B. The ID read select is kept as a named net (revision_read) and
-joined to the low revision bit behind the read multiplexer, where the
-ECO attaches it. The testbench and the model take the revision as a run option
+0x0B. The testbench and the model take the revision as a run option
 (+revision=A by default, or +revision=B). Run mem_routing sends reads,
 writes and address-routed messages to one VH whose vDSP windows overlap
 in each way of the outcome table in the interface specification (section
@@ -519,123 +443,63 @@ revb-bench`` patches a copy of the RTL and runs mem_routing, the workload
 and ten of the other runs with +revision=B. reset_reg, which no routing
 rule reaches, is left out to stay within twelve runs.
 
-``make revb-gds`` makes revision B on revision A's final database as a
-change of metal and via layers only, in three stages: the logic change
-on spare cells up to global routing (``revb-eco``), detailed routing of
-the changed nets (``revb-route``), and the final database, GDS and cell
-count (``revb-gds``). Revision B's RTL is synthesised with revision A's
-settings, and the endpoints whose logic differs are found by simulating
-both netlists under random patterns. An endpoint is a register or latch
-data pin, a clock-gate enable, an SRAM input or an output port.
+``make revb-gds`` makes the ECO on revision A's final database in three
+stages: the logic change up to global routing (``revb-eco``), repair and
+detailed routing of the changed nets (``revb-route``), and fill, GDS and
+the cell count (``revb-gds``). Revision B's RTL is synthesised with
+revision A's settings, and the endpoints whose logic differs are found by
+simulating both netlists under random patterns. An endpoint is a register
+or latch data pin, a clock-gate enable, an SRAM input or an output port.
 
 The patch states the refusal as an override at the stage 3 hand-off
 rather than as a mask on the candidates, because the forward decision is
 the latest signal of the stage and feeds the clock-gate enables of all
 three entries with about 20 ps to spare in revision A. The refusal and
 its two companions (the UR push and the leave permit of a refused
-request) are kept as named nets in revision B's netlist. The change
-copies their gates from that netlist, reading only registers, and then
-joins them to each of revision A's nets that carries a signal the
-refusal changes.
+request) are kept as named nets in revision B's netlist. The ECO copies
+their gates from that netlist, reading the pick registers through a
+buffer beside each register, and then puts one gate on each of revision
+A's nets that carries a signal the refusal changes.
 
-==============  ==============================  ============================
-Signal          Revision B's value              Gate
-==============  ==============================  ============================
-Handoff         fwd_valid and not refused       AND2, or OR2 on the inverse
-Queue push      push or UR push                 OR2, or AND2 on the inverse
-UR event        event or (UR push and reset)    AO21, or OA21 on the inverse
-Drop event      event or (refused posted and    AO21, or OA21 on the inverse
-                reset)
-Leave, free     (x or refused) and permit       OA21, or AO21 on the inverse
-Revision bit    data or ID read select          OR2 (RVT), or AND2 on the
-                                                inverse
-==============  ==============================  ============================
+==============  ==========================  ============================
+Signal          Revision B's value          Gate
+==============  ==========================  ============================
+Handoff         fwd_valid and not refused   AND2, or OR2 on the inverse
+Queue push      push or UR push             OR2, or AND2 on the inverse
+UR event        as the queue push           OR2, or AND2 on the inverse
+Drop event      drop or refused posted      OR2, or AND2 on the inverse
+Leave, free     (x or refused) and permit   OA21, or AO21 on the inverse
+==============  ==========================  ============================
 
 These nets are found by their simulated values in the database, in
 either polarity and in every copy that revision A's repair made. Each
-buffer or inverter of up to x6 drive on such a net is replaced by the
-gate, or for an inverter by the gate's complement (NAND2, NOR2, AOI21 or
-OAI21), which drives the old cell's output net from its place, so that
-the change adds no gate level to the latest path of the stage. A buffer
-of x4 drive or more whose output net spans more than 30 um keeps its
-drive, and the gate goes in front of it: an OR2x2 in place of a BUFx6f
-on a 72 um wire cost a credit counter path about 30 ps (run 25). The old
-cell keeps its input on the net and its output open. Where other sinks
-remain, the gate takes the old driver's place in front of them (run 23). The event registers reset synchronously and synthesis folds the
-core reset into their data nets, so their gates take the refusal signal
-qualified by the core reset, whose net is also found by its value. Each
-gate reads the reset from the net of its buffer tree whose driver is
-nearest. The free signal's OR2 becomes an OA21 in which the leave signal,
-which arrives last, has an input of its own, and the refusal joins the
-idle input in an OR2 ahead of it. An OR that reads the leave signal
-becomes OA21(leave, refused or rest, permit or rest) on two ORs of the
-refusal group. Each of these keeps the gate level of the OR that it
-replaces where spares of the needed masters exist. The replaced cells of revision A stay in place with
-their outputs open, and their inputs move to the nearest spare tie, so
-that they load no net of the change.
-
-The stage 4 valid register reads the forward decision in a form of its
-own, so no hand-off net reaches it. Its data net instead takes the
-refused hand-off out as D and not (handoff and refused), from revision
-A's hand-off net nearest the register (a NAND2 and an AND2). The
-identity is checked on the simulation patterns before the gates are
-made, and the formal check proves it. A copy of the register's logic
-took 190 spares and loaded the completion path's registers (run 24). The
-refusal and its companions reuse only register outputs, because revision
-A's gates lie on its own late paths. The ID read select reuses revision
-A's address decode, so that the address registers take no load from
-afar. After these gates no endpoint is left for a copy.
-
-The new gates are then mapped again by ABC, one group of connected gates
-at a time, onto the spare masters that have at least three free spares
-within 60 um of the group's centre: the refusal onto the SLVT groups
-between the window macros, the register file's gates onto the general
-group around it. ABC first balances the logic as sums of products and
-then maps for the least delay. An inverter that ABC leaves behind a new
-gate is replaced by that gate's complement on the same inputs (OA21 for
-OAI21, and so on), since ABC sees no wire load: on the refusal this
-removed an inverter with 8 loads (run 24). Each register that the new
-gates read hands its new loads to a spare within 10 um of it: the spare
-buffer of a pick register, or else an AND2 or OR2 with both inputs on
-the register's output. Without one, the trap queue's registers drove
-spares 29 and 69 um away and cost revision A's path to the bus map
-95 ps (run 24). Every new gate is then placed at the mean of the cells that it connects and
-takes the nearest free spare of its master, the hand-off gates first.
-The other gates then choose again three times from the places of their
-neighbours' spares. A new x1 gate with five or more loads then gets a
-twin, a free spare of its master on the same inputs, which takes the
-farther half of the loads. A used spare's pins leave its tie, and the tie keeps
-driving the free spares of its site. No cell is added, removed, moved or
-resized, and the fill of revision A is kept as it is.
-
-The touched nets lose their wires and are routed globally in incremental
-mode. For the detailed route every other routed net is held as special
-wiring of its own shapes, and revision A's pin access catalog is
-dropped, so that the router places only the touched nets and cannot move
-a neighbour or a clock trunk. The router checks held wiring with the
-rules of special wiring only, which left corner-to-corner and
-end-of-line errors between changed nets and held neighbours (run 25).
-A second pass therefore routes the touched nets again with every signal
-net within 45 nm of their wires on the signal layers, and every net that
-a held-pass marker names or lies in its box, left free as ordinary
-wires, and the rest and the clock nets held. Only if markers remain does
-a third pass let every net move. The change writes the number of
-touched nets, and the route stage adds the nets that a held-pass marker
-names, which it lists, to the goal that bounds the rerouted nets in the
-sign-off, so that a freed neighbour that moves counts against it.
+gate takes the old driver's place and the net keeps its sinks and
+buffers. The gates that compute the leave signal keep their old inputs,
+since the leave gate overrides their result anyway. The endpoints that
+still differ (the ID register and a few event and valid registers) get
+copies of revision B's gates, reusing database nets of identical gate
+structure. Old gates that no endpoint uses any more are removed, then the
+new cells are sized on placement parasitics with every other cell held.
+Repair buffers that this step puts between revision A's logic and a
+hand-off gate are removed again, because placement parasitics hide their
+delay there. Only the new cells are legalised, and the changed nets are
+routed globally in incremental mode. Detailed routing is that of the
+repair on the routed database, which repairs slew, setup and hold on the
+extracted parasitics.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and
-an undecided proof fails. Spare flip-flops, whose D inputs are tied and
-which feed only scan inputs, are left out of the miter. The cell count
-fails on any cell added, moved, resized or removed, and on any macro,
-pin, power-grid shape or clock-tree cell changed. The sign-off keeps the
-base layers, the clock tree, pins and outline of revision A with no
-exception, and scripts/clock_compare.sh lists every register and SRAM
-clock pin whose arrival differs between the two revisions.
+an undecided proof fails. The ECO may add, move or resize at most 400
+cells in all, and no macro, pin, power-grid shape or clock-tree cell may
+change. The cell count writes the names of the removed and displaced
+cells for the frozen placement of the sign-off configuration.
 
-Release 1.0's revision B (commit a284e74) was made by adding 220 cells
-and moving or resizing 26, so it needs base layers of its own.
+A variant that makes revision B with metal and via layers only, on spare
+cells placed in revision A, was built in runs 22 to 25. Its best attempt
+met timing but rerouted 523 nets against a bound of 201, because the
+router checks held wiring with the rules of special wiring only
+(runs/run25_tie_bound.rst). Its spare stage, change and route scripts are
+kept in eco/metal_only/, outside the build, and run at commit d9e8e87.
 
 9. Verification
 ===============
@@ -656,9 +520,17 @@ reset_core       rst_n alone in mid-traffic, a register write racing it, the qui
 reset_reg        reg_rst_n alone during register accesses with core traffic running
 backpressure     freq_ready and hcpl_ready held low for 600 cycles, then released;
                  a bus-number write held behind a full trap completion queue and
-                 let in at every cycle of its bus-map rewrite
+                 let in at every cycle of its bus-map rewrite; then, with
+                 CPL_TIMEOUT at 1, reads under a 2,800-cycle freq stall and under a
+                 2,800-cycle hcpl stall with the fabric's completions held at
+                 fcpl, where no tag may be reissued while its request or
+                 completion is held, and unanswered reads that expire only after
+                 the counted cycles (also alone as +test=stall_timeout)
 ecc              Single and double shadow errors, partial writes over them, repair
-errors           Free-tag completions, every unrouted case, timeout, MSE_COUNT
+errors           Free-tag completions, every unrouted case, timeout, MSE_COUNT;
+                 then IO Write, AtomicOps and Deferrable Memory Write, each
+                 answered with Unsupported Request, and their neighbouring codes
+                 (also alone as +test=np_with_data)
 ordering         Tags exhausted, posted requests passing, np_credit
 windows          Window-changing writes, host and register writes to one entry, bus
                  renumbering with completions, phys_count limit, broadcasts

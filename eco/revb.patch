@@ -80,25 +80,3 @@
  
    // Window entry, one per vDSP, two per window macro word
    typedef struct packed {
---- a/rtl/vhe_reg_file.sv
-+++ b/rtl/vhe_reg_file.sv
-@@ -423,9 +423,18 @@
-     end
-   end
- 
-+  // The ID read select is kept as a net, because revision B's metal-only
-+  // change sets the revision's low bit behind the read multiplexer
-+  (* keep *) logic revision_read;
-+  logic [31:0]     rdata_value;
-+
-+  assign revision_read = (held_addr == ADDR_ID) & ~(state_q == ACCESS_WINDOW && win_op_done)
-+                       & ~(state_q == ACCESS_BUSMAP && bmap_read_done);
-+  assign rdata_value   = {rdata_next[31:1], rdata_next[0] | revision_read};
-+
-   // access_rdata is read on reg_clk only while access_ack is high
-   always_ff @(posedge rdata_clk) begin
--    access_rdata <= rdata_next;
-+    access_rdata <= rdata_value;
-   end
- 
- endmodule

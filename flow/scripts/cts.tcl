@@ -5,7 +5,7 @@
 source flow/scripts/setup.tcl
 source flow/settings_route.tcl
 source flow/scripts/report_stage.tcl
-load_stage $flow_build/6_spare.odb
+load_stage $flow_build/6_place.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -105,10 +105,10 @@ repair_design -slew_margin $eco_slew_margin -max_utilization $max_utilization
 
 # Setup repair on the extracted parasitics is on by default. A caller
 # whose cell changes count against a limit can turn it off with
-# ECO_SETUP_REPAIR=0 (revision A and release 1.0's revision B ran it).
-# The repair aims 10 ps past zero rather than the route settings' 5 ps:
-# with the spare cells, run 22's rerouted nets took 5.8 ps off a window
-# clock-gate enable and left it at -0.6 ps after the final extraction.
+# ECO_SETUP_REPAIR=0; both revisions run it. The repair aims 10 ps past
+# zero rather than the route settings' 5 ps, because run 22's rerouted
+# nets took 5.8 ps off a window clock-gate enable and left it at -0.6 ps
+# after the final extraction.
 set eco_setup_margin 10
 if {$eco_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \

@@ -66,32 +66,8 @@ close $boxes
 # Fill
 # ----------------------------------------------------------------------------
 
-# Fill is placed once. Revision B's metal-only change starts from revision
-# A's filled database and keeps its fill as it is.
-set filled 0
-foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    set filled 1
-    break
-  }
-}
-if {!$filled} {
-  filler_placement $fill_cells
-}
-
-# global_connect passes over dont_touch cells, which left the supply pins
-# of run 22's spare gates and ties on no net, so the flag is lifted for it
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held_cells $inst
-    $inst setDoNotTouch 0
-  }
-}
+filler_placement $fill_cells
 global_connect
-foreach inst $held_cells {
-  $inst setDoNotTouch 1
-}
 check_placement
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# revb_eco.tcl : revision B as a metal-only change on spare cells
+# revb_eco.tcl : revision B logic patched into revision A's routed database
 # ============================================================================
 
 source flow/scripts/setup.tcl
@@ -564,14 +564,27 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Revision A's setup timing, on its extracted parasitics where they are
-# given, for the refusal's pins below
+# Revision A's setup slack at every register output, on placement
+# parasitics, for the register buffers below
 source flow/scripts/report_stage.tcl
 estimate_parasitics -placement
-if {[info exists ::env(REVB_START_SPEF)]} {
-  read_spef -corner WC $::env(REVB_START_SPEF)
-}
 read_mode func
+set register_slack {}
+foreach inst [$block getInsts] {
+  lassign [cell_info [[$inst getMaster] getName]] kind function inputs outputs
+  if {$kind ne "sequential"} {
+    continue
+  }
+  foreach output $outputs {
+    set pin [get_pins -quiet [$inst getName]/$output]
+    if {[llength $pin]} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne ""} {
+        dict set register_slack [$inst getName]/$output $slack
+      }
+    }
+  }
+}
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_routing_layers -clock  $clock_min_layer-$max_signal_layer
@@ -584,67 +597,8 @@ if {![grt::have_routes]} {
   }
   read_guides $::env(REVB_GUIDES)
 }
+remove_fillers
 global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Spare masters
-# ----------------------------------------------------------------------------
-
-# Revision A's spare cells, free while their output drives no net. Spare
-# ties keep driving the inputs of the spares that stay free.
-set spare_pool {}
-set spare_ties {}
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
-    continue
-  }
-  set master_name [[$inst getMaster] getName]
-  lassign [cell_info $master_name] kind function inputs outputs
-  if {$kind eq "tie0"} {
-    lappend spare_ties $inst
-  } elseif {$kind ne "sequential" && [[$inst findITerm [lindex $outputs 0]] getNet] eq "NULL"} {
-    dict lappend spare_pool $master_name $inst
-  }
-}
-set spare_masters [dict keys $spare_pool]
-puts "revb_eco.tcl: [llength [concat {*}[dict values $spare_pool]]] free spares of\
-  [llength $spare_masters] masters, [llength $spare_ties] spare ties"
-
-# The nearest cell of a list, with its distance
-proc nearest {insts x y} {
-  set best NULL
-  set best_distance 0
-  foreach inst $insts {
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-
-# A spare pin leaves its tie. Spares and their tie nets are dont_touch,
-# which the database enforces on every connection, so the flag is lifted
-# for the change: the used spare keeps it off, the tie net gets it back.
-proc take_spare_pin {iterm} {
-  set inst [$iterm getInst]
-  $inst setDoNotTouch 0
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    unroute $net
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $net setDoNotTouch $held
-  }
-}
-
-proc spare_count {master_name} {
-  global spare_pool
-  return [expr {[dict exists $spare_pool $master_name] ? [llength [dict get $spare_pool $master_name]] : 0}]
-}
 
 set new_cells {}
 set touched_nets {}
@@ -712,12 +666,7 @@ proc realise {revb_net} {
   }
   set number [net_structure B $revb_net]
   if {[info exists ::structure_nets($number)]} {
-    set net_name $::structure_nets($number)
-    if {![info exists drivers(D,$net_name)] ||
-        [lindex [cell_info $masters(D,[lindex $drivers(D,$net_name) 0])] 0] in {sequential macro} ||
-        $::reuse_logic_nets} {
-      return [set built_nets($revb_net) $net_name]
-    }
+    return [set built_nets($revb_net) $::structure_nets($number)]
   }
   if {![info exists drivers(B,$revb_net)]} {
     if {![info exists input_ports(B,$revb_net)]} {
@@ -887,23 +836,10 @@ proc term_of {key} {
 # their values in the database, in either polarity and in every copy, and
 # each keeps its sinks and buffers. The formal check afterwards covers the
 # result, so a net that only the patterns take for one of them fails there.
-
-# The refusal reads registers only. Revision A's gates of the same
-# structure lie on its own late paths and drive large loads (run 23: a
-# reused AND2 of revision A took 118 ps in the refusal). The later copies
-# reuse them, because copies from the registers outgrow the spares.
-set reuse_logic_nets 0
 set refused_net   [realise u_req_path.u_pick.mem_refused]
 set ur_push_net   [realise u_req_path.u_pick.refused_ur_push]
 set may_leave_net [realise u_req_path.u_pick.refused_may_leave]
 set drop_net      [realise u_req_path.u_pick.refused_drop]
-set reuse_logic_nets 0
-
-# The ID read select reuses revision A's address decode, so that the
-# address registers take no load from afar
-set reuse_logic_nets 1
-set revision_net  [realise u_reg_file.revision_read]
-set reuse_logic_nets 0
 
 # An inverted signal gets one inverter, made when a gate first needs it
 proc source_net {source} {
@@ -913,7 +849,7 @@ proc source_net {source} {
   }
   set net_name [string range $source 4 end]
   if {![info exists inverted_nets($net_name)]} {
-    set inst [new_cell INVx2_ASAP7_75t_SL]
+    set inst [new_cell INVx2_ASAP7_75t_R]
     attach [$inst findITerm A] $net_name
     set net [new_net]
     [$inst findITerm Y] connect $net
@@ -942,13 +878,13 @@ proc redrive {net_name held master_name pins} {
     }
   }
   set inst [new_cell $master_name]
+  foreach {pin source} $pins {
+    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? [$old_net getName] : [source_net $source]}]
+  }
+  [$inst findITerm Y] connect $net
 
   # In the old driver's place, so that the driver's load stays short
   lassign [[$driver getInst] getLocation] x y
-  foreach {pin source} $pins {
-    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? [$old_net getName] : [gate_source $source $x $y]}]
-  }
-  [$inst findITerm Y] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set ::pinned_cells [$inst getName] 1
@@ -1032,159 +968,26 @@ set push [expr {[net_value A {u_req_path.u_cfg_trap.g_entry[0].u_gate.enable}] |
 set ur_event   [net_value A [pin_net A {u_req_path.u_pick.ev_ur$_SDFF_PN0_} D]]
 set drop_event [net_value A [pin_net A {u_req_path.u_pick.ev_drop$_SDFF_PN0_} D]]
 
-# The revision's low bit is set at its read data register by the ID read
-# select. A copy of the read multiplexer for that bit took ten levels of
-# spares from the register file's address (run 23: -184.8 ps). The
-# register file lies far from the SLVT groups, so its gate is an RVT spare
-# of the general group.
-set revision_read [net_value B u_reg_file.revision_read]
-set rdata_low     [net_value A [pin_net A {u_reg_file.access_rdata[0]$_DFF_P_} D]]
-
-# The event registers reset synchronously, and synthesis folds the reset
-# into their data nets. Their gates therefore take the refusal signal
-# qualified by the core reset (test_mode ? rst_n : third stage), found in
-# the database by its value.
-set third_stage [expr {~[net_value A [pin_net A {u_core_reset.third_stage$_DFF_P_} QN]] & $simulation_mask}]
-set test_mode [leaf_value P:test_mode]
-set core_reset [expr {($test_mode & [leaf_value P:rst_n]) | (~$test_mode & $third_stage & $simulation_mask)}]
-set core_reset_net ""
-foreach name [lsort [array names values D,*]] {
-  if {$values($name) == $core_reset} {
-    set net [string range $name 2 end]
-    if {[info exists drivers(D,$net)] &&
-        [lindex [cell_info $masters(D,[lindex $drivers(D,$net) 0])] 0] ni {buffer sequential macro}} {
-      set core_reset_net $net
-      break
-    }
-  }
-}
-if {$core_reset_net eq ""} {
-  error "revb_eco.tcl: no database net carries the core reset"
-}
-puts "revb_eco.tcl: core reset found on $core_reset_net"
-
-# The core reset's net drives a buffer tree across the core. A gate takes
-# the reset from the tree's net whose driver is nearest (run 24: the
-# tree's root took 214 ps with the event gates' wires on it).
-proc buffer_tree_nets {net} {
-  set nets [list $net]
-  foreach sink [net_sinks $net] {
-    if {[string match *dbBTerm* $sink]} {
-      continue
-    }
-    set inst [$sink getInst]
-    set output [lindex [cell_info [[$inst getMaster] getName]] 3 0]
-    if {[buffer_input [$inst findITerm $output]] ne "NULL"} {
-      lappend nets {*}[buffer_tree_nets [[$inst findITerm $output] getNet]]
-    }
-  }
-  return $nets
-}
-set core_reset_nets [lmap net [buffer_tree_nets [$block findNet $core_reset_net]] {$net getName}]
-puts "revb_eco.tcl: core reset tree of [llength $core_reset_nets] nets"
-
-proc gate_source {source x y} {
-  global core_reset_net core_reset_nets block
-  set prefix [expr {[string match NOT:* $source] ? "NOT:" : ""}]
-  if {[string range $source [string length $prefix] end] ne $core_reset_net} {
-    return [source_net $source]
-  }
-  set best ""
-  set best_distance 0
-  foreach net_name $core_reset_nets {
-    lassign [[[net_driver [$block findNet $net_name]] getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net_name
-      set best_distance $distance
-    }
-  }
-  return [source_net $prefix$best]
-}
-
 # Revision A's value, revision B's value, and the gate for each polarity
 set signals [list \
   handoff $fwd_valid [expr {$fwd_valid & ~$refused}] \
-    [list AND2x2_ASAP7_75t_SL [list A OLD B NOT:$refused_net]] \
-    [list OR2x2_ASAP7_75t_SL  [list A OLD B $refused_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$refused_net]] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $refused_net]] \
   push $push [expr {$push | $ur_push}] \
-    [list OR2x2_ASAP7_75t_SL  [list A OLD B $ur_push_net]] \
-    [list AND2x2_ASAP7_75t_SL [list A OLD B NOT:$ur_push_net]] \
-  ur_event $ur_event [expr {$ur_event | ($ur_push & $core_reset)}] \
-    [list AO21x1_ASAP7_75t_SL [list A1 $ur_push_net A2 $core_reset_net B OLD]] \
-    [list OA21x2_ASAP7_75t_SL [list A1 NOT:$ur_push_net A2 NOT:$core_reset_net B OLD]] \
-  drop_event $drop_event [expr {$drop_event | ($refused_drop & $core_reset)}] \
-    [list AO21x1_ASAP7_75t_SL [list A1 $drop_net A2 $core_reset_net B OLD]] \
-    [list OA21x2_ASAP7_75t_SL [list A1 NOT:$drop_net A2 NOT:$core_reset_net B OLD]] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $ur_push_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$ur_push_net]] \
+  ur_event $ur_event [expr {$ur_event | $ur_push}] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $ur_push_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$ur_push_net]] \
+  drop_event $drop_event [expr {$drop_event | $refused_drop}] \
+    [list OR2x2_ASAP7_75t_R  [list A OLD B $drop_net]] \
+    [list AND2x2_ASAP7_75t_R [list A OLD B NOT:$drop_net]] \
   leave [expr {$out_free & $main_valid}] [expr {(($out_free & $main_valid) | $refused) & $may_leave}] \
-    [list OA21x2_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
-    [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
+    [list OA21x2_ASAP7_75t_R [list A1 OLD A2 $refused_net B $may_leave_net]] \
+    [list AO21x1_ASAP7_75t_R [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
   free $out_free [expr {($out_free | $refused) & $may_leave}] \
-    [list OA21x2_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
-    [list AO21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
-  revision $rdata_low [expr {$rdata_low | $revision_read}] \
-    [list OR2x2_ASAP7_75t_R   [list A OLD B $revision_net]] \
-    [list AND2x2_ASAP7_75t_R  [list A OLD B NOT:$revision_net]]]
-
-# The gate that takes an inverter's place on a net of that signal and
-# polarity computes the complement of the gate above
-set inverted_gates [list \
-  handoff,1    [list NAND2x1_ASAP7_75t_SL [list A OLD B NOT:$refused_net]] \
-  handoff,0    [list NOR2x1_ASAP7_75t_SL  [list A OLD B $refused_net]] \
-  push,1       [list NOR2x1_ASAP7_75t_SL  [list A OLD B $ur_push_net]] \
-  push,0       [list NAND2x1_ASAP7_75t_SL [list A OLD B NOT:$ur_push_net]] \
-  ur_event,1   [list AOI21x1_ASAP7_75t_SL [list A1 $ur_push_net A2 $core_reset_net B OLD]] \
-  ur_event,0   [list OAI21x1_ASAP7_75t_SL [list A1 NOT:$ur_push_net A2 NOT:$core_reset_net B OLD]] \
-  drop_event,1 [list AOI21x1_ASAP7_75t_SL [list A1 $drop_net A2 $core_reset_net B OLD]] \
-  drop_event,0 [list OAI21x1_ASAP7_75t_SL [list A1 NOT:$drop_net A2 NOT:$core_reset_net B OLD]] \
-  leave,1      [list OAI21x1_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
-  leave,0      [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
-  free,1       [list OAI21x1_ASAP7_75t_SL [list A1 OLD A2 $refused_net B $may_leave_net]] \
-  free,0       [list AOI21x1_ASAP7_75t_SL [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]] \
-  revision,1   [list NOR2x1_ASAP7_75t_R   [list A OLD B $revision_net]] \
-  revision,0   [list NAND2x1_ASAP7_75t_R  [list A OLD B NOT:$revision_net]]]
-set replace_drive_max 6
-set replace_span_max  30.0
-
-# Bounding box half-perimeter of a net's cells, in um
-proc net_span {net} {
-  global block
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) /
-                double([$block getDbUnitsPerMicron])}]
-}
-
-# A gate of the change takes the place of a buffer or inverter of revision
-# A, whose output it drives. The old cell stays with its input on the net
-# and its output open.
-proc replace_driver {old input_net spec} {
-  global pinned_cells
-  lassign $spec master_name pins
-  set output_pin [lindex [cell_info [[$old getMaster] getName]] 3 0]
-  set output [[$old findITerm $output_pin] getNet]
-  unroute $output
-  [$old findITerm $output_pin] disconnect
-  set inst [new_cell $master_name]
-  lassign [$old getLocation] x y
-  foreach {pin source} $pins {
-    attach [$inst findITerm $pin] [expr {$source eq "OLD" ? $input_net : [gate_source $source $x $y]}]
-  }
-  [$inst findITerm Y] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict set pinned_cells [$inst getName] 1
-  return $inst
-}
+    [list OA21x2_ASAP7_75t_R [list A1 OLD A2 $refused_net B $may_leave_net]] \
+    [list AO21x1_ASAP7_75t_R [list A1 OLD A2 NOT:$refused_net B NOT:$may_leave_net]]]
 
 # Gate-driven nets of the database by value
 set matches {}
@@ -1237,9 +1040,9 @@ foreach match $matches {
 set leave_cone $cone
 
 # The free signal is the OR of the leave signal and an idle main entry.
-# Its OR2 and the refusal gate merge into one gate level on the way to
-# the clock-gate enables, so the leave gate leaves those OR2s alone. A merged gate of revision A stays in its place with
-# its output open, because a metal-only change removes no cell.
+# Its OR2 and the refusal gate merge into one OA31, which saves a gate
+# level on the way to the clock-gate enables, so the leave gate leaves
+# those OR2s alone.
 set free_drivers {}
 foreach match $matches {
   lassign $match depth net signal polarity
@@ -1255,7 +1058,7 @@ set absorbed_cells {}
 # Other ORs that read the leave signal (the spare entry's gate enable)
 # take it as OA21(leave, refused | rest, may_leave | rest), which holds
 # because a refused request is always valid, and keeps their gate level
-proc absorb_or {or_name leave_name or_master} {
+proc absorb_or {or_name leave_name} {
   global block refused_net may_leave_net absorbed_cells pinned_cells
   set old [$block findInst $or_name]
   set rest {}
@@ -1266,11 +1069,8 @@ proc absorb_or {or_name leave_name or_master} {
     }
   }
   set size [expr {[llength $rest] + 1}]
-  if {![string match OR${size}x* $or_master]} {
-    error "revb_eco.tcl: $or_master does not take the $size inputs of $or_name"
-  }
-  set any_refused [new_cell $or_master]
-  set any_leave [new_cell $or_master]
+  set any_refused [new_cell OR${size}x2_ASAP7_75t_R]
+  set any_leave [new_cell OR${size}x2_ASAP7_75t_R]
   foreach gate [list $any_refused $any_leave] source [list $refused_net $may_leave_net] {
     set pins [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     foreach iterm $pins net_name [concat $source $rest] {
@@ -1281,49 +1081,49 @@ proc absorb_or {or_name leave_name or_master} {
   }
   set output [[$old findITerm Y] getNet]
   unroute $output
-  set inst [new_cell OA21x2_ASAP7_75t_SL]
+  set inst [new_cell OA21x2_ASAP7_75t_R]
   attach [$inst findITerm A1] $leave_name
   attach [$inst findITerm A2] [[[$any_refused findITerm Y] getNet] getName]
   attach [$inst findITerm B] [[[$any_leave findITerm Y] getNet] getName]
   lassign [$old getLocation] x y
-  [$old findITerm Y] disconnect
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      unroute $net
+      $iterm disconnect
+    }
+  }
   [$inst findITerm Y] connect $output
   lappend absorbed_cells [$old getName]
+  odb::dbInst_destroy $old
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set pinned_cells [$inst getName] 1
   return $inst
 }
 
-# The leave signal arrives last, so it takes an OA21 input of its own and
-# the refusal joins the idle input in an OR2 ahead of it: an OA31 with
-# the leave signal on its three-high stack cost a pick gate enable 16 ps
-# (run 24 base at global route)
 proc absorb_free {net_name} {
   global block refused_net may_leave_net absorbed_cells pinned_cells
   set net [$block findNet $net_name]
   set driver [net_driver $net]
   set old [$driver getInst]
   unroute $net
-  set inputs [list [[[$old findITerm A] getNet] getName] [[[$old findITerm B] getNet] getName]]
-  set slacks [lmap pin {A B} {get_property [get_pins [$old getName]/$pin] slack_max}]
-  if {[lindex $slacks 1] < [lindex $slacks 0]} {
-    set inputs [lreverse $inputs]
-  }
-  lassign $inputs late early
-  set any [new_cell OR2x2_ASAP7_75t_SL]
-  attach [$any findITerm A] $early
-  attach [$any findITerm B] $refused_net
-  set any_net [new_net]
-  [$any findITerm Y] connect $any_net
-  set inst [new_cell OA21x2_ASAP7_75t_SL]
-  foreach {pin source} [list A1 $late A2 [$any_net getName] B $may_leave_net] {
+  set inst [new_cell OA31x2_ASAP7_75t_R]
+  foreach {pin source} [list A1 [[[$old findITerm A] getNet] getName] A2 [[[$old findITerm B] getNet] getName] \
+                             A3 $refused_net B1 $may_leave_net] {
     attach [$inst findITerm $pin] $source
   }
   lassign [$old getLocation] x y
-  [$old findITerm Y] disconnect
+  foreach iterm [$old getITerms] {
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL" && ![$old_net isSpecial]} {
+      unroute $old_net
+      $iterm disconnect
+    }
+  }
   [$inst findITerm Y] connect $net
   lappend absorbed_cells [$old getName]
+  odb::dbInst_destroy $old
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict set pinned_cells [$inst getName] 1
@@ -1336,7 +1136,6 @@ proc absorb_free {net_name} {
 # to revision B's value, because the refusal decides their value alone.
 set refusal_gates {}
 set pinned_cells {}
-set handoff_nets {}
 foreach match [lsort -integer -index 0 $matches] {
   lassign $match depth net signal polarity value_a value_b gate
   if {!$polarity} {
@@ -1361,14 +1160,8 @@ foreach match [lsort -integer -index 0 $matches] {
       }
       set sink_name [$sink getInst]
       set name [unescape [$sink_name getName]]
-      if {[dict exists $held $name] || ![regexp {^OR([2-4])x} [[$sink_name getMaster] getName] -> size]} {
-        continue
-      }
-      set or_master [lsearch -inline -glob [lmap master_name [list OR${size}x2_ASAP7_75t_SL OR${size}x1_ASAP7_75t_SL] {
-        expr {[spare_count $master_name] >= 2 ? $master_name : [continue]}
-      }] *]
-      if {$or_master ne ""} {
-        set merged [absorb_or [$sink_name getName] $net $or_master]
+      if {![dict exists $held $name] && [regexp {^OR[2-4]x} [[$sink_name getMaster] getName]]} {
+        set merged [absorb_or [$sink_name getName] $net]
         lappend refusal_gates $merged
         dict set held [$merged getName] 1
         puts "revb_eco.tcl: leave gate merged into the OR of $name"
@@ -1381,77 +1174,30 @@ foreach match [lsort -integer -index 0 $matches] {
   if {[llength $movable] == 0} {
     continue
   }
-
-  # Buffers and inverters on the net take the gate's function in their
-  # own place, so that the gate adds no level to the latest path of the
-  # stage. Strong buffers and buffers on a long wire keep their drive, and
-  # the gate goes in front: an OR2x2 in place of a BUFx6f on a 72 um wire
-  # took 54 ps and slowed the next buffer by 30 ps (run 25, np_credit).
-  set rest {}
-  foreach sink $movable {
-    if {[string match *dbBTerm* $sink]} {
-      lappend rest $sink
-      continue
-    }
-    set sink_inst [$sink getInst]
-    set sink_master [[$sink_inst getMaster] getName]
-    lassign [cell_info $sink_master] kind function inputs outputs
-    set output_net [[$sink_inst findITerm [lindex $outputs 0]] getNet]
-    if {$kind ni {buffer inverter} || [is_new $sink_inst] || $output_net eq "NULL" ||
-        [$output_net getSigType] eq "CLOCK" ||
-        ([regexp {x([0-9]+)} $sink_master -> drive] &&
-         ($drive > $replace_drive_max || ($drive >= 4 && [net_span $output_net] > $replace_span_max)))} {
-      lappend rest $sink
-      continue
-    }
-    set spec [expr {$kind eq "buffer" ? $gate : [dict get $inverted_gates $signal,$polarity]}]
-    lappend refusal_gates [replace_driver $sink_inst $net $spec]
-    if {$signal eq "handoff" && $polarity} {
-      lappend handoff_nets $net
-    }
-    dict set held [unescape [$sink_inst getName]] 1
-    lappend absorbed_cells [$sink_inst getName]
-    puts "revb_eco.tcl: $signal gate in place of $kind [$sink_inst getName] on $net"
-  }
-  if {[llength $rest] == 0} {
-    continue
-  }
   lappend refusal_gates [redrive $net $held {*}$gate]
   puts "revb_eco.tcl: $signal gate on $net ([expr {$polarity ? "true" : "complement"}], depth $depth,\
     [expr {$value == $value_a ? "revision A's value" : "already reading changed nets"}])"
 }
-puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets"
-
-# The stage 4 valid register reads the forward decision in a form of its
-# own, so no net of the hand-off reaches it, and a copy of its logic took
-# 190 spares that loaded the completion path's registers (run 24 at
-# global route, -93.3 ps at a pick gate enable). Its data net instead
-# takes the refused hand-off out, D & ~(handoff & refused), with the
-# hand-off from revision A's net nearest the register. The patterns check
-# the identity here and the formal check proves it afterwards.
-set stage_key {u_req_path.u_rewrite.stage_valid$_SDFF_PN0_/D}
-set stage_a [dict get $values_a $stage_key]
-set stage_b [dict get $values_b $stage_key]
-if {$stage_a != $stage_b} {
-  if {$stage_b != ($stage_a & ~($fwd_valid & $refused) & $simulation_mask)} {
-    error "revb_eco.tcl: the stage 4 valid register does not take D & ~(handoff & refused)"
+# The old drivers now drive one more pin, and in run 20 an OR3x1 on the
+# latest path of the stage lost 13 ps to it, so each x1 driver takes x2
+set resized_drivers 0
+foreach gate $refusal_gates {
+  set old_net [[$gate findITerm A[expr {[$gate findITerm A] eq "NULL" ? 1 : ""}]] getNet]
+  set driver [net_driver $old_net]
+  if {$driver eq "NULL"} {
+    continue
   }
-  if {[llength $handoff_nets] == 0} {
-    error "revb_eco.tcl: no hand-off net of revision A was found"
+  set inst [$driver getInst]
+  set larger [[ord::get_db] findMaster [regsub {x1_ASAP7} [[$inst getMaster] getName] {x2_ASAP7}]]
+  if {[lindex [cell_info [[$inst getMaster] getName]] 0] in {logic inverter} &&
+      $larger ne "NULL" && [$larger getName] ne [[$inst getMaster] getName]} {
+    $inst swapMaster $larger
+    incr resized_drivers
   }
-  set stage_term [term_of $stage_key]
-  lassign [[$stage_term getInst] getLocation] x y
-  lassign [nearest [lmap net_name $handoff_nets {[net_driver [$block findNet $net_name]] getInst}] $x $y] handoff_driver
-  set handoff_net [[lindex [lmap iterm [$handoff_driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-  set refused_handoff [new_cell NAND2x1_ASAP7_75t_SL]
-  attach [$refused_handoff findITerm A] [$handoff_net getName]
-  attach [$refused_handoff findITerm B] $refused_net
-  set refused_handoff_net [new_net]
-  [$refused_handoff findITerm Y] connect $refused_handoff_net
-  lappend refusal_gates [redrive [[$stage_term getNet] getName] {} AND2x2_ASAP7_75t_SL \
-    [list A OLD B [$refused_handoff_net getName]]]
-  puts "revb_eco.tcl: stage 4 valid gate on [[$stage_term getNet] getName], hand-off from [$handoff_net getName]"
 }
+set refusal_gate_names [lmap gate $refusal_gates {$gate getName}]
+puts "revb_eco.tcl: refusal built with [llength $new_cells] cells, [llength $refusal_gates] of them on revision A's nets,\
+  $resized_drivers old drivers sized up"
 
 # The endpoints that still differ from revision B get copies of its gates
 read_block D $block
@@ -1591,8 +1337,21 @@ puts "revb_eco.tcl: $redriven buffer trees with a new driver, $rewired pins or s
 # Sweep
 # ----------------------------------------------------------------------------
 
-# Gates of revision A whose outputs drive nothing any more stay in place,
-# since a metal-only change removes no cell. Nets left without pins go.
+# Gates whose outputs drive nothing any more are removed, back through
+# their inputs. Registers, clock gates and macros stay.
+proc cell_dead {inst} {
+  lassign [cell_info [[$inst getMaster] getName]] kind
+  if {$kind ni {logic buffer inverter tie0 tie1} || [is_new $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_sinks [$iterm getNet]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach net_name $orphan_nets {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -1607,496 +1366,36 @@ foreach net_name $orphan_nets {
     odb::dbNet_destroy $net
   }
 }
-set unloaded_cells $absorbed_cells
-foreach name $orphan_cells {
+
+set removed_cells $absorbed_cells
+while {[llength $orphan_cells]} {
+  set orphan_cells [lassign $orphan_cells name]
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![is_new $inst]} {
-    set loaded 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [net_sinks [$iterm getNet]]]} {
-        set loaded 1
-      }
-    }
-    if {!$loaded} {
-      lappend unloaded_cells $name
-    }
+  if {$inst eq "NULL" || ![cell_dead $inst]} {
+    continue
   }
-}
-set unloaded_cells [lsort -unique $unloaded_cells]
-
-# ----------------------------------------------------------------------------
-# Mapping to the spare masters
-# ----------------------------------------------------------------------------
-
-# The copied gates of revision B are mapped again by ABC onto the spare
-# masters alone, as one module between the database nets they read and
-# those they drive. The hand-off gates keep their masters, which have
-# spares at revision A's drivers.
-proc input_nets {cells} {
-  set inside {}
-  foreach inst $cells {
-    dict set inside $inst 1
-  }
-  set inputs {}
-  set outputs {}
-  set internal {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        set outside [llength [$net getBTerms]]
-        foreach sink [net_sinks $net] {
-          if {[string match *dbBTerm* $sink] || ![dict exists $inside [$sink getInst]]} {
-            set outside 1
-          }
-        }
-        dict set [expr {$outside ? "outputs" : "internal"}] [$net getName] $net
-      } else {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![dict exists $inside [$driver getInst]]} {
-          dict set inputs [$net getName] $net
-        }
-      }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+      unroute $net
     }
   }
-  return [list $inputs $outputs $internal]
-}
-
-set remap_cells {}
-foreach inst $new_cells {
-  set master_name [[$inst getMaster] getName]
-  if {[lindex [cell_info $master_name] 0] ni {tie0 tie1} && ![dict exists $pinned_cells [$inst getName]]} {
-    lappend remap_cells $inst
-  }
-}
-set remap_before [llength $remap_cells]
-set remap_after 0
-
-# Connected gates form a group, which ABC maps to the spare masters that
-# have free spares near the group: the refusal to the SLVT groups between
-# the window macros, the register file's gates to the general group around
-# it (run 24 at global route: the ID read select mapped to SLVT spares
-# 146 um from its address registers)
-proc remap_groups {cells} {
-  set inside {}
-  foreach inst $cells {
-    dict set inside $inst 1
-  }
-  set seen {}
-  set groups {}
-  foreach inst $cells {
-    if {[dict exists $seen $inst]} {
-      continue
-    }
-    dict set seen $inst 1
-    set group {}
-    set queue [list $inst]
-    while {[llength $queue]} {
-      set queue [lassign $queue current]
-      lappend group $current
-      foreach iterm [$current getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set other_inst [$other getInst]
-          if {[dict exists $inside $other_inst] && ![dict exists $seen $other_inst]} {
-            dict set seen $other_inst 1
-            lappend queue $other_inst
-          }
-        }
-      }
-    }
-    lappend groups $group
-  }
-  return $groups
-}
-
-# Mean place of the placed cells that drive a group's inputs and read its
-# outputs
-proc group_centre {inputs outputs} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  set places {}
-  dict for {name net} $inputs {
+  lappend removed_cells $name
+  odb::dbInst_destroy $inst
+  foreach net $nets {
     set driver [net_driver $net]
     if {$driver ne "NULL"} {
-      lappend places [$driver getInst]
+      lappend orphan_cells [[$driver getInst] getName]
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched_nets [$net getName]
+      odb::dbNet_destroy $net
     }
   }
-  dict for {name net} $outputs {
-    foreach sink [net_sinks $net] {
-      if {![string match *dbBTerm* $sink]} {
-        lappend places [$sink getInst]
-      }
-    }
-  }
-  foreach inst $places {
-    if {[$inst isPlaced]} {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "revb_eco.tcl: a remapped group has no placed neighbour"
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-
-proc near_count {master_name x y reach} {
-  global spare_pool
-  set count 0
-  if {[dict exists $spare_pool $master_name]} {
-    foreach inst [dict get $spare_pool $master_name] {
-      lassign [$inst getLocation] spare_x spare_y
-      if {abs($spare_x - $x) + abs($spare_y - $y) <= $reach} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
-# A master serves a group if it has at least remap_near_min free spares
-# within remap_reach of the group's centre
-set dbu            [$block getDbUnitsPerMicron]
-set remap_reach    [expr {round(60.0 * $dbu)}]
-set remap_near_min 3
-set remap_group    0
-package require json
-foreach remap_cells [remap_groups $remap_cells] {
-  incr remap_group
-  lassign [input_nets $remap_cells] remap_inputs remap_outputs remap_internal
-  lassign [group_centre $remap_inputs $remap_outputs] centre_x centre_y
-  set work $revb_build/remap/group$remap_group
-  file mkdir $work
-
-  # Verilog names for the database nets
-  set verilog_names {}
-  set index 0
-  foreach group [list $remap_inputs $remap_outputs $remap_internal] {
-    dict for {name net} $group {
-      dict set verilog_names $name n[incr index]
-    }
-  }
-  set file [open $work/patch.v w]
-  puts $file "module revb_patch ([join [lmap name [concat [dict keys $remap_inputs] [dict keys $remap_outputs]] {dict get $verilog_names $name}] {, }]);"
-  dict for {name net} $remap_inputs {
-    puts $file "  input [dict get $verilog_names $name];"
-  }
-  dict for {name net} $remap_outputs {
-    puts $file "  output [dict get $verilog_names $name];"
-  }
-  dict for {name net} $remap_internal {
-    puts $file "  wire [dict get $verilog_names $name];"
-  }
-  set cell_index 0
-  foreach inst $remap_cells {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend pins ".[[$iterm getMTerm] getName]([dict get $verilog_names [$net getName]])"
-      }
-    }
-    puts $file "  [[$inst getMaster] getName] g[incr cell_index] ([join $pins {, }]);"
-  }
-  puts $file "endmodule"
-  close $file
-
-  # ABC's stock script keeps the chains of the copied gates (12 levels in
-  # run 23). SOP balancing takes them to 10, and a delay
-  # target below any reachable one maps for the least delay.
-  set abc_script [open $work/remap.abc w]
-  puts $abc_script "strash\n&get -n\n&st\n&if -g -K 6\n&syn2\n&if -g -K 6\n&synch2\n&nf -D 1\n&put"
-  close $abc_script
-  set libraries [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{SLVT,RVT}_SS_nldm_*.lib.gz]
-  set dont_use {}
-  set near {}
-  foreach library $libraries {
-    foreach line [split [exec zcat $library | grep -E {^\s*cell\s*\(}] \n] {
-      if {[regexp {cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
-        dict set near $name [near_count $name $centre_x $centre_y $remap_reach]
-        if {[dict get $near $name] < $remap_near_min} {
-          lappend dont_use -dont_use $name
-        }
-      }
-    }
-  }
-  # The copied gates come in every threshold flavour, so all are read as
-  # models, while ABC maps to the spare masters
-  # A master that ABC uses more often than it has free spares near the
-  # group is withheld and the mapping repeated
-  while 1 {
-    set script [open $work/remap.ys w]
-    foreach library [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_*_SS_nldm_*.lib.gz] {
-      puts $script "read_liberty -ignore_miss_func $library"
-    }
-    puts $script "read_verilog $work/patch.v"
-    puts $script "hierarchy -top revb_patch"
-    puts $script "flatten"
-    puts $script "opt -full"
-    puts $script "techmap"
-    puts $script "opt -full"
-    puts $script "abc -script $work/remap.abc [join [lmap library $libraries {list -liberty $library}]] [join $dont_use]"
-    puts $script "opt_clean -purge"
-    puts $script "stat"
-    puts $script "write_json $work/patch.json"
-    close $script
-    exec yosys -q -l $work/remap.log -s $work/remap.ys
-
-    set json [open $work/patch.json r]
-    set design [json::json2dict [read $json]]
-    close $json
-    set module [dict get $design modules revb_patch]
-    set use {}
-    dict for {cell_name cell} [dict get $module cells] {
-      dict incr use [dict get $cell type]
-    }
-    set short {}
-    dict for {master_name count} $use {
-      if {$count > [dict get $near $master_name]} {
-        lappend short $master_name
-      }
-    }
-    if {[llength $short] == 0} {
-      break
-    }
-    puts "revb_eco.tcl: ABC used more [join $short {, }] than there are free spares, so they are withheld"
-    foreach master_name $short {
-      lappend dont_use -dont_use $master_name
-    }
-  }
-
-  # Port bits name the database nets; other bits get new nets
-  set bit_nets {}
-  dict for {port_name port} [dict get $module ports] {
-    set net_name [lindex [dict keys [dict filter $verilog_names value $port_name]] 0]
-    set bit [lindex [dict get $port bits] 0]
-    if {[dict get $port direction] eq "input"} {
-      dict set bit_nets $bit $net_name
-    }
-  }
-  set aliases {}
-  dict for {port_name port} [dict get $module ports] {
-    set net_name [lindex [dict keys [dict filter $verilog_names value $port_name]] 0]
-    set bit [lindex [dict get $port bits] 0]
-    if {[dict get $port direction] ne "output"} {
-      continue
-    }
-    if {[dict exists $bit_nets $bit] || $bit in {0 1}} {
-      lappend aliases $net_name $bit
-    } else {
-      dict set bit_nets $bit $net_name
-    }
-  }
-
-  # The old gates and their inner nets go before the mapped gates come
-  foreach inst $remap_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        $iterm disconnect
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  set new_cells [lmap inst $new_cells {expr {$inst in $remap_cells ? [continue] : $inst}}]
-  dict for {name net} $remap_internal {
-    dict unset touched_nets $name
-    odb::dbNet_destroy $net
-  }
-
-  proc bit_net {bit} {
-    global bit_nets
-    if {$bit in {0 1}} {
-      return [expr {$bit ? "<1>" : "<0>"}]
-    }
-    if {![dict exists $bit_nets $bit]} {
-      dict set bit_nets $bit [[new_net] getName]
-    }
-    return [dict get $bit_nets $bit]
-  }
-  dict for {cell_name cell} [dict get $module cells] {
-    set inst [new_cell [dict get $cell type]]
-    incr remap_after
-    dict for {pin bits} [dict get $cell connections] {
-      set net_name [bit_net [lindex $bits 0]]
-      set iterm [$inst findITerm $pin]
-      if {[$iterm isOutputSignal]} {
-        $iterm connect [$block findNet $net_name]
-      } else {
-        attach $iterm $net_name
-      }
-    }
-  }
-
-  # An output that ABC found equal to an input or a constant hands its
-  # sinks over
-  foreach {net_name bit} $aliases {
-    set net [$block findNet $net_name]
-    set target [bit_net $bit]
-    foreach sink [net_sinks $net] {
-      unroute $net
-      if {[string match *dbBTerm* $sink]} {
-        error "revb_eco.tcl: output port on the remapped net $net_name"
-      }
-      $sink disconnect
-      attach $sink $target
-    }
-  }
-  puts "revb_eco.tcl: group $remap_group of [llength $remap_cells] gates at\
-    [format %.1f [expr {$centre_x / double($dbu)}]] [format %.1f [expr {$centre_y / double($dbu)}]] um\
-    mapped to [dict size [dict get $module cells]] gates"
-}
-puts "revb_eco.tcl: $remap_before gates of other masters mapped to $remap_after spare-master gates"
-
-# An inverter behind a new gate is replaced by the gate's complement on the
-# same inputs, where that master has free spares, so that the complement
-# comes one level earlier. ABC keeps the inverter because it sees no wire
-# load (run 24 at global route: OAI21 and an INVx2 with 8 loads, 93 ps,
-# on the refusal into the hand-off gates).
-set complements {
-  NAND2x1 AND2x2  AND2x2 NAND2x1  NOR2x1 OR2x2    OR2x2 NOR2x1
-  NAND3x1 AND3x1  AND3x1 NAND3x1  NOR3x1 OR3x1    OR3x1 NOR3x1
-  AOI21x1 AO21x1  AO21x1 AOI21x1  OAI21x1 OA21x2  OA21x2 OAI21x1
-  AOI22x1 AO22x1  AO22x1 AOI22x1  OAI22x1 OA22x2  OA22x2 OAI22x1
-}
-set complemented 0
-foreach inverter $new_cells {
-  set master_name [[$inverter getMaster] getName]
-  if {[lindex [cell_info $master_name] 0] ne "inverter" || [dict exists $pinned_cells [$inverter getName]]} {
-    continue
-  }
-  set input_net [[$inverter findITerm A] getNet]
-  set driver [net_driver $input_net]
-  if {$driver eq "NULL" || ![is_new [$driver getInst]] || [dict exists $pinned_cells [[$driver getInst] getName]]} {
-    continue
-  }
-  set gate [$driver getInst]
-  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> base flavour] ||
-      ![dict exists $complements $base]} {
-    continue
-  }
-  set complement_name [dict get $complements $base]_ASAP7_75t_$flavour
-  set used [llength [lmap inst $new_cells {expr {[[$inst getMaster] getName] eq $complement_name ? 1 : [continue]}}]]
-  if {$used >= [spare_count $complement_name]} {
-    continue
-  }
-  set complement [new_cell $complement_name]
-  foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} {
-      continue
-    }
-    attach [$complement findITerm [[$iterm getMTerm] getName]] [$net getName]
-  }
-  set output_net [[$inverter findITerm Y] getNet]
-  [$inverter findITerm A] disconnect
-  [$inverter findITerm Y] disconnect
-  set new_cells [lmap inst $new_cells {expr {$inst eq $inverter ? [continue] : $inst}}]
-  odb::dbInst_destroy $inverter
-  [$complement findITerm Y] connect $output_net
-  if {[llength [net_sinks $input_net]] == 0} {
-    foreach iterm [$gate getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        $iterm disconnect
-      }
-    }
-    set new_cells [lmap inst $new_cells {expr {$inst eq $gate ? [continue] : $inst}}]
-    odb::dbInst_destroy $gate
-    dict unset touched_nets [$input_net getName]
-    odb::dbNet_destroy $input_net
-  }
-  incr complemented
-}
-puts "revb_eco.tcl: $complemented inverters replaced by complement gates"
-
-# A register output that new gates read gets the free strong buffer beside
-# the register, which takes the new loads, so that the register's own
-# paths see one small pin more. A register with no spare buffer beside it
-# takes a free AND2 there with both inputs on its output: the trap queue's
-# registers drove two spares 29 and 69 um away from their own pins, which
-# cost revision A's path to the bus map 95 ps (run 24).
-set register_buffer_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R}
-set register_gate_cells   {AND2x2_ASAP7_75t_SL OR2x2_ASAP7_75t_SL}
-set register_buffer_reach 10.0
-set register_buffers {}
-set register_gates 0
-set reach [expr {round($register_buffer_reach * [$block getDbUnitsPerMicron])}]
-
-proc nearest_spare {masters x y reach} {
-  global spare_pool
-  set best NULL
-  set best_distance 0
-  foreach master_name $masters {
-    if {![dict exists $spare_pool $master_name]} {
-      continue
-    }
-    lassign [nearest [dict get $spare_pool $master_name] $x $y] inst distance
-    if {$inst ne "NULL" && $distance <= $reach && ($best eq "NULL" || $distance < $best_distance)} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best ne "NULL"} {
-    set master_name [[$best getMaster] getName]
-    dict set spare_pool $master_name [lsearch -all -inline -not -exact [dict get $spare_pool $master_name] $best]
-  }
-  return $best
-}
-
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || [is_new [$driver getInst]] ||
-      [lindex [cell_info [[[$driver getInst] getMaster] getName]] 0] ne "sequential"} {
-    continue
-  }
-  set new_sinks [lmap sink [net_sinks $net] {
-    expr {![string match *dbBTerm* $sink] && [is_new [$sink getInst]] ? $sink : [continue]}
-  }]
-  if {[llength $new_sinks] == 0} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  set buffer [nearest_spare $register_buffer_cells $x $y $reach]
-  set inputs A
-  if {$buffer eq "NULL"} {
-    set buffer [nearest_spare $register_gate_cells $x $y $reach]
-    set inputs {A B}
-    if {$buffer ne "NULL"} {
-      incr register_gates
-    }
-  }
-  if {$buffer eq "NULL"} {
-    puts "revb_eco.tcl: no spare beside register [[$driver getInst] getName] for [llength $new_sinks] new loads"
-    continue
-  }
-  unroute $net
-  foreach pin $inputs {
-    set input [$buffer findITerm $pin]
-    take_spare_pin $input
-    $input connect $net
-  }
-  set buffered [new_net]
-  [$buffer findITerm Y] connect $buffered
-  foreach sink $new_sinks {
-    $sink disconnect
-    $sink connect $buffered
-  }
-  lappend register_buffers [$buffer getName]
-}
-puts "revb_eco.tcl: [llength $register_buffers] register outputs buffered by spares beside them, $register_gates of them by an AND2 or OR2"
+global_connect
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -2117,283 +1416,302 @@ proc term_centre {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc neighbour_centre {inst} {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      set others [net_sinks $net]
-    } else {
-      set others [concat [net_driver $net] [lmap bterm [$net getBTerms] {
-        expr {[$bterm getIoType] eq "OUTPUT" ? [continue] : $bterm}}]]
-    }
-    foreach other $others {
-      if {$other ne "NULL" && ![string match *dbBTerm* $other] && [$other getInst] eq $inst} {
-        continue
-      }
-      if {$other ne "NULL" && [llength [set point [term_centre $other]]]} {
-        lappend points $point
-      }
-    }
-  }
-  if {[llength $points] == 0} {
-    return {}
-  }
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
-  }
-  set master [$inst getMaster]
-  return [list [expr {$x / [llength $points] - [$master getWidth] / 2}] \
-               [expr {$y / [llength $points] - [$master getHeight] / 2}]]
-}
-
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
     if {[dict exists $pinned_cells [$inst getName]]} {
       continue
     }
-    set centre [neighbour_centre $inst]
-    if {[llength $centre]} {
-      $inst setLocation {*}$centre
-      $inst setPlacementStatus PLACED
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set others [net_sinks $net]
+      } else {
+        set others [concat [net_driver $net] [lmap bterm [$net getBTerms] {
+          expr {[$bterm getIoType] eq "OUTPUT" ? [continue] : $bterm}}]]
+      }
+      foreach other $others {
+        if {$other ne "NULL" && ![string match *dbBTerm* $other] && [$other getInst] eq $inst} {
+          continue
+        }
+        if {$other ne "NULL" && [llength [set point [term_centre $other]]]} {
+          lappend points $point
+        }
+      }
     }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / [llength $points] - [$master getWidth] / 2}] \
+      [expr {$y / [llength $points] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
   }
 }
+set wanted {}
 foreach inst $new_cells {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "revb_eco.tcl: [$inst getName] connects to no placed cell"
   }
+  dict set wanted [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
-# Constants
+# Sizing
 # ----------------------------------------------------------------------------
 
-# Constants come from the nearest spare tie, since the spares bring no
-# tie-high. A tie-low of the copies hands its pins over.
-set tie_pins 0
-set kept_cells {}
+# The copied gates come at the sizes of revision B's synthesis, and they
+# read register outputs and nets that were sized for revision A's loads.
+# In run 17 a pick register's SDFHx1 drove 12.9 fF of new wire (180 ps),
+# and the route stage then split a 24-pin enable net behind a new weak
+# gate with a BUFx2 (142 ps). Here the new gates are buffered from the
+# registers and sized on placement parasitics, while every cell of
+# revision A keeps its size.
+source flow/scripts/report_stage.tcl
+set revb_setup_margin     50
+set register_buffer_cell  BUFx4f_ASAP7_75t_R
+set register_buffer_reach 30
+set register_buffer_slack 150
+
+proc new_cell_nets {} {
+  global new_cells
+  set nets {}
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Worst setup slack at the slow corner over the changed endpoints
+proc changed_slack {} {
+  global changed
+  set worst 1e30
+  foreach key $changed {
+    if {[string match port:* $key]} {
+      set pin [get_ports [string range $key 5 end]]
+    } else {
+      set pin [get_pins $key]
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+read_mode func
+set setup_unsized [changed_slack]
+# Register outputs that drive new gates far away, or whose revision A
+# paths are short of slack, get a buffer of their own beside the register,
+# so that the register's old paths see one small load. In run 20 the mem
+# bit of the main entry drove the refusal gates unbuffered and lost 40 ps
+# on its revision A path (99 ps of slack at placement parasitics), while a
+# buffer on every register cost the mse bits' new paths 65 ps (over 450 ps
+# of slack).
+set register_buffers 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_new [$driver getInst]] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  if {[lindex [cell_info [[[$driver getInst] getMaster] getName]] 0] ni {sequential macro}} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set load_iterm NULL
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_new [$iterm getInst]]} {
+      set load_iterm $iterm
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      lappend loads [get_pins [unescape [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set output_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  if {[llength $loads] == 0 || ($reach < $register_buffer_reach * [$block getDbUnitsPerMicron] &&
+      [dict exists $register_slack $output_name] &&
+      [dict get $register_slack $output_name] > $register_buffer_slack)} {
+    continue
+  }
+  set driver_pin [get_pins [unescape [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+  set buffer_name [new_name revb_cell]
+  insert_buffer -buffer_cell $register_buffer_cell -net [get_full_name [get_nets -of_objects $driver_pin]] \
+    -load_pins $loads \
+    -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+    -buffer_name $buffer_name -net_name [new_name revb_net]
+  # The resizer may add a number to the name, so the buffer is found as
+  # the new driver of a load
+  set buffer [[net_driver [$load_iterm getNet]] getInst]
+  if {![string match ${buffer_name}* [$buffer getName]]} {
+    error "revb_eco.tcl: no buffer $buffer_name in front of [term_name $load_iterm]"
+  }
+  lappend new_cells $buffer
+  incr register_buffers
+}
+estimate_parasitics -placement
+set setup_buffered [changed_slack]
+
+# Then the new cells, and the old gates on their nets, are repaired. The
+# resizer stops on a buffer in front of a held cell (RSZ-3006) or a pin
+# swap on a held net (ODB-0372), so every net with a held cell is held
+# too. Registers and clock gates are held, because their clock pins
+# belong to the frozen tree.
+set free_cells {}
+foreach net [new_cell_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_new $inst] || [lindex [cell_info [[$inst getMaster] getName]] 0] ne "sequential"} {
+      dict set free_cells [$inst getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [expr {![dict exists $free_cells [$inst getName]]}]
+}
+set held_nets 0
+foreach net [$block getNets] {
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      set held 1
+      break
+    }
+  }
+  $net setDoNotTouch $held
+  incr held_nets $held
+}
+repair_design -slew_margin 20 -max_utilization $max_utilization
+repair_timing -setup -setup_margin $revb_setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -max_utilization $max_utilization
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# Repair buffers in front of a refusal gate are taken out again. On
+# placement parasitics repair put two BUFx3 in front of the spare0 enable
+# gate, which cost 33 ps once extracted (run 20), and without buffering
+# the refusal cone's loads slowed revision A's enable paths by 57 ps (run 21).
+set refusal_buffers {}
+foreach name $refusal_gate_names {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "revb_eco.tcl: refusal gate $name is gone after repair"
+  }
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [net_driver $net]
+    set chain {}
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[dict exists $placed_before [$inst getName]] || [is_new $inst] ||
+          [lindex [cell_info [[$inst getMaster] getName]] 0] ne "buffer"} {
+        break
+      }
+      lappend chain [$inst getName]
+      set driver [net_driver [[$inst findITerm A] getNet]]
+    }
+
+    # Only on the input from revision A's logic, since the refusal nets
+    # fan out to several gates and need their buffers
+    if {$driver ne "NULL" && [dict exists $placed_before [[$driver getInst] getName]] &&
+        ![is_new [$driver getInst]]} {
+      foreach buffer $chain {
+        dict set refusal_buffers $buffer 1
+      }
+    }
+  }
+}
+set refusal_buffers [dict keys $refusal_buffers]
+if {[llength $refusal_buffers]} {
+  # remove_buffers strips every buffer when a name does not match
+  if {[llength [get_cells $refusal_buffers]] != [llength $refusal_buffers]} {
+    error "revb_eco.tcl: repair buffers $refusal_buffers not all found"
+  }
+  remove_buffers {*}$refusal_buffers
+}
+puts "revb_eco.tcl: [llength $refusal_buffers] repair buffers removed in front of refusal gates: $refusal_buffers"
+set setup_sized [changed_slack]
+set setup_design [sta::worst_slack -scene WC -max]
+
+# Repair may add buffers and remove new cells, so the new cells are found
+# again by name
+set new_cells [lmap inst [$block getInsts] {
+  expr {[dict exists $placed_before [$inst getName]] ? [continue] : $inst}
+}]
+foreach net [new_cell_nets] {
+  unroute $net
+}
+puts [format "revb_eco.tcl: changed endpoints' setup %.1f ps as copied, %.1f ps with %d register\
+  buffers, %.1f ps sized (design %.1f ps), %d new cells" $setup_unsized $setup_buffered \
+  $register_buffers $setup_sized $setup_design [llength $new_cells]]
+
+# Only the new and resized cells move in legalisation
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      ![[$inst getMaster] isBlock] &&
+      [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set legalised [expr {![catch {detailed_placement} message]}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {!$legalised} {
+  error "revb_eco.tcl: legalisation with the old cells locked failed: $message"
+}
+
+set displacement_max 0
+set displacement_sum 0
 foreach inst $new_cells {
-  lassign [cell_info [[$inst getMaster] getName]] kind function inputs outputs
-  if {$kind eq "tie1"} {
-    error "revb_eco.tcl: a constant one is needed and no spare ties high"
-  }
-  if {$kind ne "tie0"} {
-    lappend kept_cells $inst
+  if {![dict exists $wanted [$inst getName]]} {
     continue
   }
-  set net [[$inst findITerm [lindex $outputs 0]] getNet]
-  foreach sink [net_sinks $net] {
-    if {[string match *dbBTerm* $sink]} {
-      error "revb_eco.tcl: a tie cell drives a port"
-    }
-    set sink_inst [$sink getInst]
-    lassign [$sink_inst getLocation] x y
-    lassign [nearest $spare_ties $x $y] tie
-    set tie_net [[$tie findITerm L] getNet]
-    unroute $tie_net
-    $sink disconnect
-    $tie_net setDoNotTouch 0
-    $sink connect $tie_net
-    $tie_net setDoNotTouch 1
-    incr tie_pins
-  }
-  [$inst findITerm [lindex $outputs 0]] disconnect
-  dict unset touched_nets [$net getName]
-  odb::dbNet_destroy $net
-  odb::dbInst_destroy $inst
+  lassign [dict get $wanted [$inst getName]] x y
+  lassign [$inst getLocation] x_now y_now
+  set distance [expr {abs($x_now - $x) + abs($y_now - $y)}]
+  set displacement_sum [expr {$displacement_sum + $distance}]
+  set displacement_max [expr {max($displacement_max, $distance)}]
 }
-set new_cells $kept_cells
-puts "revb_eco.tcl: $tie_pins constant pins on spare ties"
-
-# The inputs of revision A's cells left without load move to the nearest
-# spare tie, so that the dead cells load no net (run 24 at global
-# route: a replaced buffer and a merged OR2 on the leave net took 7 ps
-# from a pick gate enable)
-set parked_pins 0
-foreach name $unloaded_cells {
-  set inst [$block findInst $name]
-  if {[lindex [cell_info [[$inst getMaster] getName]] 0] ni {buffer inverter logic}} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lassign [nearest $spare_ties $x $y] tie
-    set tie_net [[$tie findITerm L] getNet]
-    unroute $net
-    unroute $tie_net
-    $iterm disconnect
-    $tie_net setDoNotTouch 0
-    $iterm connect $tie_net
-    $tie_net setDoNotTouch 1
-    incr parked_pins
-  }
-}
-puts "revb_eco.tcl: $parked_pins inputs of unloaded cells on spare ties"
-
-# ----------------------------------------------------------------------------
-# Spares
-# ----------------------------------------------------------------------------
-
-# Each new gate takes the nearest free spare of its master. The injection
-# gates, placed at the pins that they drive, choose first. The other gates
-# then choose again, three times, from the mean place of their neighbours
-# as they now stand, so that a chain of gates draws together rather than
-# keeping the places of its first choice.
-proc take_nearest {inst x y} {
-  global spare_pool spare_of
-  set master_name [[$inst getMaster] getName]
-  set pool [expr {[dict exists $spare_pool $master_name] ? [dict get $spare_pool $master_name] : {}}]
-  lassign [nearest $pool $x $y] spare distance
-  if {$spare eq "NULL"} {
-    error "revb_eco.tcl: no free spare $master_name for [$inst getName]"
-  }
-  dict set spare_pool $master_name [lsearch -all -inline -not -exact $pool $spare]
-  dict set spare_of $inst [list $spare $distance]
-  $inst setLocation {*}[$spare getLocation]
-}
-
-set spare_of {}
-set pinned_new [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? $inst : [continue]}}]
-set free_new   [lmap inst $new_cells {expr {[dict exists $pinned_cells [$inst getName]] ? [continue] : $inst}}]
-foreach inst [concat $pinned_new $free_new] {
-  take_nearest $inst {*}[$inst getLocation]
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach inst $free_new {
-    lassign [dict get $spare_of $inst] spare
-    dict lappend spare_pool [[$spare getMaster] getName] $spare
-    set centre [neighbour_centre $inst]
-    if {[llength $centre] == 0} {
-      set centre [$spare getLocation]
-    }
-    take_nearest $inst {*}$centre
-  }
-}
-
-# A weak gate with many loads gets a twin of the same master on the same
-# inputs, which takes the loads on the far side. An AND4x1 on 10 loads
-# took 119 ps on the refusal's way to the credit counters (run 24 base at
-# global route, wires at 2 times their estimate), and one on 5 loads over
-# 35 um took 84 ps (run 25, routed).
-set split_fanout 5
-set split_cells 0
-foreach inst [concat $pinned_new $free_new] {
-  set master_name [[$inst getMaster] getName]
-  if {![regexp {x1_ASAP7} $master_name] || [spare_count $master_name] == 0} {
-    continue
-  }
-  lassign [cell_info $master_name] kind function inputs outputs
-  set output_net [[$inst findITerm [lindex $outputs 0]] getNet]
-  if {$output_net eq "NULL"} {
-    continue
-  }
-  set sinks [net_sinks $output_net]
-  if {[llength $sinks] < $split_fanout || [lsearch -glob $sinks *dbBTerm*] >= 0} {
-    continue
-  }
-  set places [lmap sink $sinks {[$sink getInst] getLocation}]
-  set xs [lmap place $places {lindex $place 0}]
-  set ys [lmap place $places {lindex $place 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  lassign [$inst getLocation] x y
-  set own [lindex [list $x $y] $axis]
-  set ordered [lsort -real -index 0 [lmap sink $sinks place $places {
-    list [expr {abs([lindex $place $axis] - $own)}] $sink
-  }]]
-  set far [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $entry 1}]
-  set twin [new_cell $master_name]
-  foreach input $inputs {
-    attach [$twin findITerm $input] [[[$inst findITerm $input] getNet] getName]
-  }
-  set twin_net [new_net]
-  [$twin findITerm [lindex $outputs 0]] connect $twin_net
-  unroute $output_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    $sink disconnect
-    $sink connect $twin_net
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    incr sum_x $sink_x
-    incr sum_y $sink_y
-  }
-  take_nearest $twin [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  lappend free_new $twin
-  incr split_cells
-  puts "revb_eco.tcl: [llength $far] of [llength $sinks] loads of [$inst getName] ($master_name) on a twin"
-}
-
-# The gates hand their pins over and go
-set assigned {}
-set distances {}
-foreach inst [concat $pinned_new $free_new] {
-  lassign [dict get $spare_of $inst] spare distance
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set spare_term [$spare findITerm [[$iterm getMTerm] getName]]
-    take_spare_pin $spare_term
-    $iterm disconnect
-    unroute $net
-    $spare_term connect $net
-  }
-  odb::dbInst_destroy $inst
-  lappend assigned [$spare getName]
-  lappend distances $distance
-}
-set new_cells {}
 set units [$block getDbUnitsPerMicron]
-set displacement_max [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0}]
-set displacement_sum [expr {[llength $distances] ? [tcl::mathop::+ {*}$distances] : 0}]
-puts [format "revb_eco.tcl: %d spares used, %d of them register buffers, mean distance %.2f um, largest %.2f um" \
-  [expr {[llength $assigned] + [llength $register_buffers]}] [llength $register_buffers] \
-  [expr {[llength $distances] ? $displacement_sum / double($units) / [llength $distances] : 0.0}] \
-  [expr {$displacement_max / double($units)}]]
-
-# Every spare input that lost its tie must be on a net now
-foreach name [concat $assigned $register_buffers] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-      error "revb_eco.tcl: $name/[[$iterm getMTerm] getName] is on no net"
-    }
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-# A metal-only change adds, removes, moves and resizes no cell
 set moved_cells {}
-set added_cells {}
-set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $placed_before $name]} {
-    lappend added_cells $name
-  } elseif {[dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $placed_before $name] &&
+      [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     lappend moved_cells $name
-  }
-}
-set removed_cells [lmap name [dict keys $placed_before] {expr {[dict exists $present $name] ? [continue] : $name}}]
-foreach {what names} [list added $added_cells moved $moved_cells removed $removed_cells] {
-  if {[llength $names]} {
-    error "revb_eco.tcl: [llength $names] cells $what, such as [lrange $names 0 4]"
   }
 }
 
@@ -2412,15 +1730,6 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $revb_build/reports/9_revb_congestion.rpt
 
 write_db $revb_build/9_revb_placed.odb
-
-# The sign-off bounds the nets that routing changes by those touched here
-set goal [open $revb_build/revb_goal.toml w]
-puts $goal "# Written by flow/scripts/revb_eco.tcl: nets whose pins the change touched"
-puts $goal "\[\[goal\]\]"
-puts $goal "figure = \"eco_nets_rerouted\""
-puts $goal "value  = \"nets_rerouted\""
-puts $goal "max    = [llength $reroute]"
-close $goal
 write_guides $revb_build/9_revb_placed.guide
 write_verilog $revb_build/9_revb_placed.v
 
@@ -2454,17 +1763,16 @@ puts $report [format "%-28s %12d" endpoints_changed [llength $changed]]
 puts $report [format "%-28s %12d" endpoints_unlike_a_before [llength $unlike_before]]
 puts $report [format "%-28s %12d" endpoints_unlike_b_after [llength $unlike_b]]
 puts $report [format "%-28s %12d" endpoints_unlike_b_new [llength $unlike_b_new]]
-puts $report [format "%-28s %12d" cells_added [llength $added_cells]]
+puts $report [format "%-28s %12d" cells_added [llength $new_cells]]
 puts $report [format "%-28s %12d" cells_removed [llength $removed_cells]]
-puts $report [format "%-28s %12d" spares_used [expr {[llength $assigned] + [llength $register_buffers]}]]
-puts $report [format "%-28s %12d" spare_register_buffers [llength $register_buffers]]
-puts $report [format "%-28s %12d" gates_remapped_from $remap_before]
-puts $report [format "%-28s %12d" cells_left_unloaded [llength $unloaded_cells]]
 puts $report [format "%-28s %12d" cells_moved [llength $moved_cells]]
 puts $report [format "%-28s %12d" nets_rerouted [llength $reroute]]
-puts $report [format "%-28s %12.2f" spare_distance_max_um [expr {double($displacement_max) / $units}]]
-puts $report [format "%-28s %12.2f" spare_distance_mean_um \
-  [expr {[llength $distances] ? double($displacement_sum) / $units / [llength $distances] : 0.0}]]
+puts $report [format "%-28s %12.1f" setup_changed_unsized_ps $setup_unsized]
+puts $report [format "%-28s %12.1f" setup_changed_sized_ps $setup_sized]
+puts $report [format "%-28s %12.1f" setup_design_sized_ps $setup_design]
+puts $report [format "%-28s %12.2f" displacement_max_um [expr {double($displacement_max) / $units}]]
+puts $report [format "%-28s %12.2f" displacement_mean_um \
+  [expr {[dict size $wanted] ? double($displacement_sum) / $units / [dict size $wanted] : 0.0}]]
 puts $report ""
 puts $report "## changed endpoints"
 foreach key $changed {
@@ -2481,13 +1789,8 @@ foreach name $moved_pins {
   puts $report $name
 }
 puts $report ""
-puts $report "## spares used"
-foreach name [concat $assigned $register_buffers] {
-  puts $report $name
-}
-puts $report ""
-puts $report "## cells of revision A left without load"
-foreach name $unloaded_cells {
+puts $report "## removed cells"
+foreach name $removed_cells {
   puts $report $name
 }
 puts $report ""
