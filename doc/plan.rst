@@ -601,8 +601,12 @@ fails on a copy of rtl/ outside the repository with the one line changed.
   stuck at 0) is caught by the full-bank case. The hold then looks at
   stage 1 alone, so while the bank is urgent a completion still enters
   stage 1 every other cycle and the pass reads its bank only in the
-  cycles between. The races run fails with four completions of tag 767
-  delivered after the 512-cycle bound, and CPL_DROP_COUNT four short.
+  cycles between. The last tag of the bank is then freed 545 clk cycles
+  after its expiry tick (414 in the RTL), and the races run fails with 6
+  to 9 completions of the bank delivered after the 512-cycle bound, which
+  the case counts in clk cycles, and CPL_DROP_COUNT short by as many
+  (seed 10 and seeds 31 to 36). The other race cases count that bound in
+  the timer's cycles, which is looser while fcpl stalls after the tick.
 * Survivor 90 (the same line, stage1_valid inverted in the stage-1 term)
   is caught by the latency case. An empty stage 1 whose last completion
   was of an urgent bank then holds the next completion of any bank until

@@ -201,9 +201,11 @@ module vhe_tb;
   int            rewrite_serial = 0;
 
   // Completions of a racing tag accepted from its start on may be dropped,
-  // and after its end they must be. Both are in timer cycles (below).
+  // and after its end they must be. Both are in timer cycles (below), and
+  // race_end_cycle holds the end in clk cycles where a case knows it.
   longint        race_start [int];
   longint        race_end [int];
+  longint        race_end_cycle [int];
   longint        maybe_delivered = 0;
 
   // Timer of the tag timeout, counted here in the cycles with neither freq
@@ -573,9 +575,11 @@ module vhe_tb;
     longint        age;
 
     fcpl_count++;
-    if (race_end.exists(int'(tag)) && timer_cycles > race_end[int'(tag)]) begin
+    if ((race_end.exists(int'(tag)) && timer_cycles > race_end[int'(tag)]) ||
+        (race_end_cycle.exists(int'(tag)) && cycle > race_end_cycle[int'(tag)])) begin
       if (model.tag_in_use(tag)) model.timeout_tag(tag);
       race_end.delete(int'(tag));
+      race_end_cycle.delete(int'(tag));
       race_start.delete(int'(tag));
     end
     if (timer_watch && model.tag_in_use(tag) && model.cpl_timeout != 0) begin
@@ -1050,6 +1054,7 @@ module vhe_tb;
     open_rewrites.delete();
     race_start.delete();
     race_end.delete();
+    race_end_cycle.delete();
     stim.fabric_queue.delete();
     held_requests.delete();
   endfunction
@@ -2280,6 +2285,7 @@ module vhe_tb;
     expect_maybe.delete();
     race_start.delete();
     race_end.delete();
+    race_end_cycle.delete();
     maybe_delivered = 0;
   endtask
 
@@ -2672,7 +2678,9 @@ module vhe_tb;
     longint        fill_tick;
     longint        bank_tick;
     longint        expiry;
+    longint        expiry_cycle = -1;
     longint        streamed = 0;
+    longint        stalls_before;
 
     reg_write(REG_CPL_TIMEOUT, 32'h3);
     fill_tick = next_tick(timer_cycles + 64);
@@ -2709,7 +2717,11 @@ module vhe_tb;
     note($sformatf("bank %0d full from timer cycle %0d, expiry tick at %0d", SCRUB_BANK,
                    hot[hot.size() - 1].sent_timer, expiry));
 
+    // The bank's completions are held at fcpl while it is urgent, which
+    // stops the timer but not the pass. The free bound is set in clk cycles
+    // from the expiry tick for that reason.
     wait (timer_cycles >= expiry - 24);
+    stalls_before = fcpl_stalls;
     while (timer_cycles < expiry + 640) begin
       if (stim.fabric_queue.size() < 2) begin
         logic [9:0] tag = chance(75) ? last_tag : hot[pick(0, hot.size() - 1)].tag;
@@ -2718,9 +2730,14 @@ module vhe_tb;
         streamed++;
       end
       @(posedge clk);
+      if (expiry_cycle < 0 && timer_cycles >= expiry) begin
+        expiry_cycle = cycle;
+        foreach (hot[i]) race_end_cycle[int'(hot[i].tag)] = expiry_cycle + 512 + 8;
+      end
     end
     wait_idle();
-    note($sformatf("%0d completions streamed on bank %0d", streamed, SCRUB_BANK));
+    note($sformatf("%0d completions streamed on bank %0d, fcpl stalled %0d cycles", streamed,
+                   SCRUB_BANK, fcpl_stalls - stalls_before));
     held_requests.delete();
     finish_race();
     reg_check(REG_TIMEOUT_COUNT);
