@@ -81,7 +81,9 @@ R6    A partial write over a word with a double-bit  high      A partial write o
 The job that puts spare cells into revision A and remakes revision B as a
 metal-only change was reviewed against release 1.0 as landed, together
 with findings on release 1.0 itself (F1 to F6). The table below lists
-each with its cover.
+each with its cover. The metal-only revision B missed in five attempts,
+so the fallback of M3 applies from run 26 on, and the fixes of M1, M2,
+M4 and M5 hold for the stages kept in eco/metal_only/ only.
 
 ====  =============================================  ========  ==================================================  ============================================
 No.   Failing case                                   Severity  Fix                                                 Cover
@@ -98,8 +100,8 @@ M2    The refusal misses timing on spares of a       high      Spare masters and
                                                                buffer beside each pick register, a dense SLVT      run 24 and -5.9 ps in run 25; attempt 5 of
                                                                group in the pick logic, a group of 3- and          run 25 meets setup at +3.0 ps and hold at
                                                                4-input masters at the hit registers                +5.9 ps)
-M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22 to 25 (attempts 1 to 5);
-      base layers of its own                                   release 1.0 stays the released pair                 signoff/pending and the README
+M3    The fallback revision B also misses and needs  medium    After three well-founded attempts that miss,        Runs 22 to 25 (attempts 1 to 5 miss); run
+      base layers of its own                                   release 1.0 stays the released pair                 26 makes revision B by adding cells again
 M4    A spare flop connected later breaks the        medium    Every spare flop is clocked from the core clock     Run 22: clock tree, clock-pin slew,
       clock-pin slew and frozen tree, and its scan             and stitched into a chain now, and left free at     shift-mode hold and scan flush of the final
       link has no hold cell                                    the tree step                                       netlist with scan_chains_spare.txt

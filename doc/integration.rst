@@ -202,20 +202,21 @@ reg_clk   FF          u_reg_port.reg_rdata[20]$_DFFE_PP_/CLK                    
 
 Port skew is the largest difference between the clock arrival at a port
 register and the mean of its clock. The specification allows 5% of the
-period. The sign-off of run 16 measured the figures below.
+period. The sign-off of run 26 measured the figures below.
 
 ========  ==============  ========  ========  ========  ========
 Clock     Port registers  Limit     SS        TT        FF
 ========  ==============  ========  ========  ========  ========
-clk       1,074           44.45 ps  24.0 ps   22.6 ps   30.6 ps
-reg_clk   81              200 ps    3.6 ps    3.1 ps    3.1 ps
+clk       1,074           44.45 ps  28.5 ps   43.3 ps   55.0 ps
+reg_clk   81              200 ps    2.4 ps    2.1 ps    2.2 ps
 ========  ==============  ========  ========  ========  ========
 
-The limit is met at every corner. The largest clk figure belongs to
-u_reg_file.held_addr[12], which arrives at 269.6 ps against a mean of
-239.0 ps at FF, 13.9 ps inside the limit. The port slacks below are timed
-with the propagated clock of every register, so they already include this
-skew.
+The limit is missed at FF (section 8.2). The largest clk figure belongs
+to u_cpl_path.u_output_skid.skid_data[1], which arrives at 297.5 ps
+against a mean of 242.5 ps at FF, behind a leaf of clknet_4_0_0_clk.
+Run 16 met the limit at every corner (30.6 ps at FF). The port slacks
+below are timed with the propagated clock of every register, so they
+already include this skew.
 
 3.4 Port slack
 --------------
@@ -534,21 +535,19 @@ path. The SRAM input paths have at least +11.7 ps at SS.
 8.2 Sign-off status
 -------------------
 
-Revision A is signed off. The first sign-off of run 16 ended SIGNOFF
-FAIL with 26 checks passed, because nothing failed any more under the
-three rows that run 14 had left in the pending list, and the sign-off
-asked for each of them to be removed. With the rows removed, a second
-sign-off of the same build ended SIGNOFF PASS with 29 checks passed. The
-figures that the three rows covered are listed below.
+Neither revision is signed off. The sign-off of run 26's revision A
+fails two checks, both at FF and both on the far leaves of one clock
+net, clknet_4_0_0_clk, whose wire to them takes up to 128 ps at FF.
+The figures are listed below, and revision B keeps the same clock tree.
 
 ================================  ==============  ========  ========================================================
-Former pending row                Measured        Limit     Where
+Pending row                       Measured        Limit     Where
 ================================  ==============  ========  ========================================================
-ravenna_vhe:clocks:port_skew/*    30.6 ps at FF   44.45 ps  u_reg_file.held_addr[12] (section 3.3)
-ravenna_vhe:clocks:slew/*         59.7 ps at TT   60 ps     u_req_path.u_window_lookup.g_entry[1].entry_word[196]
-ravenna_vhe:electrical:slew/*     0.265 ns at SS  0.32 ns   Pin A of _56194_, no pin over the limit in either mode
+ravenna_vhe:clocks:port_skew/*    54.96 ps at FF  44.45 ps  u_cpl_path.u_output_skid.skid_data[1] (section 3.3)
+ravenna_vhe:electrical:slew/*     0.3299 ns at    0.32 ns   Pin A of clkbuf_leaf_0_clk and clkbuf_leaf_1_clk
+                                  FF
 ================================  ==============  ========  ========================================================
 
-The clock-pin slew has the thinnest margin of the run, 0.3 ps at the
-window buffer register in the table, which lies behind a clock gate.
-Revision B is not signed off (section 7).
+At SS the port skew is 28.5 ps and the worst slew 0.312 ns, and the
+clock-pin slew is 57.0 ps at TT against 60 ps. The status of each
+revision is kept in the README.
