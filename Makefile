@@ -95,20 +95,12 @@ revb-route: revb-eco
 	  -- $(MAKE) --no-print-directory revb-run-route
 
 # Setup repair on the extracted parasitics takes the last few picoseconds
-# that placement parasitics hide (run 21 read -0.8 ps without it). A
-# second round repairs on the extraction of the first round's routing,
-# which lengthened the new nets (run 26: +9.7 ps after the first repair,
-# -6.0 ps once routed).
+# that placement parasitics hide (run 21 read -0.8 ps without it)
 revb-run-route:
 	EXTRACT_ODB=$(REVB_FLOW)/9_revb_placed.odb EXTRACT_SPEF=$(REVB_FLOW)/9_revb_placed.spef \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_extract.log flow/scripts/extract.tcl
-	ECO_BUILD=$(REVB_FLOW) ECO_NAME=9_eco_1 ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=1 \
+	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=1 \
 	ECO_SPEF=$(REVB_FLOW)/9_revb_placed.spef ECO_GUIDES=$(REVB_FLOW)/9_revb_placed.guide \
-	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco_1.log flow/scripts/eco.tcl
-	EXTRACT_ODB=$(REVB_FLOW)/9_eco_1.odb EXTRACT_SPEF=$(REVB_FLOW)/9_eco_1.spef \
-	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco_1_extract.log flow/scripts/extract.tcl
-	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_eco_1.odb ECO_SETUP_REPAIR=1 \
-	ECO_SPEF=$(REVB_FLOW)/9_eco_1.spef ECO_GUIDES=$(REVB_FLOW)/9_eco_1.guide \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/eco.tcl
 
 # Fill, final database and GDS, then the cell count against revision A

@@ -485,7 +485,7 @@ hand-off gate are removed again, because placement parasitics hide their
 delay there. Only the new cells are legalised, and the changed nets are
 routed globally in incremental mode. Detailed routing is that of the
 repair on the routed database, which repairs slew, setup and hold on the
-extracted parasitics, in two rounds as for revision A (run 26).
+extracted parasitics, in one round.
 
 The patched netlist is proved equivalent to revision B's netlist by ABC,
 on a miter of the two with the registers, clock gates and SRAMs cut, and
