@@ -136,4 +136,69 @@ Mutants (all, control)           .           29/30, 19/20  29/30, 19/20
 Revision B
 ----------
 
-REVB_RESULTS
+``make revb-gds`` ran release 1.0's revision B stage on revision A's
+final database. It found 38 of 9,596 endpoints changed, built the
+refusal with 59 cells (9 on revision A's nets), buffered the pick
+registers that feed it (70 buffers), copied revision B's logic for 5
+endpoints and was proved equivalent to revision B's netlist (9,542
+outputs). On placement parasitics the changed endpoints read -24.2 ps
+after sizing. The repair on extracted parasitics read +11.6 ps before
+and +9.7 ps after, with the new nets not yet routed (14 cells changed,
+37 nets routed again). Once routed, the final stage read:
+
+.. code-block:: text
+
+   setup_wns_WC_ps                      -6.0
+   setup_tns_WC_ps                     -18.8
+   hold_wns_BC_ps                        5.5
+   Startpoint: u_req_path.u_pick.pick_main[163]$_DFF_P_
+   Endpoint: u_req_path.u_pick.u_spare1_gate.u_icg_split82
+                   -6.0   slack (VIOLATED)
+   Startpoint: u_req_path.u_pick.pick_mem_hit[1]$_DFF_P_
+   Endpoint: u_req_path.np_pending[4]$_SDFF_PN0_
+                   -5.5   slack (VIOLATED)
+
+The cell count passed: 291 cells added, 49 moved or resized, 25 removed
+and 6 displaced, against the limit of 400 added or moved, with no macro,
+pin, grid shape or clock-tree cell changed. A second repair round on the
+extraction of the first round's routing, as revision A has, was tried:
+repair_timing stopped with RSZ-0074 (no global route to a new load of
+pick_main[163] on net _07217_), so the stage keeps one round.
+
+The sign-off ran on this database with the commands of ``make
+signoff-b SIGNOFF_FLAGS=--record`` (the route stage's stamp had been
+cleared by the second-round trial, and the database is the one-round
+recipe's):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 404 s
+         fail setup/func/SS: -0.005971 ns (at least 0),
+         u_req_path.u_pick.pick_main[163]$_DFF_P_/QN to
+         u_req_path.u_pick.u_spare1_gate.u_icg_split82/ENA; 6 of 16837
+         endpoints miss, by 0.01878 ns in all
+   FAIL  clocks       15 of 16 items passed, 750 s
+         fail port_skew/func/FF/clk: 0.054834 ns (at most 0.04445)
+   FAIL  electrical   11 of 13 items passed, 402 s
+         fail slew/func/FF: 5 pins over; worst clkbuf_leaf_0_clk/A 0.3299 ns
+   PASS  frozen       11 of 11 items passed, 208 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL ravenna_vhe_revb (not signed off): 26 passed; failed:
+   slack, clocks, electrical
+
+Frozen (ports, pins, pin order, outline, clock tree, placement with the
+listed exceptions, M8 and M9 with their vias), equivalence, rtl, LVS,
+DRC, routing, IR (VDD 1.86%, VSS 2.20%) and the goals (eco_cells_changed
+346 of 400) passed; hold +5.5 ps at FF, power 88.05 mW. The scan flush,
+the reset check and the final-report check passed on revision B's
+netlist. The mutant draw on revision B's RTL caught 28 of 30 and 19 of
+20: besides the equivalent survivors 9 and 92 it leaves mutant 1
+(vhe_tag_pool.sv line 315, one bit of group_last_q inverted), which has
+no test yet.
+
+The pending rows of both revisions were written after the two sign-off
+runs had started, so both read FAIL; every failed item is now on the
+list.
+
+Not run in this run: ``make handoff``, the release sign-off from a clean
+checkout, and the clock-tree fix of revision A.

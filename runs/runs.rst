@@ -37,7 +37,10 @@ ties bounded at 48 inputs (row 25, SIGNOFF PASS) and makes attempts 4 and
 5 of revision B on it (rows 25 B4 and 25 B5). Attempt 4's held route
 left 39 routing and 22 deck errors against held wiring that only the
 sign-off found; attempt 5, with a final pass in which every net is free,
-fails only the bound on rerouted nets (runs/run25_tie_bound.rst).
+fails only the bound on rerouted nets (runs/run25_tie_bound.rst). Run 26
+rebuilds revision A from an empty build folder on the mended RTL, with
+no spare cells (row 26), and makes revision B on it as release 1.0 did
+(row 26 B).
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -72,4 +75,6 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 25     10          Sign-off     +6.0        0           +5.9         0           0          57,142    7,929.0
 25 B4  10          Sign-off B   -5.9        -0.008      +5.9         0           0          57,142    7,929.0
 25 B5  10          Sign-off B   +3.0        0           +5.9         0           0          57,142    7,929.0
+26     10          Sign-off     +11.8       0           +5.2         0           0          59,319    7,954.7
+26 B   10          Sign-off B   -6.0        -0.019      +5.5         0           0          59,585    7,983.2
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

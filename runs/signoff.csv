@@ -4,36 +4,35 @@ ravenna_vhe,bench_cpl_latency_cycles,5
 ravenna_vhe,bench_cpl_per_cycle,1
 ravenna_vhe,bench_req_latency_cycles,6
 ravenna_vhe,bench_req_per_cycle,1
-ravenna_vhe,cell_area_um2,7697.37
+ravenna_vhe,cell_area_um2,7723.07
 ravenna_vhe,core_area_um2,59409.4
 ravenna_vhe,die_area_um2,61857
 ravenna_vhe,excepted_endpoints,336
 ravenna_vhe,exceptions,9
-ravenna_vhe,hold_slack_ns,0.005868
+ravenna_vhe,hold_slack_ns,0.005165
 ravenna_vhe,max_delays_ns,0.889
 ravenna_vhe,period_ns,0.889
-ravenna_vhe,power_mw,87.294
-ravenna_vhe,setup_slack_ns,0.006016
-ravenna_vhe,synth_cells,50948
-ravenna_vhe,timed_endpoints,34362
-ravenna_vhe,wire_length_um,649218
+ravenna_vhe,power_mw,88.0523
+ravenna_vhe,setup_slack_ns,0.011818
+ravenna_vhe,synth_cells,51482
+ravenna_vhe,timed_endpoints,34330
+ravenna_vhe,wire_length_um,660747
 ravenna_vhe_revb,bench_cfg_per_cycle,0.25
 ravenna_vhe_revb,bench_cpl_latency_cycles,5
 ravenna_vhe_revb,bench_cpl_per_cycle,1
 ravenna_vhe_revb,bench_req_latency_cycles,6
 ravenna_vhe_revb,bench_req_per_cycle,1
-ravenna_vhe_revb,cell_area_um2,7697.37
+ravenna_vhe_revb,cell_area_um2,7751.54
 ravenna_vhe_revb,core_area_um2,59409.4
 ravenna_vhe_revb,die_area_um2,61857
-ravenna_vhe_revb,eco_cells_changed,0
-ravenna_vhe_revb,eco_nets_rerouted,523
+ravenna_vhe_revb,eco_cells_changed,346
 ravenna_vhe_revb,excepted_endpoints,336
 ravenna_vhe_revb,exceptions,9
-ravenna_vhe_revb,hold_slack_ns,0.005868
+ravenna_vhe_revb,hold_slack_ns,0.005494
 ravenna_vhe_revb,max_delays_ns,0.889
 ravenna_vhe_revb,period_ns,0.889
-ravenna_vhe_revb,power_mw,87.2916
-ravenna_vhe_revb,setup_slack_ns,0.003039
-ravenna_vhe_revb,synth_cells,51092
-ravenna_vhe_revb,timed_endpoints,34362
-ravenna_vhe_revb,wire_length_um,651512
+ravenna_vhe_revb,power_mw,88.0529
+ravenna_vhe_revb,setup_slack_ns,-0.005971
+ravenna_vhe_revb,synth_cells,50925
+ravenna_vhe_revb,timed_endpoints,34330
+ravenna_vhe_revb,wire_length_um,664449

@@ -11,63 +11,55 @@ virtual bridges are answered inside the block from SEC-DED-protected
 shadow registers. The block is implemented flat in ASAP7 at 1.125 GHz,
 with 13 SRAMs and about 51,000 cells.
 
-<img src="runs/img/run16_cells.png" alt="Placed and routed cells, run 16" width="160">
+<img src="runs/img/run26_cells.png" alt="Placed and routed cells, run 26" width="160">
 
-The routed block of run 16, drawn from its final database before fill:
+The routed block of run 26, drawn from its final database before fill:
 shadow SRAMs in the trap band (north), window SRAMs along both long
 edges, tag SRAMs and the bus map in the completion band (south), logic
 cells in blue, flip-flops in orange and clock-tree cells in green.
 
 ## Status
 
-**Release 1.0 is the released design.** Both of its revisions signed off
-with the release bars in one `make signoff SIGNOFF_FLAGS=--release` on
-commit a284e74 (run 21, `runs/run21_revb_closure.rst`):
+The design at this commit mends two faults of release 1.0's RTL, which
+both of its revisions carry (run 26, `runs/run26_rtl_mends.rst`):
 
-| Configuration | Verdict | Checks passed |
+- IO Write, the AtomicOps and Deferrable Memory Write from the host are
+  non-posted and now get an Unsupported Request completion; release 1.0
+  dropped them with no completion.
+- The completion timer skips a cycle for every cycle in which freq or
+  fcpl is stalled, so no tag expires and is reissued while its request
+  or its completion is held at a port of the block; in release 1.0 a
+  completion could then reach the wrong request.
+
+Run 26 rebuilt revision A from an empty build folder on this RTL and
+made revision B on it by adding cells, as release 1.0 did. The sign-off
+results are below.
+
+| Configuration | Command | Verdict |
 |---|---|---|
-| ravenna_vhe (revision A) | SIGNOFF PASS with the release bars | 29 |
-| ravenna_vhe_revb (revision B) | SIGNOFF PASS with the release bars | 30 |
+| ravenna_vhe (revision A) | `make signoff-a SIGNOFF_FLAGS=--record` | SIGNOFF FAIL, 26 passed; failed: clocks (port skew at FF 54.96 ps, at most 44.45) and electrical (clock slew at FF 0.3299 ns, at most 0.32) |
+| ravenna_vhe_revb (revision B) | the commands of `make signoff-b SIGNOFF_FLAGS=--record`, on the database of the one-round route stage | SIGNOFF FAIL, 26 passed; failed: slack (setup -5.97 ps at SS, 6 endpoints), clocks and electrical (as revision A) |
 
-To rebuild release 1.0, check out commit a284e74 and run `make signoff`
-from an empty `build/` (about four hours: revision A to GDS, revision B's
-ECO, both sign-offs). Its revision B was made by adding 220 cells and
-moving or resizing 26, so each revision of release 1.0 has base layers of
-its own.
+**Neither revision is signed off.** Both misses of revision A come from
+one clock net that the tree builder drew long (clknet_4_0_0_clk, whose
+wire to its far leaves takes up to 128 ps at FF), and revision B keeps
+revision A's clock tree. The fix is at the clock-tree step and needs a
+rebuild of both revisions from there; it was not made. Revision B also
+misses setup by 5.97 ps on the pick logic: its repair ran before its new
+nets were routed, and a second repair round on the routed extraction
+stopped in repair_timing (RSZ-0074). Each miss stands in
+`signoff/pending` with its figure and cause; the revision B rows and
+revision A's were added after the two sign-off runs, which therefore
+read FAIL and not OPEN. The scan flush of 16
+chains, the four-state reset check and the final-report and SLVT checks
+passed on both final netlists. `runs/signoff.csv` holds revision A's
+figures from run 26 and revision B's from run 26's revision B.
 
-**Release 1.1 is in work and not released.** It puts spare cells into
-revision A (doc/plan.rst, section 6.5) and remakes revision B as a change
-of metal and via layers only on them (section 8), so that both revisions
-share one set of base layers. Runs 22 to 25 (`runs/run22_spares_metal_only.rst`
-to `runs/run25_tie_bound.rst`) hold its attempts:
-
-- Revision A 1.1, with 1,204 spares and every spare tie bounded at 48
-  inputs, signs off: `make signoff-a SIGNOFF_FLAGS=--record` in run 25
-  gave SIGNOFF PASS ravenna_vhe (28 checks passed), setup +6.0 ps at SS,
-  hold +5.9 ps at FF, clock-pin slew 57.6 ps, port skew 23.3 ps, slew
-  0.2867 ns at worst, power 87.29 mW, static IR 1.86% (VDD) and 2.20%
-  (VSS), mutants 29 of 30 and 19 of 20. The scan flush of 16 chains, the
-  reset check and the SLVT check (18.5%) passed. This was not a release
-  sign-off from a clean checkout.
-- Revision B 1.1 as a metal-only change has missed in five attempts
-  (runs 22 to 25), which is past the three of review finding M3. Its best
-  result, attempt 5 of run 25, uses 116 spares with no cell added,
-  removed, moved or resized, is proved equivalent and meets setup
-  (+3.0 ps at SS) and hold (+5.9 ps at FF). Its sign-off (`signoff run
-  signoff/ravenna_vhe_revb.toml --record` on run 25's database) gave
-  SIGNOFF FAIL ravenna_vhe_revb on the goal alone: 523 nets rerouted
-  against 201 touched. Frozen (base layers and clock tree), equivalence,
-  LVS, DRC, routing, IR and slew pass. The router checks held wiring with
-  the rules of special wiring only, so clearing the errors of the held
-  route against its neighbours moves untouched nets, and the clock
-  comparison finds register clocks up to 3.44 ps later than revision A's.
-
-Each miss stands in `signoff/pending` with its figure, cause and fix.
-
-`runs/signoff.csv` holds revision A's figures from run 25's `make
-signoff-a SIGNOFF_FLAGS=--record` (SIGNOFF PASS) and revision B's from
-run 25's sign-off of attempt 5, which did not pass; release 1.0's figures are those of commit
-a284e74.
+**Release 1.0** (commit a284e74) signed off both revisions with the
+release bars, but it carries both RTL faults. Release 1.1's metal-only
+revision B missed in five attempts (runs 22 to 25); its spare stage and
+change and route scripts are kept in `eco/metal_only/`, outside the
+build and CI, and run at commit d9e8e87.
 
 Checks that the sign-off reports as not applicable:
 
@@ -85,21 +77,17 @@ Known weaknesses, none of which the sign-off measures:
 - Revision B adds no flip-flop, where the specification estimates four,
   because the refusal is decided from registers that revision A already
   has.
-- The metal-only revision B maps its gates with ABC, which sees no wire
-  load; an inverter with 8 loads is replaced afterwards by a complement
-  gate and a weak gate with five or more loads is split onto a twin, but
-  drive is not otherwise matched to load.
-- The router checks held wiring with the rules of special wiring only,
-  so revision B's held route leaves corner-spacing and end-of-line
-  errors against held neighbours that only the sign-off's routing and
-  deck checks find (run 25), and clearing them moves neighbours that the
-  change did not touch.
-- The trial timing of the revision B stage (global-route estimate
-  written as SPEF) left some long nets of the change without their wire
-  and read optimistic (run 25); it was a scratch tool and is not part of
-  the flow.
-- `make handoff` last built both revisions' views from run 24's
-  databases, which do not sign off; the released views are release 1.0's.
+- The testbench counts the completion timer in cycles with no stall,
+  where the block skips the cycle after each stall; its margins allow
+  for the difference. The stall cases do not reach a completion held
+  inside the block while the fabric offers nothing, a reset during a
+  stall, or CPL_TIMEOUT other than 1.
+- Mutants 9 and 92 of the sign-off's draw survive; both are equivalent
+  at the ports (doc/plan.rst, section 9). Revision B's draw also leaves
+  mutant 1 (vhe_tag_pool.sv line 315, a bit of group_last_q inverted),
+  28 of 30 caught; it has no test yet.
+- `make handoff` was not run on run 26's databases; the views of
+  release 1.0 are the last that were built from signed-off databases.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -108,53 +96,50 @@ typical-only timing views are estimates.
 
 ## Targets and results
 
-The table gives each target of the specification against the result of
-release 1.0, the released design, and the run that produced it (records
-in `runs/`). Release 1.1's figures are in the status above and in the
-records of runs 23 to 25. The testbench figures come from the `make test` run of the landed commit.
-Run 21's rebuild of revision A read the same cell count, setup, hold,
-clock insertion, SLVT share and power (87.82 mW) as run 18, in its final
-report and its release sign-off; the other rows are run 18's.
+The table gives each target of the specification against revision A of
+run 26, from `make signoff-a SIGNOFF_FLAGS=--record` and the flow's final
+report. The testbench figures come from the `make test` run of the
+landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +2.3 ps, functional mode, extracted | run 18 (as run 16) |
-| Hold at FF, 10 ps | slack >= 0 | +5.2 ps at FF, +16.0 ps at TT, extracted | run 18 (as run 16) |
-| Register clock | 4.0 ns, asynchronous | no reg_clk endpoint among the worst paths | run 18 (as run 16) |
-| Scan shift | 100 MHz | setup +534 ps at SS; hold as in the functional mode | run 18 (as run 16) |
-| Clock insertion and spread (clk, WC) | . | 376 to 432 ps, mean 402 ps (run 14: 381 to 502 ps) | run 18 (as run 16) |
-| Port skew (clk) | at most 5% of the period, 44.45 ps | 30.6 ps at FF, 24.0 ps at SS | run 18 (as run 16) |
-| Clock-pin slew | at most 60 ps at TT | 59.7 ps | run 18 (as run 16) |
-| Slew | at most 0.32 ns | 0.265 ns at SS | run 18 (as run 16) |
-| Standard cells | about 50,000 | 50,948 synthesised, 58,516 routed with taps, tree and repair | run 18 (as run 16) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +11.8 ps, functional mode, extracted | run 26 |
+| Hold at FF, 10 ps | slack >= 0 | +5.2 ps at FF, +15.4 ps at TT, extracted | run 26 |
+| Register clock | 4.0 ns, asynchronous | slack passes in every mode and corner | run 26 |
+| Scan shift | 100 MHz | setup +552.9 ps at SS; hold as in the functional mode | run 26 |
+| Clock insertion and spread (clk, WC) | . | 377.7 to 458.6 ps, mean 405.9 ps, spread 80.9 ps | run 26 |
+| Port skew (clk) | at most 5% of the period, 44.45 ps | **54.96 ps at FF (missed)**, 43.3 ps at TT, 28.5 ps at SS | run 26 |
+| Clock-pin slew | at most 60 ps at TT | 57.0 ps | run 26 |
+| Slew | at most 0.32 ns | **0.3299 ns at FF (missed, two far clock leaves)**, 0.312 ns at SS | run 26 |
+| Standard cells | about 50,000 | 51,482 synthesised (at most 75,000), 59,319 routed with taps, tree and repair | run 26 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
-| Utilisation | 48% at RTL freeze | 47.92% at RTL freeze, 48.8% of the core routed | run 18 (as run 16) |
-| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 18 (as run 16) |
-| SLVT share | at most 32% of cells | 18.1% | run 18 (as run 16) |
-| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 18 (as run 16) |
+| Utilisation | 48% at RTL freeze | 47.98% placed, 48.9% of the core routed | run 26 |
+| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 26 |
+| SLVT share | at most 32% of cells | 16.2% | run 26 |
+| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 26 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
 | Request latency | at most 6 cycles | 6 | testbench workload |
 | Completion latency | at most 5 cycles | 5 | testbench workload |
-| Static IR drop | at most 3% per rail | VDD 1.87%, VSS 2.21% | run 18 (as run 16) |
-| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 18 (as run 16) |
-| Line and branch coverage | 90% | 100% of lines and branches | run 18 (as run 16) |
-| Mutants caught | 85%, 70% in control logic | 93.3%, 95% (29 of 30, 96.7%, once the mutant 27 case landed, by `signoff run --only mutants`) | run 18 |
-| Power, sustained workload at TT | . | 87.8 mW, of which clock tree 7.3 mW | run 18 (as run 16) |
+| Static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.20% | run 26 |
+| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 26 |
+| Line and branch coverage | 90% | 100% of lines and branches | run 26 |
+| Mutants caught | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | run 26 |
+| Power, sustained workload at TT | . | 88.05 mW, of which clock tree 7.48 mW | run 26 |
 
-Revision B's release sign-off (run 21) measured the figures below. Every other
-target of the table above is met by revision B as by revision A, within
+Revision B of run 26 measured the figures below. Every other target of
+the table above is met or missed by revision B as by revision A, within
 the same checks.
 
 | Target | Specification | Measured, revision B | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 | +1.2 ps (run 20: -17.1 ps) | run 21 |
-| Hold at FF | slack >= 0 | +5.4 ps | run 21 |
-| ECO cells added or moved | at most 400 | 220 added, 26 moved or resized, 20 removed (project count); 254 in the sign-off goal | run 21 |
-| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 21 |
-| Equivalence with the patched RTL | proved | equiv passes | run 21 |
-| ECO size | about 50 to 100 gates and 4 flip-flops | 57 refusal cells (9 on revision A's nets), 42 register buffers, copies for 4 endpoints; no flip-flop, since the refusal needs none | run 21 |
+| Setup at SS | slack >= 0 | **-5.97 ps at SS (missed)**, 6 endpoints, 18.8 ps in all | run 26 |
+| Hold at FF | slack >= 0 | +5.5 ps | run 26 |
+| ECO cells added or moved | at most 400 | 291 added, 49 moved or resized, 25 removed, 6 displaced (project count) | run 26 |
+| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted); eco_cells_changed 346 of 400 in the sign-off goal | run 26 |
+| Equivalence with the patched RTL | proved | equiv and rtl pass | run 26 |
+| ECO size | about 50 to 100 gates and 4 flip-flops | 59 refusal cells (9 on revision A's nets), 70 register buffers, copies for 5 endpoints; no flip-flop, since the refusal needs none | run 26 |
 
 ## Repository
 
@@ -165,9 +150,9 @@ the same checks.
 | `tb/`, `model/` | Self-checking testbench, reference model and the Murphi protocol models |
 | `flow/` | SDC, synthesis settings for OpenROAD-flow-scripts and the project's own Tcl stages |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `eco/` | Revision B as a patch of `rtl/` and its testbench runs (`make revb-src`, `make revb-bench`) |
+| `eco/` | Revision B as a patch of `rtl/` and its testbench runs (`make revb-src`, `make revb-bench`); `eco/metal_only/` holds release 1.1's metal-only stages, outside the build |
 | `runs/` | Run table, run records and layout pictures |
-| `scripts/` | Testbench runner and the project's own checks (floorplan, scan flush, reset, final report, revision B registers, ECO cell count, clock arrivals of both revisions) |
+| `scripts/` | Testbench runner and the project's own checks (floorplan, scan flush, reset, final report, revision B registers, ECO cell count, and the clock arrivals of both revisions, which only the metal-only stages use) |
 
 ## Tools
 
@@ -188,15 +173,14 @@ package `rumur`.
 | `make flow-check` | Holds the placed design to the floorplan, SLVT and scan targets |
 | `make revb-check` | Checks that every pick-stage hit and mse register survives synthesis |
 | `make revb-synth` | Synthesises revision B's RTL with revision A's settings, into `build/revb/flow/` |
-| `make spare` | Spare cells on the placed database (part of `make gds`), with `build/flow/spare_cells.txt` and the chain list with spare flip-flops |
-| `make revb-eco` | Revision B as a metal-only change on the spare cells of revision A's final database, up to global routing, with its formal proof |
-| `make revb-gds` | Revision B's detailed routing of the changed nets, final database with revision A's fill, GDS and cell count, into `build/revb/flow/` |
+| `make revb-eco` | Revision B's logic on revision A's final database, up to global routing, with its formal proof |
+| `make revb-gds` | Revision B's repair on extracted parasitics and routing of the changed nets, fill, final database, GDS and cell count, into `build/revb/flow/` |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
-| `make gds` | Spare cells, clock tree, global and detailed routing, routed repair, final database and GDS |
+| `make gds` | Clock tree, global and detailed routing, routed repair in two rounds, final database and GDS |
 | `make eco` | Slew, setup and hold repair on the extracted routed database, a buffer halfway along each long net still over the slew limit, and only the changed nets routed again (part of `make gds`) |
 | `make handoff` | Hand-off views of both revisions in `build/handoff/ravenna_vhe/` and `build/handoff/ravenna_vhe_revb/` (GDS, LEF abstract, netlist, SPEF, SDC of each mode, Liberty at WC and BC), and `doc/pin_order.csv`, which revision B's pins must match |
-| `make signoff` | `make signoff-a` and `make signoff-b`: for each revision the scan flush, reset check and final-report check of the final netlist, then the full `signoff run` of `signoff/ravenna_vhe.toml` or `signoff/ravenna_vhe_revb.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), and for revision B the comparison of every register and SRAM clock arrival with revision A's |
+| `make signoff` | `make signoff-a` and `make signoff-b`: for each revision the scan flush, reset check and final-report check of the final netlist, then the full `signoff run` of `signoff/ravenna_vhe.toml` or `signoff/ravenna_vhe_revb.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make check-cases` | Shows each own check failing on its bad input (tests/cases/) |
 | `make model` | The two Murphi models (outside CI) |
 | `.ci/run` | Everything that CI runs |
