@@ -86,6 +86,9 @@ Known weaknesses, none of which the sign-off measures:
   at the ports (doc/plan.rst, section 9). Revision B's draw also leaves
   mutant 1 (vhe_tag_pool.sv line 315, a bit of group_last_q inverted),
   28 of 30 caught; it has no test yet.
+- The races run's cases other than the full bank bound the scrub's free
+  in the timer's cycles, which is looser than the 512 clk cycles of
+  interface section 5.1 while fcpl stalls (doc/plan.rst, section 9).
 - `make handoff` was not run on run 26's databases; the views of
   release 1.0 are the last that were built from signed-off databases.
 
