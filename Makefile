@@ -99,7 +99,7 @@ revb-route: revb-eco
 revb-run-route:
 	EXTRACT_ODB=$(REVB_FLOW)/9_revb_placed.odb EXTRACT_SPEF=$(REVB_FLOW)/9_revb_placed.spef \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_extract.log flow/scripts/extract.tcl
-	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=1 \
+	ECO_BUILD=$(REVB_FLOW) ECO_INPUT=$(REVB_FLOW)/9_revb_placed.odb ECO_SETUP_REPAIR=1 ECO_REVISION=B \
 	ECO_SPEF=$(REVB_FLOW)/9_revb_placed.spef ECO_GUIDES=$(REVB_FLOW)/9_revb_placed.guide \
 	  $(REVB_OPENROAD) -log $(REVB_FLOW)/logs/9_eco.log flow/scripts/eco.tcl
 

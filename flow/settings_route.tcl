@@ -11,6 +11,11 @@ set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_cluster_size     20
 set clock_cluster_diameter 50
 
+# A tree buffer whose farthest load lies further than this (um) is moved
+# to the middle of its loads. The tree builder's own upper levels reach
+# 30 to 47 um in run 26.
+set clock_buffer_reach     55
+
 # Every clock gate is cloned until it drives at most this many registers.
 # At 32, 138 register clock pins behind the widest copies saw 77 ps of
 # slew at TT against the 60 ps limit (run 10).
@@ -72,8 +77,13 @@ set route_slew_margin      20
 # ----------------------------------------------------------------------------
 
 # The changed nets are estimated from placement and every other net keeps
-# its extracted parasitics, so a small margin covers the difference
-set eco_setup_margin       5
+# its extracted parasitics. Setup aims 10 ps past zero, because run 22's
+# rerouted nets took 5.8 ps off a window clock-gate enable and left it at
+# -0.6 ps after the final extraction. Revision B's repair read +9.7 ps
+# before its new nets were routed and -6.0 ps after (run 26), so it aims
+# 20 ps past zero.
+set eco_setup_margin       10
+set revb_setup_margin      20
 set eco_hold_margin        5
 set eco_slew_margin        10
 

@@ -135,6 +135,81 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Tree buffer placement
+# ----------------------------------------------------------------------------
+
+# A buffer that would land on a macro or its halo stands beside the
+# nearer long edge of the macro instead
+proc free_spine_x {x y} {
+  global macro_halo
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [expr {int($macro_halo * 1000)}]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+        $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        return [expr {[$box xMin] - $halo - 1000}]
+      }
+      return [expr {[$box xMax] + $halo + 1000}]
+    }
+  }
+  return $x
+}
+
+# Where a branch point of the tree falls on a macro, the tree builder
+# leaves the buffer on the spine, away from its loads. In run 26
+# clkbuf_4_0_0_clk stood 72 um east of its 18 leaf buffers and 118 um
+# from the farthest, and those registers saw 55 ps of port skew and
+# 0.33 ns of clock slew at FF. Each tree buffer whose farthest load lies
+# beyond clock_buffer_reach is therefore moved to the middle of its
+# loads, so that the long wire drives one buffer input. The positions are
+# all taken from the tree as built, so a move does not move the level
+# above it.
+set tree_moves {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set xs {}
+  set ys {}
+  set reach 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend xs $load_x
+    lappend ys $load_y
+    set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  if {$reach <= $clock_buffer_reach * 1000} {
+    continue
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lappend tree_moves [list $inst [free_spine_x $middle_x $middle_y] $middle_y $reach]
+}
+foreach move $tree_moves {
+  lassign $move inst x y reach
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "cts.tcl: %s moved from (%.1f, %.1f) to (%.1f, %.1f), farthest load was %.1f um" \
+    [$inst getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$reach / 1000.0}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets follow the tree, so the constraints are read again. Clock
 # nets get wire parasitics only once the clocks are propagated, hence the
 # second estimate and the second read.
@@ -226,27 +301,6 @@ puts [format "cts.tcl: leaves %.1f to %.1f ps, target %.1f" \
 # register tree put long wires on its upper nets and made those registers
 # up to 170 ps late. The trunk runs north to south, so the lead of the
 # northern SRAMs is trimmed below.
-# A buffer that would land on a macro or its halo stands beside the
-# nearer long edge of the macro instead
-proc free_spine_x {x y} {
-  global macro_halo
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set halo [expr {int($macro_halo * 1000)}]
-    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
-        $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-      if {$x - [$box xMin] < [$box xMax] - $x} {
-        return [expr {[$box xMin] - $halo - 1000}]
-      }
-      return [expr {[$box xMax] + $halo + 1000}]
-    }
-  }
-  return $x
-}
-
 proc new_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set x [free_spine_x $x $y]

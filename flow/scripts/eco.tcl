@@ -105,11 +105,11 @@ repair_design -slew_margin $eco_slew_margin -max_utilization $max_utilization
 
 # Setup repair on the extracted parasitics is on by default. A caller
 # whose cell changes count against a limit can turn it off with
-# ECO_SETUP_REPAIR=0; both revisions run it. The repair aims 10 ps past
-# zero rather than the route settings' 5 ps, because run 22's rerouted
-# nets took 5.8 ps off a window clock-gate enable and left it at -0.6 ps
-# after the final extraction.
-set eco_setup_margin 10
+# ECO_SETUP_REPAIR=0; both revisions run it. Revision B's round routes
+# every new net of its ECO afterwards, so it aims further past zero.
+if {[eco_setting ECO_REVISION A] eq "B"} {
+  set eco_setup_margin $revb_setup_margin
+}
 if {$eco_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -max_utilization $max_utilization
