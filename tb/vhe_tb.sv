@@ -1890,6 +1890,67 @@ module vhe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: tag allocation from fragmented free tags
+  // --------------------------------------------------------------------------
+  // Last completions for about half of the held reads, in random order. The
+  // reads are those whose tag lies in one bank, or in any bank for bank -1.
+  function automatic int free_fragments(int bank);
+    logic [9:0] tags [$];
+
+    foreach (held_requests[i]) begin
+      logic [9:0] tag    = held_requests[i].tag;
+      bit         chosen = chance(50);
+      if (chosen && (bank < 0 || int'(tag[9:8]) == bank)) tags.push_back(tag);
+    end
+
+    // Shuffle
+    for (int i = tags.size() - 1; i > 0; i--) begin
+      int         j    = pick(0, i);
+      logic [9:0] swap = tags[i];
+      tags[i] = tags[j];
+      tags[j] = swap;
+    end
+
+    foreach (tags[i]) release_tag(tags[i]);
+    return tags.size();
+  endfunction
+
+  // Reads sent back to back after the fragments are free, which they must
+  // take exactly
+  task automatic refill_fragments(int bank);
+    int    freed = free_fragments(bank);
+    string place = bank < 0 ? "every bank" : $sformatf("bank %0d", bank);
+
+    wait_idle(4000);
+    send_memory(freed, 100);
+    wait_idle(4000);
+    if (model.tags_in_use() != NUM_TAGS) begin
+      fail($sformatf("%0d tags in use after %0d reads for the tags freed in %s",
+                     model.tags_in_use(), freed, place));
+    end
+  endtask
+
+  // Reads taken from one bank in every cycle get the lowest and the highest
+  // free tag in turn, so the upper end of each group in the upper half of
+  // the bank is offered as the free tags run out
+  task automatic test_tag_fragments();
+    bring_up();
+    setup_topology();
+    take_every_tag();
+
+    // Every bank at once, then one bank at a time
+    for (int round = 0; round < 2; round++) begin
+      refill_fragments(-1);
+      for (int bank = 0; bank < 4; bank++) refill_fragments(bank);
+    end
+
+    auto_respond = 1'b1;
+    release_held();
+    wait_idle();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: window changes, bus numbers, bus map and broadcast
   // --------------------------------------------------------------------------
   localparam int BURST_VH = 21;
@@ -3672,7 +3733,10 @@ module vhe_tb;
         test_errors();
         test_np_with_data();
       end
-      "ordering":     test_ordering();
+      "ordering": begin
+        test_ordering();
+        test_tag_fragments();
+      end
       "windows":      test_windows();
       "random":       test_random();
       "races":        test_races();
@@ -3682,6 +3746,7 @@ module vhe_tb;
       "mem_routing":  test_mem_routing();
       "np_with_data": test_np_with_data();
       "stall_timeout": test_stall_timeout();
+      "tag_fragments": test_tag_fragments();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
