@@ -226,9 +226,12 @@ The clk tree is built in six steps, each by query on the placed database.
    makes the register tree from BUFx12f buffers, with clock wires
    estimated on M5 and routed on M4 to M7. The gates are balanced as
    plain sinks (``-no_insertion_delay``) and without dummy loads, which
-   are CKINVDCx20 cells of 12.9 fF each. The two levels of buffers that
-   the builder puts below every gate are taken out again, so that each
-   gate drives its registers directly.
+   are CKINVDCx20 cells of 12.9 fF each. Where a branch point falls on a
+   macro, the builder leaves its buffer on the spine, away from its
+   loads. Every tree buffer whose farthest load lies more than 55 um
+   away is therefore moved to the middle of its loads. The two levels of
+   buffers that the builder puts below every gate are taken out again,
+   so that each gate drives its registers directly.
 3. The SRAMs get a trunk of their own from the clock port: a root buffer
    at the north end of the spine, BUFx12f trunk buffers every 60 um down
    the spine, and a tap buffer beside each SRAM clock pin. Each SRAM is
@@ -251,7 +254,12 @@ The clk tree is built in six steps, each by query on the placed database.
 With the SRAMs and the gates' subtrees on the builder's macro tree, as in
 runs 06 to 11, the builder delayed the whole register tree by 14 buffers
 (250 ps) to match them, and 1,935 delay buffers then padded the leaves to
-699 ps. Step 2 and the trunk of step 3 remove both (run 13).
+699 ps. Step 2 and the trunk of step 3 remove both (run 13). In run 26
+six level-4 buffers stood 62 to 142 um from their farthest leaf buffers,
+and one of them gave its registers 55 ps of port skew and 0.33 ns of
+clock slew at FF. Moved to their loads in run 27, they left the
+register leaves 414 to 474 ps at WC after balancing, against 428 to
+511 ps.
 
 The 50 ps lead covers the SRAMs' input hold of 50 ps without delay cells
 on their inputs and gives the read paths the same extra time. reg_clk has
@@ -671,6 +679,22 @@ meets the edge. On a copy of rtl/ with the one line changed, the run
 fails at four reads and a hold of 20 cycles with the write's completion
 missing 2,000 cycles later, and hreq stalls after it. With the case in,
 signoff run --only mutants catches 29 of 30 and 19 of 20.
+
+Revision B's draw in run 26 left one more survivor, mutant 1
+(vhe_tag_pool.sv, bit 1 of group 13's group_last_q in bank 3 inverted),
+with 28 of 30 caught. group_last_q holds the highest free offset of each
+group of 16 tags, and a bank offers it when its lowest free tag is the
+one already on offer. With bit 1 of the offset inverted, the bank offers
+another offset of the same group (13 for 15, 14 for 12), which can be a
+tag in use, and nothing later checks it. The tag_fragments case at the end of the
+ordering run takes every tag, completes a random half of the reads in
+every bank and then in each bank alone, and refills each set with reads
+sent back to back. A bank that gives a tag every cycle hands out its
+lowest and highest free tags in turn, so the top of each group in the
+upper half of the bank is offered. On a copy of rtl/ with the bit
+inverted, the run fails with freq carrying tag 989 while it is in use,
+under 30 of 30 seeds. The case does not reach the stored offsets of
+groups 0 to 7, whose tops lie below where the low and high ends meet.
 
 The specification is silent on one point that these cases meet. The
 completion path holds the completions of a bank whose scrub pass is
