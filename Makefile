@@ -90,7 +90,7 @@ revb-run-eco:
 # by the stage that repairs revision A's routed database
 revb-route: revb-eco
 	@$(FLOW_STAMP) $(REVB_STAMPS)/route.sha256 \
-	  --in $(REVB_STAMPS)/eco.sha256 $(FLOW_LATE) flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  --in $(REVB_STAMPS)/eco.sha256 $(FLOW_LATE) flow/settings_eco.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl \
 	  --out $(REVB_FLOW)/9_eco.odb $(REVB_FLOW)/reports/9_eco.rpt \
 	  -- $(MAKE) --no-print-directory revb-run-route
 

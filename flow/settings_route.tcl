@@ -73,21 +73,6 @@ set route_adjustments {
 set route_slew_margin      20
 
 # ----------------------------------------------------------------------------
-# Repair on the routed database
-# ----------------------------------------------------------------------------
-
-# The changed nets are estimated from placement and every other net keeps
-# its extracted parasitics. Setup aims 10 ps past zero, because run 22's
-# rerouted nets took 5.8 ps off a window clock-gate enable and left it at
-# -0.6 ps after the final extraction. Revision B's repair read +9.7 ps
-# before its new nets were routed and -6.0 ps after (run 26), so it aims
-# 20 ps past zero.
-set eco_setup_margin       10
-set revb_setup_margin      20
-set eco_hold_margin        5
-set eco_slew_margin        10
-
-# ----------------------------------------------------------------------------
 # Detailed routing and fill
 # ----------------------------------------------------------------------------
 

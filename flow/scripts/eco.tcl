@@ -4,6 +4,7 @@
 
 source flow/scripts/setup.tcl
 source flow/settings_route.tcl
+source flow/settings_eco.tcl
 source flow/scripts/report_stage.tcl
 set_thread_count $route_threads
 
@@ -108,7 +109,7 @@ repair_design -slew_margin $eco_slew_margin -max_utilization $max_utilization
 # ECO_SETUP_REPAIR=0; both revisions run it. Revision B's round routes
 # every new net of its ECO afterwards, so it aims further past zero.
 if {[eco_setting ECO_REVISION A] eq "B"} {
-  set eco_setup_margin $revb_setup_margin
+  set eco_setup_margin $revb_route_setup_margin
 }
 if {$eco_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
