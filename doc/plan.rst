@@ -261,6 +261,14 @@ clock slew at FF. Moved to their loads in run 27, they left the
 register leaves 414 to 474 ps at WC after balancing, against 428 to
 511 ps.
 
+The flow times WC and BC only, and the clock-pin slew limit of 60 ps is
+judged at TT. The final stage therefore gives every clock gate whose
+registers see more than 78 ps of clock slew at WC the SLVT gate of the
+same footprint, which needs no routing. In run 27 two gates were
+swapped, and the worst of them, whose 9 registers spread over 52 by
+29 um, went from 61.0 to 52.5 ps at TT in a timing session on the final
+database.
+
 The 50 ps lead covers the SRAMs' input hold of 50 ps without delay cells
 on their inputs and gives the read paths the same extra time. reg_clk has
 88 sinks and keeps the tree builder's own tree.

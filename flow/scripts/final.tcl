@@ -15,6 +15,48 @@ load_stage $final_build/9_eco.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock cells to SLVT
+# ----------------------------------------------------------------------------
+
+# The flow times WC and BC, but the clock-pin slew limit of 60 ps is
+# judged at TT. In run 27 one clock-gate copy, whose 9 registers spread
+# over 52 by 29 um, gave them 61.0 ps at TT and 81.9 ps at WC. The SLVT
+# twin of a cell has the same footprint and pins, so the swap needs no
+# routing. Each clock gate whose registers see more than clock_vt_slew at
+# WC takes the SLVT gate. Revision B keeps revision A's cells and skips
+# this.
+if {[info exists ::env(CLOCK_VT_SPEF)]} {
+  set clock_vt_slew 78.0
+  read_spef -corner WC $::env(CLOCK_VT_SPEF)
+  read_mode func
+
+  set gate_count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG*_ASAP7_75t_R [[$gate getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+      if {[llength $pin]} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    set name [[$gate getMaster] getName]
+    if {$worst > $clock_vt_slew && [regsub {_R$} $name _SL twin]} {
+      $gate swapMaster [[ord::get_db] findMaster $twin]
+      puts [format "final.tcl: %s to %s, worst register clock slew %.1f ps at WC" \
+        [$gate getName] $twin $worst]
+      incr gate_count
+    }
+  }
+  puts "final.tcl: $gate_count clock gates to SLVT"
+}
+
+# ----------------------------------------------------------------------------
 # Cell boxes for the layout picture
 # ----------------------------------------------------------------------------
 
