@@ -202,40 +202,42 @@ reg_clk   FF          u_reg_port.reg_rdata[20]$_DFFE_PP_/CLK                    
 
 Port skew is the largest difference between the clock arrival at a port
 register and the mean of its clock. The specification allows 5% of the
-period. The sign-off of run 26 measured the figures below.
+period. The sign-off of run 27's revision A measured the figures below.
 
 ========  ==============  ========  ========  ========  ========
 Clock     Port registers  Limit     SS        TT        FF
 ========  ==============  ========  ========  ========  ========
-clk       1,074           44.45 ps  28.5 ps   43.3 ps   55.0 ps
-reg_clk   81              200 ps    2.4 ps    2.1 ps    2.2 ps
+clk       1,074           44.45 ps  43.0 ps   44.6 ps   43.0 ps
+reg_clk   81              200 ps    3.0 ps    2.7 ps    2.6 ps
 ========  ==============  ========  ========  ========  ========
 
-The limit is missed at FF (section 8.2). The largest clk figure belongs
-to u_cpl_path.u_output_skid.skid_data[1], which arrives at 297.5 ps
-against a mean of 242.5 ps at FF, behind a leaf of clknet_4_0_0_clk.
-Run 16 met the limit at every corner (30.6 ps at FF). The port slacks
-below are timed with the propagated clock of every register, so they
-already include this skew.
+The limit is missed at TT by 0.16 ps (section 8.2). The largest clk
+figure at every corner belongs to u_cpl_path.tag_hold[25], which
+arrives at 327.1 ps against a mean of 282.5 ps at TT, behind a leaf
+that the leaf balance delayed by one stage. The port slacks below are
+timed with the propagated clock of every register, so they already
+include this skew.
 
 3.4 Port slack
 --------------
 
 The worst slack of the port paths in the functional mode, extracted, is
-listed below for setup at SS and hold at FF, the worst corner of each.
+listed below for setup at SS and hold at FF, the worst corner of each,
+from the timing of run 27's revision A sign-off.
 
 ==========  ============  ============  ============  ============
 Interface   Input setup   Input hold    Output setup  Output hold
             (ps)          (ps)          (ps)          (ps)
 ==========  ============  ============  ============  ============
-Host        +52.7         +13.0         +291.8        +45.3
-Fabric      +33.3         +20.1         +178.1        +58.6
-Register    +1,604.8      +13.2         +1,737.9      +94.4
+Host        +87.6         +13.8         +294.9        +42.4
+Fabric      +31.6         +19.2         +188.1        +56.9
+Register    +774.8        +15.9         +1,741.9      +113.3
 ==========  ============  ============  ============  ============
 
-The worst input setup paths start at fcpl_valid and hcpl_ready, which
-control the completion skid buffers at the fabric input and the host
-output.
+The worst input setup paths start at freq_ready and hcpl_ready, which
+control the output skid buffers at the fabric and host sides. The
+register port's worst input setup path is reg_rst_n into its reset
+synchroniser.
 
 3.5 Stream rules
 ----------------
@@ -518,8 +520,8 @@ The figures of these notes that rest on the SRAM views are listed below.
 =============================================  =============================================
 Figure                                         Dependence on the SRAM views
 =============================================  =============================================
-Setup and hold of the SRAM paths (+11.7 ps     Macro timing arcs, so estimates
-at the window SRAM inputs at SS)
+Setup and hold of the SRAM paths (+18.7 ps     Macro timing arcs, so estimates
+at the shadow SRAM inputs at SS, run 27)
 SRAM clock lead of 50 ps (section 2.2)         Set against the input hold of the typical view
 Power (section 4.2)                            The SRAM share (70.2 of 87.8 mW) comes from
                                                their views and the per-macro figures of the
@@ -529,25 +531,22 @@ Insertion delay, port skew and port slacks     None, because no clock or port pa
 (sections 2.1 and 3)                           through an SRAM
 =============================================  =============================================
 
-The worst setup slack of the block, +2.3 ps at SS, is that of a register
-path. The SRAM input paths have at least +11.7 ps at SS.
+The worst setup slack of run 27's revision A, +6.1 ps at SS, is that of
+a register path. The SRAM input paths have at least +18.7 ps at SS.
 
 8.2 Sign-off status
 -------------------
 
-Neither revision is signed off. The sign-off of run 26's revision A
-fails two checks, both at FF and both on the far leaves of one clock
-net, clknet_4_0_0_clk, whose wire to them takes up to 128 ps at FF.
-The figures are listed below, and revision B keeps the same clock tree.
+Neither revision is signed off. The sign-off of run 27's revision A
+leaves one check open, the port skew at TT, which is listed below.
+Revision B keeps the same clock tree.
 
 ================================  ==============  ========  ========================================================
 Pending row                       Measured        Limit     Where
 ================================  ==============  ========  ========================================================
-ravenna_vhe:clocks:port_skew/*    54.96 ps at FF  44.45 ps  u_cpl_path.u_output_skid.skid_data[1] (section 3.3)
-ravenna_vhe:electrical:slew/*     0.3299 ns at    0.32 ns   Pin A of clkbuf_leaf_0_clk and clkbuf_leaf_1_clk
-                                  FF
+ravenna_vhe:clocks:port_skew/*    44.61 ps at TT  44.45 ps  u_cpl_path.tag_hold[25] (section 3.3)
 ================================  ==============  ========  ========================================================
 
-At SS the port skew is 28.5 ps and the worst slew 0.312 ns, and the
-clock-pin slew is 57.0 ps at TT against 60 ps. The status of each
-revision is kept in the README.
+At SS and FF the port skew is 43.0 ps, and the clock-pin slew is 53.8 ps
+at TT against 60 ps. Revision B of run 27 also misses setup at SS by
+26.47 ps. The status of each revision is kept in the README.

@@ -40,7 +40,10 @@ sign-off found; attempt 5, with a final pass in which every net is free,
 fails only the bound on rerouted nets (runs/run25_tie_bound.rst). Run 26
 rebuilds revision A from an empty build folder on the mended RTL, with
 no spare cells (row 26), and makes revision B on it as release 1.0 did
-(row 26 B).
+(row 26 B). Run 27 rebuilds revision A from the clock tree on run 26's
+placement, with the tree buffers moved to their loads (row 27 T, the
+first routed repair, flow figures; row 27, the sign-off of the final
+database), and makes revision B on it (row 27 B).
 
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================
 Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow    DRC        Cells     Std-cell area (um2)
@@ -77,4 +80,7 @@ Run    NUM_VDSP    Stage        WNS (ps)    TNS (ns)    Hold (ps)    Overflow   
 25 B5  10          Sign-off B   +3.0        0           +5.9         0           0          57,142    7,929.0
 26     10          Sign-off     +11.8       0           +5.2         0           0          59,319    7,954.7
 26 B   10          Sign-off B   -6.0        -0.019      +5.5         0           0          59,585    7,983.2
+27 T   10          Final        -5.0        -0.021      +5.2         0           0          58,226    7,873.5
+27     10          Sign-off     +6.1        0           +5.1         0           0          58,230    7,874.0
+27 B   10          Sign-off B   -26.5       -0.821      +5.1         0           0          58,491    7,902.2
 =====  ==========  ===========  ==========  ==========  ===========  ==========  =========  ========  =====================

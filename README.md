@@ -11,9 +11,9 @@ virtual bridges are answered inside the block from SEC-DED-protected
 shadow registers. The block is implemented flat in ASAP7 at 1.125 GHz,
 with 13 SRAMs and about 51,000 cells.
 
-<img src="runs/img/run26_cells.png" alt="Placed and routed cells, run 26" width="160">
+<img src="runs/img/run27_cells.png" alt="Placed and routed cells, run 27" width="160">
 
-The routed block of run 26, drawn from its final database before fill:
+The routed block of run 27, drawn from its final database before fill:
 shadow SRAMs in the trap band (north), window SRAMs along both long
 edges, tag SRAMs and the bus map in the completion band (south), logic
 cells in blue, flip-flops in orange and clock-tree cells in green.
@@ -31,29 +31,32 @@ both of its revisions carry (run 26, `runs/run26_rtl_mends.rst`):
   or its completion is held at a port of the block; in release 1.0 a
   completion could then reach the wrong request.
 
-Run 26 rebuilt revision A from an empty build folder on this RTL and
-made revision B on it by adding cells, as release 1.0 did. The sign-off
-results are below.
+Run 27 (`runs/run27_clock_tree.rst`) rebuilt revision A from the clock
+tree of run 26's placement. The tree step now moves each tree buffer
+that stands far from its loads to their middle, the routed repair runs
+one round aimed 25 ps past zero, and the final stage gives the clock
+gates with slow register clock pins their SLVT twins. Revision B was
+made on it by adding cells, as release 1.0 did. The sign-off results
+are below.
 
 | Configuration | Command | Verdict |
 |---|---|---|
-| ravenna_vhe (revision A) | `make signoff-a SIGNOFF_FLAGS=--record` | SIGNOFF FAIL, 26 passed; failed: clocks (port skew at FF 54.96 ps, at most 44.45) and electrical (clock slew at FF 0.3299 ns, at most 0.32) |
-| ravenna_vhe_revb (revision B) | the commands of `make signoff-b SIGNOFF_FLAGS=--record`, on the database of the one-round route stage | SIGNOFF FAIL, 26 passed; failed: slack (setup -5.97 ps at SS, 6 endpoints), clocks and electrical (as revision A) |
+| ravenna_vhe (revision A) | `make signoff-a SIGNOFF_FLAGS=--record` | SIGNOFF OPEN, 27 passed; open: clocks (port skew at TT 44.61 ps, at most 44.45) |
+| ravenna_vhe_revb (revision B) | `make signoff-b SIGNOFF_FLAGS=--record` | SIGNOFF OPEN, 27 passed; open: slack (setup -26.47 ps at SS, 86 endpoints) and clocks (port skew at TT 44.51 ps) |
 
-**Neither revision is signed off.** Both misses of revision A come from
-one clock net that the tree builder drew long (clknet_4_0_0_clk, whose
-wire to its far leaves takes up to 128 ps at FF), and revision B keeps
-revision A's clock tree. The fix is at the clock-tree step and needs a
-rebuild of both revisions from there; it was not made. Revision B also
-misses setup by 5.97 ps on the pick logic: its repair ran before its new
-nets were routed, and a second repair round on the routed extraction
-stopped in repair_timing (RSZ-0074). Each miss stands in
-`signoff/pending` with its figure and cause; the revision B rows and
-revision A's were added after the two sign-off runs, which therefore
-read FAIL and not OPEN. The scan flush of 16
-chains, the four-state reset check and the final-report and SLVT checks
-passed on both final netlists. `runs/signoff.csv` holds revision A's
-figures from run 26 and revision B's from run 26's revision B.
+**Neither revision is signed off.** One port register, u_cpl_path.tag_hold[25],
+arrives 44.61 ps after the mean clock arrival at TT, 0.16 ps over the
+limit, because the leaf balance delayed its leaf by a whole BUFx2 stage;
+it passes at SS (43.0 ps) and FF (43.0 ps). The fix is at the tree step
+and needs a rebuild from it, which was not run. The miss stands in
+`signoff/pending` for both revisions, since revision B keeps revision
+A's clock tree. Revision B also misses setup by 26.47 ps at SS on
+revision A's paths from the window lookup's use_ram[2] register, which
+revision A closes at +6.1 ps; the ECO's repair read +10.5 ps on its
+estimate before its 61 changed nets were routed, and the cause of the
+loss was not found in this run. The scan flush of 16 chains, the four-state
+reset check and the final-report and SLVT checks passed on both final
+netlists. `runs/signoff.csv` holds both revisions' figures from run 27.
 
 **Release 1.0** (commit a284e74) signed off both revisions with the
 release bars, but it carries both RTL faults. Release 1.1's metal-only
@@ -83,14 +86,19 @@ Known weaknesses, none of which the sign-off measures:
   inside the block while the fabric offers nothing, a reset during a
   stall, or CPL_TIMEOUT other than 1.
 - Mutants 9 and 92 of the sign-off's draw survive; both are equivalent
-  at the ports (doc/plan.rst, section 9). Revision B's draw also leaves
-  mutant 1 (vhe_tag_pool.sv line 315, a bit of group_last_q inverted),
-  28 of 30 caught; it has no test yet.
+  at the ports (doc/plan.rst, section 9). Revision B's draw in run 26
+  also left mutant 1 (a bit of bank 3's group_last_q inverted), which
+  the tag_fragments case at the end of the ordering run now catches. That
+  case does not reach the stored highest offsets of tag groups 0 to 7.
+- The final stage chooses clock gates for SLVT by their register clock
+  slew at WC (78 ps), because the flow does not time TT, where the
+  sign-off applies the 60 ps limit.
 - The races run's cases other than the full bank bound the scrub's free
   in the timer's cycles, which is looser than the 512 clk cycles of
   interface section 5.1 while fcpl stalls (doc/plan.rst, section 9).
-- `make handoff` was not run on run 26's databases; the views of
-  release 1.0 are the last that were built from signed-off databases.
+- `make handoff` ran on run 27's databases, and revision B's pin order
+  matched `doc/pin_order.csv`. Neither database is signed off, so the
+  views of release 1.0 are the last built from signed-off databases.
 
 The outline was fixed at RTL freeze (doc/plan.rst, section 6.2). One
 later RTL change, the window write-back select, has its reason from run
@@ -100,49 +108,51 @@ typical-only timing views are estimates.
 ## Targets and results
 
 The table gives each target of the specification against revision A of
-run 26, from `make signoff-a SIGNOFF_FLAGS=--record` and the flow's final
+run 27, from `make signoff-a SIGNOFF_FLAGS=--record` and the flow's final
 report. The testbench figures come from the `make test` run of the
 landed commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +11.8 ps, functional mode, extracted | run 26 |
-| Hold at FF, 10 ps | slack >= 0 | +5.2 ps at FF, +15.4 ps at TT, extracted | run 26 |
-| Register clock | 4.0 ns, asynchronous | slack passes in every mode and corner | run 26 |
-| Scan shift | 100 MHz | setup +552.9 ps at SS; hold as in the functional mode | run 26 |
-| Clock insertion and spread (clk, WC) | . | 377.7 to 458.6 ps, mean 405.9 ps, spread 80.9 ps | run 26 |
-| Port skew (clk) | at most 5% of the period, 44.45 ps | **54.96 ps at FF (missed)**, 43.3 ps at TT, 28.5 ps at SS | run 26 |
-| Clock-pin slew | at most 60 ps at TT | 57.0 ps | run 26 |
-| Slew | at most 0.32 ns | **0.3299 ns at FF (missed, two far clock leaves)**, 0.312 ns at SS | run 26 |
-| Standard cells | about 50,000 | 51,482 synthesised (at most 75,000), 59,319 routed with taps, tree and repair | run 26 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps | 889 ps, slack >= 0 | +6.1 ps, functional mode, extracted | run 27 |
+| Hold at FF, 10 ps | slack >= 0 | +5.1 ps at FF, +11.5 ps at TT, extracted | run 27 |
+| Register clock | 4.0 ns, asynchronous | slack passes in every mode and corner | run 27 |
+| Scan shift | 100 MHz | setup +550.1 ps at SS; hold as in the functional mode | run 27 |
+| Clock insertion and spread (clk, WC) | . | 353.6 to 450.4 ps, mean 396.6 ps, spread 96.8 ps (flow's final report, late derate) | run 27 |
+| Port skew (clk) | at most 5% of the period, 44.45 ps | 43.0 ps at SS, **44.61 ps at TT (missed by 0.16 ps)**, 43.0 ps at FF | run 27 |
+| Clock-pin slew | at most 60 ps at TT | 53.8 ps | run 27 |
+| Slew | at most 0.32 ns | 0.284 ns at SS, 0.244 ns at TT, 0.243 ns at FF | run 27 |
+| Standard cells | about 50,000 | 51,482 synthesised (at most 75,000), 58,230 routed with taps, tree and repair | run 27 |
 | SRAMs | window, shadow, tag, bus map | 5 + 3 + 4 + 1 = 13 at NUM_VDSP = 10 | run 02 |
-| Utilisation | 48% at RTL freeze | 47.98% placed, 48.9% of the core routed | run 26 |
-| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 26 |
-| SLVT share | at most 32% of cells | 16.2% | run 26 |
-| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 26 |
+| Utilisation | 48% at RTL freeze | 47.98% placed (run 26), 48.8% of the core routed | run 27 |
+| Outline | 1:3 | core 141.05 x 421.2 um, die 145.37 x 425.52 um (61,857 um2, at most 61,860) | run 27 |
+| SLVT share | at most 32% of cells | 17.0% | run 27 |
+| Scan chains | at most 1,000 flip-flops | 15 on clk, 1 on reg_clk, at most 488; all 16 flush on the final netlist | run 27 |
 | Requests per cycle | at least 0.99 | 1.00 | testbench workload |
 | Completions per cycle | at least 0.99 | 1.00 | testbench workload |
 | Trapped configuration accesses per cycle | at least 0.2475 | 0.25 | testbench workload |
 | Request latency | at most 6 cycles | 6 | testbench workload |
 | Completion latency | at most 5 cycles | 5 | testbench workload |
-| Static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.20% | run 26 |
-| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 26 |
-| Line and branch coverage | 90% | 100% of lines and branches | run 26 |
-| Mutants caught | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | run 26 |
-| Power, sustained workload at TT | . | 88.05 mW, of which clock tree 7.48 mW | run 26 |
+| Static IR drop | at most 3% per rail | VDD 1.86%, VSS 2.19% | run 27 |
+| Routing, DRC, LVS | clean | router 0 markers, drc, lvs and routing pass | run 27 |
+| Line and branch coverage | 90% | 100% of lines and branches | run 27 |
+| Mutants caught | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | run 27 |
+| Power, sustained workload at TT | . | 87.49 mW, of which clock tree 6.95 mW | run 27 |
 
-Revision B of run 26 measured the figures below. Every other target of
+Revision B of run 27 measured the figures below. Every other target of
 the table above is met or missed by revision B as by revision A, within
 the same checks.
 
 | Target | Specification | Measured, revision B | Run |
 |---|---|---|---|
-| Setup at SS | slack >= 0 | **-5.97 ps at SS (missed)**, 6 endpoints, 18.8 ps in all | run 26 |
-| Hold at FF | slack >= 0 | +5.5 ps | run 26 |
-| ECO cells added or moved | at most 400 | 291 added, 49 moved or resized, 25 removed, 6 displaced (project count) | run 26 |
-| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted); eco_cells_changed 346 of 400 in the sign-off goal | run 26 |
-| Equivalence with the patched RTL | proved | equiv and rtl pass | run 26 |
-| ECO size | about 50 to 100 gates and 4 flip-flops | 59 refusal cells (9 on revision A's nets), 70 register buffers, copies for 5 endpoints; no flip-flop, since the refusal needs none | run 26 |
+| Setup at SS | slack >= 0 | **-26.47 ps at SS (missed)**, 86 endpoints, 821 ps in all | run 27 |
+| Hold at FF | slack >= 0 | +5.1 ps | run 27 |
+| Port skew (clk) | at most 44.45 ps | **44.51 ps at TT (missed)** | run 27 |
+| ECO cells added or moved | at most 400 | 287 added, 57 moved or resized, 26 removed (project count); eco_cells_changed 354 of 400 in the sign-off goal | run 27 |
+| Frozen macros, pins, grid, clock tree, placement | unchanged | frozen check passes (removed and displaced cells excepted) | run 27 |
+| Equivalence with the patched RTL | proved | equiv and rtl pass | run 27 |
+| Mutants caught | 85%, 70% in control logic | 96.7% (29 of 30), 95% (19 of 20) | run 27 |
+| ECO size | about 50 to 100 gates and 4 flip-flops | 59 refusal cells (9 on revision A's nets), 68 register buffers, copies for 5 endpoints; no flip-flop, since the refusal needs none | run 27 |
 
 ## Repository
 
@@ -180,7 +190,7 @@ package `rumur`.
 | `make revb-gds` | Revision B's repair on extracted parasitics and routing of the changed nets, fill, final database, GDS and cell count, into `build/revb/flow/` |
 | `make xcheck` | Four-state Icarus simulation of the netlist: no control output unknown after reset |
 | `make scan-shift` | Flushes a pseudo-random pattern through every scan chain of the placed netlist (Icarus) |
-| `make gds` | Clock tree, global and detailed routing, routed repair in two rounds, final database and GDS |
+| `make gds` | Clock tree, global and detailed routing, routed repair in one round, final database with SLVT clock gates where the clock slew needs them, and GDS |
 | `make eco` | Slew, setup and hold repair on the extracted routed database, a buffer halfway along each long net still over the slew limit, and only the changed nets routed again (part of `make gds`) |
 | `make handoff` | Hand-off views of both revisions in `build/handoff/ravenna_vhe/` and `build/handoff/ravenna_vhe_revb/` (GDS, LEF abstract, netlist, SPEF, SDC of each mode, Liberty at WC and BC), and `doc/pin_order.csv`, which revision B's pins must match |
 | `make signoff` | `make signoff-a` and `make signoff-b`: for each revision the scan flush, reset check and final-report check of the final netlist, then the full `signoff run` of `signoff/ravenna_vhe.toml` or `signoff/ravenna_vhe_revb.toml` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
