@@ -566,7 +566,9 @@ windows          Window-changing writes, host and register writes to one entry, 
 random           Every class mixed under random back-pressure
 races            Bus-map rewrites with completions streaming, completions racing the
                  timeout and the scrubber; then the two scrub cases below (also
-                 alone as +test=scrub, outside the twelve runs)
+                 alone as +test=scrub, outside the twelve runs); then five timed
+                 rewrites with a completion offered on fcpl in every cycle (also
+                 alone as +test=rewrite_rate)
 fields           Every window field bit on every vDSP, window register accesses
                  under back-to-back traffic
 registers        Every register read back, counters saturating and clearing, six
@@ -597,10 +599,10 @@ bus-number writes, also while the register port rewrites the same ranges,
 and writes DW1, DW3 and DW15 of the bridges. Neither reached the excluded
 points, as their reasons lead one to expect.
 
-The races run ends with two scrub cases. They are part of that run and
-not runs of their own because the sign-off command takes at most twelve
-runs: its design check fails a thirteenth entry in design.json, whose
-list tb/runs.txt repeats.
+The races run closes with two scrub cases and a rewrite-rate case. They
+are part of that run and not runs of their own because the sign-off
+command takes at most twelve runs: its design check fails a thirteenth
+entry in design.json, whose list tb/runs.txt repeats.
 
 * Full bank. With CPL_TIMEOUT at 3, reads take every tag, the tags of
   bank 2 (tag[9:8] = 2) are freed and taken again within one tick, and
@@ -717,6 +719,47 @@ upper half of the bank is offered. On a copy of rtl/ with the bit
 inverted, the run fails with freq carrying tag 989 while it is in use,
 under 30 of 30 seeds. The case does not reach the stored offsets of
 groups 0 to 7, whose tops lie below where the low and high ends meet.
+
+A one-line fault in the bus-map sequencer passed every run: in
+vhe_busmap_seq.sv line 91, the clear of the wait count with
+``sweep_want && job_want`` in place of ``sweep_want || job_want``. The
+wait count holds the completion input for one cycle after four cycles in
+which a completion took the bus-map port from the sequencer. With the
+fault, a rewrite that competes with completions alone never gets that
+cycle, so it stops for as long as the fabric offers a completion in every
+cycle. The other difference of the fault, the initialisation sweep
+competing with a completion, cannot be seen at the ports, because fcpl
+accepts nothing until the sweep has ended (interface section 7).
+
+The rewrite-rate case at the end of the races run times five rewrites of
+56 entries each while a completion is offered on fcpl in every cycle and
+hcpl_ready is high. A DW6 write is timed from the edge that takes it on
+hreq to its completion on hcpl, and a WIN_PORT write from reg_req to
+reg_ack. The bound is that of interface section 9, 3.5 cycles for each
+entry written or cleared and one for each entry stepped over, plus a
+fixed part. For a host write the fixed part is 15 cycles (request
+latency six, window write-back slot eight, and one for the turn at hcpl),
+and for a register write 83 cycles (13 reg_clk cycles and 24 for a
+window slot). From the first fcpl stall of the rewrite to the last, the
+case also requires a completion taken in five of every seven cycles, less
+four, so that a rewrite that starves the completions fails too. The stream goes on to
+three times the bound, so a rewrite that waits for a pause in it is
+seen. The measured times of the five rewrites are listed below.
+
+=====================================  =====  ============  ==============
+Rewrite                                Bound  RTL (cycles)  Fault (cycles)
+=====================================  =====  ============  ==============
+DW6 write (two), 56 stepped over       267    261           918
+WIN_PORT write (two), 28 stepped over  307    249 to 250    1,019 to 1,020
+WIN_PORT write, none stepped over      279    222           907
+=====================================  =====  ============  ==============
+
+The table gives the races run (seed 10) and +test=rewrite_rate on the
+commit that adds the case, and the same runs on a copy of rtl/ outside
+the repository with the one line changed, where all five rewrites fail.
+A second copy that holds the completion input in every cycle in which a
+rewrite wants the port stays inside the time bound and fails the
+completion count in all five rewrites.
 
 The specification is silent on one point that these cases meet. The
 completion path holds the completions of a bank whose scrub pass is

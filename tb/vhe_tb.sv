@@ -2464,6 +2464,160 @@ module vhe_tb;
     wait_idle();
   endtask
 
+  // Rewrite time of interface section 9 with a completion offered on fcpl
+  // in every cycle. The stream runs on to three times the bound, so that a
+  // rewrite that waits for a pause in it is seen.
+  localparam int RATE_VH   = 17;
+  localparam int RATE_VDSP = 2;
+
+  // Fixed part for a host write: six cycles of request latency to the trap,
+  // up to eight for the window write-back slot and one for the write's turn
+  // at hcpl against a fabric completion
+  localparam int RATE_HOST_FIXED = 6 + 8 + 1;
+
+  // Fixed part for a register write: 13 reg_clk cycles for the access of
+  // about 12, because the bench raises reg_req half a cycle before the port
+  // samples it, and up to 24 clk cycles for a window slot
+  function automatic int rate_register_fixed();
+    int period_ps = clk_high_ps + clk_low_ps;
+
+    return (13 * REG_PERIOD_PS + period_ps - 1) / period_ps + 24;
+  endfunction
+
+  // One rewrite, changed entries written or cleared and stepped ones lying
+  // in both ranges
+  task automatic timed_rewrite(held_request_t reads [$], bit by_register, logic [31:0] data,
+                               int changed, int stepped);
+    string  source  = by_register ? "WIN_PORT write" : "DW6 write";
+    int     fixed   = by_register ? rate_register_fixed() : RATE_HOST_FIXED;
+    int     bound   = (7 * changed + 1) / 2 + stepped + fixed;
+    int     lead    = 16;
+    int     stream  = lead + 3 * bound;
+    longint limit   = 4 * bound + 2000;
+    longint start   = -1;
+    longint finish  = -1;
+    bit     taken [$];
+    bit     stalled [$];
+    int     first   = -1;
+    int     last    = -1;
+    int     span_taken = 0;
+    int     span_stalled = 0;
+
+    // Completer buses in the range and below it
+    fork
+      stream_partials(reads, stream, 100, 8'd160, 8'd255);
+
+      repeat (stream) begin
+        @(posedge clk);
+        taken.push_back(fcpl_valid && fcpl_ready);
+        stalled.push_back(fcpl_valid && !fcpl_ready);
+      end
+
+      begin
+        wait_cycles(lead);
+        if (by_register) begin
+          int view_id = -1;
+
+          // Model updated at the request, with the old map as the other choice
+          model.clear_rewrite();
+          model.reg_write(REG_WIN_PORT, data);
+          if (model.rewrite_seen) begin
+            busmap_view view = new();
+            view.id    = rewrite_serial++;
+            view.entry = model.busmap_prior;
+            open_rewrites.push_back(view);
+            view_id = view.id;
+          end
+          reg_push(1'b1, REG_WIN_PORT, data, 1'b0, '0, 1'b0);
+          wait (reg_req);
+          start = cycle;
+          wait (reg_ack || cycle > start + limit);
+          if (reg_ack) finish = cycle;
+          reg_sync();
+          if (view_id >= 0) close_rewrite(view_id);
+        end else begin
+          longint requests = hreq_count;
+          longint built    = built_count;
+
+          cfg_write(RATE_VH, 1'b1, 8'h01, RATE_VDSP, 6, data);
+          wait (hreq_count > requests);
+          start = cycle;
+          wait (built_count > built || cycle > start + limit);
+          if (built_count > built) finish = cycle;
+        end
+      end
+    join
+
+    if (finish < 0) begin
+      fail($sformatf("%s: no completion within %0d cycles", source, limit));
+      return;
+    end
+
+    note($sformatf("%s: %0d cycles for %0d entries changed and %0d stepped over, bound %0d",
+                   source, finish - start, changed, stepped, bound));
+    if (finish - start > longint'(bound)) begin
+      fail($sformatf("%s took %0d cycles with fcpl busy, bound %0d", source, finish - start,
+                     bound));
+    end
+
+    // Five of seven cycles from the first fcpl stall to the last take a
+    // completion, less two at each end of the span for the phase of the pattern
+    foreach (stalled[i]) begin
+      if (!stalled[i]) continue;
+      if (first < 0) first = i;
+      last = i;
+    end
+    if (first >= 0) begin
+      for (int i = first; i <= last; i++) begin
+        span_taken   += int'(taken[i]);
+        span_stalled += int'(stalled[i]);
+      end
+      note($sformatf("  fcpl took %0d and stalled %0d in %0d cycles", span_taken, span_stalled,
+                     last - first + 1));
+      if (span_taken < (5 * (last - first + 1)) / 7 - 4) begin
+        fail($sformatf("%s: fcpl took %0d completions in %0d cycles from first to last stall",
+                       source, span_taken, last - first + 1));
+      end
+    end
+    wait_idle(4000);
+  endtask
+
+  task automatic busmap_rewrite_rate();
+    logic [7:0]    usp = 8'h01;
+    held_request_t reads [$];
+
+    // Top 56 physical buses on one vDSP
+    cfg_write(RATE_VH, 1'b0, 8'h00, 0, 6, {8'h00, 8'hFF, usp, 8'h00});
+    select_window(RATE_VH, RATE_VDSP);
+    reg_write(REG_WIN_PORT, {8'h0, 8'd56, 8'd200, 3'b000, 1'b1, 4'h7});
+    cfg_write(RATE_VH, 1'b1, usp, RATE_VDSP, 1, 32'h0000_0006);
+    cfg_write(RATE_VH, 1'b1, usp, RATE_VDSP, 6, {8'h00, 8'h5F, 8'h20, usp});
+    cfg_write(RATE_VH, 1'b1, usp, RATE_VDSP, 8, {12'h90F, 4'h0, 12'h900, 4'h0});
+    wait_idle();
+
+    // Reads held open for the stream
+    auto_respond = 1'b0;
+    repeat (16) send(mem_request(1'b0, {32'h0, 12'h900 + 12'(pick(0, 15)), 20'(random32())}),
+                     RATE_VH);
+    wait_idle();
+    reads = held_requests;
+    if (reads.size() != 16) fail($sformatf("%0d reads held, expected 16", reads.size()));
+
+    // Host numbers moved, then the physical range shrunk, moved and grown back
+    timed_rewrite(reads, 1'b0, {8'h00, 8'hAF, 8'h70, usp}, 56, 56);
+    timed_rewrite(reads, 1'b1, {8'h0, 8'd28, 8'd200, 3'b000, 1'b1, 4'h7}, 56, 28);
+    timed_rewrite(reads, 1'b1, {8'h0, 8'd28, 8'd228, 3'b000, 1'b1, 4'h7}, 56, 0);
+    for (int bus = 200; bus < NUM_PHYS; bus += 9) check_busmap(bus);
+    timed_rewrite(reads, 1'b1, {8'h0, 8'd56, 8'd200, 3'b000, 1'b1, 4'h7}, 56, 28);
+    timed_rewrite(reads, 1'b0, {8'h00, 8'h5F, 8'h20, usp}, 56, 56);
+    for (int bus = 200; bus < NUM_PHYS; bus += 9) check_busmap(bus);
+    check_busmap(NUM_PHYS - 1);
+
+    auto_respond = 1'b1;
+    release_held();
+    wait_idle();
+  endtask
+
   task automatic timeout_merge_race();
     fabric_cpl_t   items [$];
     held_request_t reads [$];
@@ -2868,7 +3022,8 @@ module vhe_tb;
     wait_idle();
   endtask
 
-  // The scrub cases alone; the races run ends with the same two
+  // The scrub cases alone; the races run ends with the same two and the
+  // rewrite rate case
   task automatic test_scrub();
     bring_up(1'b0);
     find_tick_phase();
@@ -2893,10 +3048,19 @@ module vhe_tb;
     wait_idle();
     check_counters();
 
-    // The scrub cases of the plan's section 9 end this run, because the
-    // sign-off command takes at most twelve runs
+    // The scrub cases of the plan's section 9 and the rewrite rate case end
+    // this run, because the sign-off command takes at most twelve runs
     scrub_full_bank();
     scrub_latency();
+    check_counters();
+
+    busmap_rewrite_rate();
+    check_counters();
+  endtask
+
+  task automatic test_rewrite_rate();
+    bring_up();
+    busmap_rewrite_rate();
     check_counters();
   endtask
 
@@ -3817,6 +3981,7 @@ module vhe_tb;
       "np_with_data": test_np_with_data();
       "stall_timeout": test_stall_timeout();
       "hcpl_hold":    test_hcpl_hold();
+      "rewrite_rate": test_rewrite_rate();
       "tag_fragments": test_tag_fragments();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -85,8 +85,24 @@ Known weaknesses, none of which the sign-off measures:
   which now stops the timer by itself, so that run no longer needs the
   fcpl term of the stall. A copy of the RTL without that term fails the
   races run only.
-- Mutants 9 and 92 of the sign-off's draw survive; both are equivalent
-  at the ports (doc/plan.rst, section 9). Revision B's draw in run 26
+- The rewrite-rate case at the end of the races run times each rewrite
+  against interface section 9 with fcpl offered in every cycle. A host
+  write's bound leaves the RTL 6 cycles, so a slowdown below about 0.1
+  cycle per entry passes. A register write's fixed part of 83 cycles is
+  about 57 more than the RTL uses, and cleared entries are timed only
+  through register writes, so they could take about 5.5 cycles each
+  unseen. The completion count clears its limit by 3 in two of the
+  rewrites. The case uses one range of 56 buses on one vDSP, and no
+  rewrite wraps past bus 255, clears present or meets a BUSMAP_DATA read.
+- Mutants 9 and 92 of the sign-off's draw are equivalent at the ports
+  (doc/plan.rst, section 9). In `make test` on the commit that adds the
+  rewrite-rate case they are listed as hung, and so counted as caught
+  (30 of 30 and 20 of 20), because the registers run outlasts the 10 s
+  of CPU time that the command allows each mutant run. Alone, that run
+  takes 9.4 s on the mutant build with no mutant on, and 8.0 to 10.6 s
+  with four copies running side by side, so the same limit can also
+  stop it with no mutant on and fail the check. Run without the limit,
+  both mutants give BENCH PASS. Revision B's draw in run 26
   also left mutant 1 (a bit of bank 3's group_last_q inverted), which
   the tag_fragments case at the end of the ordering run now catches. That
   case does not reach the stored highest offsets of tag groups 0 to 7.
